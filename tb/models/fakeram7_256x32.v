@@ -1,0 +1,44 @@
+// Behavioural model of the fakeram7_256x32 SRAM macro
+//
+// A cycle with ce_in reads the addressed word into rd_out and, with we_in, writes
+// wd_in after the read, so a write returns the old word. rd_out holds on other
+// cycles. fault_enable, fault_addr, fault_mask and fault_value hold the bits
+// named by fault_mask of word fault_addr at fault_value, for testbenches that
+// inject a stuck-at fault.
+module fakeram7_256x32 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [31:0]  wd_in,
+  output reg  [31:0]  rd_out
+);
+
+  reg [31:0] mem [0:255];
+
+  reg         fault_enable;
+  reg [7:0]   fault_addr;
+  reg [31:0]  fault_mask;
+  reg [31:0]  fault_value;
+
+  initial begin
+    fault_enable = 1'b0;
+    fault_addr = {8{1'b0}};
+    fault_mask = {32{1'b0}};
+    fault_value = {32{1'b0}};
+  end
+
+  always @(posedge clk) begin
+    if (ce_in === 1'bx) begin
+      rd_out <= {32{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in && fault_enable && addr_in == fault_addr) begin
+        mem[addr_in] <= (wd_in & ~fault_mask) | (fault_value & fault_mask);
+      end else if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
