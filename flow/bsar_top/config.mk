@@ -1,0 +1,28 @@
+# Top level: the strip of four slices and the ingress, with the channels between them
+
+export DESIGN_NAME = bsar_top
+include $(BSAR_FLOW)/common/platform.mk
+
+# Partition views
+PARTITIONS = bsar_slice bsar_ingress
+export ADDITIONAL_LEFS += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/views/$(part).lef)
+export ADDITIONAL_LIBS += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/views/$(part)_slow.lib)
+export SLOW_LIB_FILES += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/views/$(part)_slow.lib)
+export FAST_LIB_FILES += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/views/$(part)_fast.lib)
+
+# Floorplan
+# The outline follows from the partitions and the channels (um). The partitions stand flush with
+# the south and east edges, so that no sliver of rows is left there.
+export BSAR_WEST_CHANNEL = 12
+export BSAR_NORTH_CHANNEL = 12
+export BSAR_VERTICAL_CHANNEL = 10
+export BSAR_SOUTH_MARGIN = 0
+export BSAR_EAST_MARGIN = 0
+export DIE_AREA = 0 0 770 152
+export CORE_AREA = $(DIE_AREA)
+export MAX_ROUTING_LAYER = M7
+
+# The shim and NPU ports join partition pins or channel flops directly
+export DONT_BUFFER_PORTS = 1
+
+include $(BSAR_FLOW)/common/place.mk

@@ -1,0 +1,63 @@
+# Power grid
+# A partition's grid runs from the M1 and M2 rails up to M6 straps, which are its power pins. The
+# top reaches them with M7 straps and carries the bump mesh on M8 and M9.
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set design $::env(DESIGN_NAME)
+
+# Memory masters of this level
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch $memories [$master getName]] < 0} {
+    lappend memories [$master getName]
+  }
+}
+
+if {$design ne "bsar_top"} {
+  # Partition
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # Memories
+  # Their supply pins are M4 bars across the whole macro, reached from the M5 straps above.
+  define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories \
+    -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  add_pdn_connect -grid memories -layers {M4 M5}
+} else {
+  # Channels of the top
+  define_pdn_grid -name core -voltage_domains CORE
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+  # Straps over the whole die, and the bump mesh
+  # M9 straps pass under the bump rows of the 35 um checkerboard, one rail every 17.5 um.
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 15.9 -pitch 35.0 -offset 1.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 15.9 -pitch 35.0 -offset 1.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # V6 cuts at the default pitch stand 34 nm apart, under the 45 nm that the deck wants, and
+  # V8 cuts at the default pitch break the layout's wire rules, so both get a wider pitch.
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # Partitions: their M6 straps are their power pins
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $memories -halo {0 0}
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+}
