@@ -81,9 +81,12 @@ module slice_tb;
   // Packets the NPU side has queued, sent and expects back, per client
   typedef byte unsigned packet_t[$];
 
-  packet_t to_send[CLIENTS][$];
-  packet_t expected[CLIENTS][$];
-  bit      expected_error[CLIENTS][$];
+  // Queue arrays are sized to a power of two because Verilator 5.046 merges the queues of an array of six.
+  localparam int QUEUE_ROWS = 1 << CLIENT_W;
+
+  packet_t to_send[QUEUE_ROWS][$];
+  packet_t expected[QUEUE_ROWS][$];
+  bit      expected_error[QUEUE_ROWS][$];
   int      sent_cells[CLIENTS];
   int      credits[CLIENTS];
   int      region_size[CLIENTS];
@@ -253,7 +256,7 @@ module slice_tb;
   typedef enum {WAIT_START, IN_PACKET, AFTER_ERROR} decode_t;
 
   decode_t decode_state[CLIENTS];
-  packet_t received[CLIENTS];
+  packet_t received[QUEUE_ROWS];
 
   function automatic void finish_packet(input int client, input bit error);
     packet_t want;
