@@ -1,0 +1,53 @@
+# Ingress partition, functional mode (ps, fF)
+
+# Core clock
+set core_period 941
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -cell_delay -net_delay -early 0.95
+set_timing_derate -cell_delay -net_delay -late 1.05
+
+# The kit gives these macros a typical view only, so their delays carry 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
+
+# Mode
+# Mission mode holds the scan controls low, so the scan muxes and clock-gate test pins are idle.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+# The BIST controller leaves the partition in mission mode, so every collar takes its
+# functional inputs.
+set_case_analysis 0 [get_ports bist_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Cell bus from the NPU pins, through the north channel
+set_input_delay {*}$outside -max 440 [get_ports cell_*]
+set_input_delay {*}$outside -min 0 [get_ports cell_*]
+
+# Forward buses to slices 1 and 2
+set_output_delay {*}$outside -max 383 [get_ports {fwd_west_* fwd_east_*}]
+set_output_delay {*}$outside -min 0 [get_ports {fwd_west_* fwd_east_*}]
+
+# Channel pipeline flops of the top
+set channel_inputs [get_ports {core_rst_n fwd_credit* cfg_in_* cfg_clear bist_start}]
+set channel_outputs [get_ports {rel_* cfg_out_* bist_done bist_fail bist_idle}]
+set_input_delay {*}$outside -max 376 $channel_inputs
+set_input_delay {*}$outside -min 0 $channel_inputs
+set_output_delay {*}$outside -max 376 $channel_outputs
+set_output_delay {*}$outside -min 0 $channel_outputs
+
+# Scan pins
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

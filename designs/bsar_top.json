@@ -1,0 +1,110 @@
+{
+  "top": "bsar_top",
+  "files": [
+    "rtl/bsar_pkg.sv",
+    "rtl/bsar_bist_ctrl.sv",
+    "rtl/bsar_bist_engine.sv",
+    "rtl/bsar_cfg_node.sv",
+    "rtl/bsar_clock_gate.sv",
+    "rtl/bsar_credit_mgr.sv",
+    "rtl/bsar_ingress.sv",
+    "rtl/bsar_ingress_bist.sv",
+    "rtl/bsar_ingress_ebuf.sv",
+    "rtl/bsar_ingress_forward.sv",
+    "rtl/bsar_ingress_input.sv",
+    "rtl/bsar_ingress_map.sv",
+    "rtl/bsar_ingress_refund.sv",
+    "rtl/bsar_ingress_regs.sv",
+    "rtl/bsar_pipe.sv",
+    "rtl/bsar_reset_sync.sv",
+    "rtl/bsar_rf_64x64.sv",
+    "rtl/bsar_ring_ctrl.sv",
+    "rtl/bsar_ring_ctrl_core.sv",
+    "rtl/bsar_ring_ctrl_ring.sv",
+    "rtl/bsar_scan_mux.sv",
+    "rtl/bsar_slice.sv",
+    "rtl/bsar_slice_arbiter.sv",
+    "rtl/bsar_slice_desc.sv",
+    "rtl/bsar_slice_encoder.sv",
+    "rtl/bsar_slice_input.sv",
+    "rtl/bsar_slice_prefetch.sv",
+    "rtl/bsar_slice_refill.sv",
+    "rtl/bsar_slice_region.sv",
+    "rtl/bsar_slice_regs.sv",
+    "rtl/bsar_slice_release.sv",
+    "rtl/bsar_slice_wbuf.sv",
+    "rtl/bsar_sram_256x128.sv",
+    "rtl/bsar_sram_256x32.sv",
+    "rtl/bsar_sync.sv",
+    "rtl/bsar_top.sv",
+    "rtl/bsar_top_init.sv",
+    "rtl/bsar_top_regs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bsar_tb",
+    "files": [
+      "tb/bsar_ref_pkg.sv",
+      "tb/bsar_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=single +seed=2",
+      "+test=bist +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=ring_reset +seed=5",
+      "+test=errors +seed=6",
+      "+test=map_load +seed=7"
+    ]
+  },
+  "spec": null,
+  "model": "tb/bsar_ref_pkg.sv",
+  "macros": [
+    "bsar_ingress",
+    "bsar_slice",
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bsar_top/config.mk",
+    "sdc": [
+      "constraints/bsar_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_egress_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
