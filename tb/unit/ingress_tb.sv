@@ -597,7 +597,7 @@ module ingress_tb;
     drain();
 
     if (errors == 0)
-      $display("PASS ingress_tb");
+      $display("ingress_tb: PASS");
     else
       $error("FAIL ingress_tb: %0d errors", errors);
     $finish;

@@ -113,6 +113,28 @@ else
   run_simulator cfg_node_mutant fail "$build/cfg_broken.f" cfg_node_tb
 fi
 
+# Ring controller crossing
+write_list "$build/ring.f" \
+  "$root/rtl/bsar_sync.sv" "$root/rtl/bsar_reset_sync.sv" "$root/rtl/bsar_ring_ctrl.sv" \
+  "$root/rtl/bsar_ring_ctrl_ring.sv" "$root/rtl/bsar_ring_ctrl_core.sv" "$root/tb/unit/ring_ctrl_tb.sv"
+run_simulator ring_ctrl pass "$build/ring.f" ring_ctrl_tb
+run_verilator ring_ctrl pass "$build/ring.f" ring_ctrl_tb
+
+# Credit manager
+write_list "$build/credit.f" "$root/rtl/bsar_credit_mgr.sv" "$root/tb/unit/credit_mgr_tb.sv"
+run_simulator credit_mgr pass "$build/credit.f" credit_mgr_tb
+run_verilator credit_mgr pass "$build/credit.f" credit_mgr_tb
+
+# Partitions
+partition_common="$root/rtl/bsar_clock_gate.sv $root/rtl/bsar_sync.sv $root/rtl/bsar_pipe.sv
+$root/rtl/bsar_bist_engine.sv $root/rtl/bsar_cfg_node.sv"
+write_list "$build/ingress.f" $partition_common "$root/rtl/bsar_sram_256x32.sv" "$root/rtl/bsar_rf_64x64.sv" \
+  $(ls "$root"/rtl/bsar_ingress*.sv) "$root/tb/unit/ingress_tb.sv"
+run_simulator ingress pass "$build/ingress.f" ingress_tb
+write_list "$build/slice.f" $partition_common "$root/rtl/bsar_sram_256x128.sv" \
+  $(ls "$root"/rtl/bsar_slice*.sv) "$root/tb/unit/slice_tb.sv"
+run_simulator slice pass "$build/slice.f" slice_tb
+
 if [ "$failed" -ne 0 ]; then
   echo "unit benches: FAIL"
   exit 1

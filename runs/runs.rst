@@ -1,0 +1,83 @@
+Runs
+====
+
+One row for each run of the layout flow that was kept or that decided something. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, in ``func`` mode, with ideal
+clocks until the clock tree exists. Area is the placed standard-cell area without macros. The commit is
+the one whose RTL and scripts the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - P1
+     - slice, 8 clients, 163 x 139.86 um
+     - first slice RTL, before 68c8b28
+     - placement
+     - -105.0
+     - -60,412
+     - +17.0
+     - n/a
+     - n/a
+     - 36,167
+     - n/a
+     - :doc:`p1_slice_first_placement`
+   * - S1
+     - slice, synthesis at 6, 8 and 12 clients
+     - 68c8b28
+     - synthesis
+     - -52.6 (6 clients)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28,525 / 32,100 / 39,795
+     - n/a
+     - :doc:`s1_client_count`
+   * - P2
+     - slice, 6 clients, 163 x 139.86 um
+     - 39253f4
+     - placement
+     - +23.3
+     - 0
+     - +17.1
+     - n/a
+     - n/a
+     - 32,053
+     - 5,983
+     - :doc:`p2_placed_levels`
+   * - P3
+     - ingress, 60 x 139.86 um
+     - 39253f4
+     - placement
+     - +99.0
+     - 0
+     - +21.2
+     - n/a
+     - n/a
+     - 13,073
+     - 2,176
+     - :doc:`p2_placed_levels`
+   * - P4
+     - top, 764.1 x 151.74 um, partitions as placed abstracts
+     - 39253f4
+     - placement
+     - -44.0
+     - -301
+     - +19.3
+     - n/a
+     - n/a
+     - 7,569
+     - 999
+     - :doc:`p2_placed_levels`
