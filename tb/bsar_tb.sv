@@ -1,0 +1,1392 @@
+// Bhaktapur-SAR top-level testbench. An NPU model sends cells on credits, a shim model grants
+// calendar slots, and a ring master programs and reads the registers. Every block is checked
+// against the reference model, and the credits held by the NPU are checked every cycle.
+module bsar_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import bsar_pkg::*;
+  import bsar_ref_pkg::*;
+
+  localparam int RING_HALF_NS = 4;
+  localparam int HISTORY = 8;
+  localparam int PATTERN_CYCLES = 17;
+  localparam int PATTERN_BLOCKS = 25;
+  localparam int MAX_FAILURES = 20;
+  localparam int RING_TIMEOUT = 4000;
+  localparam int FULL_CREDIT_CYCLES = 400;
+  localparam int INIT_SLACK = 40;
+  localparam int ID_VALUE = 32'h4253_4152;
+
+  // Register map
+  localparam int NODE_TOP = CFG_NODE_TOP;
+  localparam int NODE_INGRESS = CFG_NODE_INGRESS;
+  localparam int TOP_ID = 'h000;
+  localparam int TOP_CONTROL = 'h001;
+  localparam int TOP_STATUS = 'h002;
+  localparam int INGRESS_DROP_MISMATCH = 'h100;
+  localparam int INGRESS_DROP_OVERFLOW = 'h101;
+  localparam int INGRESS_DROP_INIT = 'h102;
+  localparam int INGRESS_FORWARDED = 'h103;
+  localparam int SLICE_BASE = 'h000;
+  localparam int SLICE_SIZE = 'h020;
+  localparam int SLICE_DROP_FULL = 'h040;
+  localparam int SLICE_DROP_ORPHAN = 'h041;
+  localparam int SLICE_DISCARD_OVERSIZE = 'h042;
+  localparam int SLICE_GRANT_BAD = 'h043;
+  localparam int SLICE_ERROR_PACKETS = 'h044;
+
+  // Grant modes of the shim model
+  localparam int GRANT_OFF = 0;
+  localparam int GRANT_CALENDAR = 1;
+  localparam int GRANT_SINGLE = 2;
+  localparam int GRANT_BOTH = 3;
+  localparam int GRANT_UNUSED = 4;
+
+  // Clocks and resets
+  real period_ns = 0.941;
+  realtime half_period = 0.4705;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // Reset levels as the bench drives them, read by the bench instead of the pins
+  bit core_up = 0;
+  bit ring_up = 0;
+
+  // Cell bus and credits
+  logic cell_valid = 1'b0;
+  logic [HEADER_W-1:0] cell_header = '0;
+  logic [CELL_W-1:0] cell_data = '0;
+  logic credit_valid;
+  logic [GCLIENT_W-1:0] credit_client;
+  logic [CREDIT_COUNT_W-1:0] credit_count;
+  logic credit_buf;
+  logic credit_init;
+
+  // Shim
+  logic [LANES-1:0] grant_valid [SLICES] = '{default: 0};
+  logic [CLIENT_W-1:0] grant_client_lane [SLICES][LANES];
+  logic [LANES*CLIENT_W-1:0] grant_client [SLICES];
+  logic [LANES-1:0] block_valid [SLICES];
+  logic [LANES*BLOCK_W-1:0] block_data [SLICES];
+
+  // Register ring
+  logic ring_in_valid = 1'b0;
+  logic [RING_W-1:0] ring_in_data = '0;
+  logic ring_in_ready;
+  logic ring_out_valid;
+  logic [RING_W-1:0] ring_out_data;
+  logic ring_out_ready = 1'b1;
+
+  // Test and BIST pins
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [1:0] scan_sel = 2'b00;
+  logic [SLICE_CHAINS-1:0] scan_in_slice = '0;
+  logic [SLICE_CHAINS-1:0] scan_out_slice;
+  logic [INGRESS_CHAINS-1:0] scan_in_ingress = '0;
+  logic [INGRESS_CHAINS-1:0] scan_out_ingress;
+  logic [TOP_CHAINS-1:0] scan_in_top = '0;
+  logic [TOP_CHAINS-1:0] scan_out_top;
+  logic bist_start = 1'b0;
+  logic bist_done;
+  logic bist_fail;
+
+  bsar_top dut (
+    .core_clk         (core_clk),
+    .ring_clk         (ring_clk),
+    .core_rst_n       (core_rst_n),
+    .ring_rst_n       (ring_rst_n),
+    .cell_valid       (cell_valid),
+    .cell_header      (cell_header),
+    .cell_data        (cell_data),
+    .credit_valid     (credit_valid),
+    .credit_client    (credit_client),
+    .credit_count     (credit_count),
+    .credit_buf       (credit_buf),
+    .credit_init      (credit_init),
+    .grant0_valid     (grant_valid[0]),
+    .grant0_client    (grant_client[0]),
+    .grant1_valid     (grant_valid[1]),
+    .grant1_client    (grant_client[1]),
+    .grant2_valid     (grant_valid[2]),
+    .grant2_client    (grant_client[2]),
+    .grant3_valid     (grant_valid[3]),
+    .grant3_client    (grant_client[3]),
+    .block0_valid     (block_valid[0]),
+    .block0_data      (block_data[0]),
+    .block1_valid     (block_valid[1]),
+    .block1_data      (block_data[1]),
+    .block2_valid     (block_valid[2]),
+    .block2_data      (block_data[2]),
+    .block3_valid     (block_valid[3]),
+    .block3_data      (block_data[3]),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_in_ready    (ring_in_ready),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data),
+    .ring_out_ready   (ring_out_ready),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_sel         (scan_sel),
+    .scan_in_slice    (scan_in_slice),
+    .scan_out_slice   (scan_out_slice),
+    .scan_in_ingress  (scan_in_ingress),
+    .scan_out_ingress (scan_out_ingress),
+    .scan_in_top      (scan_in_top),
+    .scan_out_top     (scan_out_top),
+    .bist_start       (bist_start),
+    .bist_done        (bist_done),
+    .bist_fail        (bist_fail)
+  );
+
+  // Models
+  ref_model model;
+  ref_egress egress;
+  ref_npu npu;
+  ref_random random;
+
+  string test_name;
+  bit trace_ring = 0;
+  int trace_client = 0;
+  int seed = 0;
+  int failures = 0;
+  int max_cycles = 0;
+  bit finished = 0;
+
+  // Core-side state
+  int cycle = 0;
+  bit judge = 0;
+  bit blocks_judged = 0;
+  bit count_bad_grants = 0;
+  int core_reset_edges = 0;
+  int core_release_cycle = 0;
+  bit credit_init_seen = 0;
+  int credit_init_rises = 0;
+  int credit_init_falls = 0;
+  int credit_init_rise_cycle = 0;
+  int credit_init_fall_cycle = 0;
+
+  // NPU controls
+  bit npu_on = 0;
+  bit npu_hold = 0;
+  bit generate_on [TOTAL_CLIENTS] = '{default: 0};
+  int generate_low [TOTAL_CLIENTS] = '{default: 0};
+  int generate_high [TOTAL_CLIENTS] = '{default: 0};
+  int generate_queue [TOTAL_CLIENTS] = '{default: 0};
+  bit generate_orphans [TOTAL_CLIENTS] = '{default: 0};
+  int cells_sent = 0;
+  int stall_buffer = 0;
+  int stall_client = 0;
+
+  // Sends on old credits after credit_init rises
+  bit old_credit_mode = 0;
+  bit old_credit_active = 0;
+  int old_credit_left = 0;
+  int old_credit_client = 0;
+  int old_credit_cells = 0;
+  int old_credit_late_cells = 0;
+
+  // One cell sent on the first cycle after bist_done rises
+  bit done_cell_armed = 0;
+  bit done_cell_sent = 0;
+  int done_cell_cycle = 0;
+  ref_cell done_cell;
+
+  // Shim controls and grant history
+  int grant_mode [SLICES] = '{default: 0};
+  int grant_list [SLICES][$];
+  int grant_slot [SLICES] = '{default: 0};
+  int unused_sweep [SLICES] = '{default: 0};
+  logic [LANES-1:0] history_valid [SLICES][HISTORY];
+  int history_client [SLICES][HISTORY][LANES];
+  bit history_judged [SLICES][HISTORY];
+  int history_phase [HISTORY] = '{default: 0};
+  bit history_window [HISTORY] = '{default: 0};
+
+  // Throughput window and coverage
+  int window_left = 0;
+  int window_cycles = 0;
+  int window_nonidle [SLICES] = '{default: 0};
+  bit cover_on = 0;
+  bit cover_terminate [8][PATTERN_CYCLES];
+
+  // Ring side
+  int ring_reset_edges = 0;
+  bit ring_judge = 0;
+  int ring_tag = 0;
+  int last_tag = 0;
+  int ring_outstanding = 0;
+  int ring_accepted = 0;
+  int ring_accept_cycle = 0;
+  int ring_response_cycle = 0;
+  int ring_reset_left = 0;
+  bit ring_out_hold = 0;
+  int abandoned_tag = 0;
+  logic [RING_W-1:0] requests[$];
+  logic [31:0] ring_data = 0;
+  bit ring_error = 0;
+  logic [RING_W-1:0] responses[$];
+
+  // Clocks
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
+    half_period = period_ns / 2.0;
+    // verilator lint_off ZERODLY
+    forever #(half_period) core_clk = ~core_clk;
+    // verilator lint_on ZERODLY
+  end
+
+  initial begin
+    #1.3;
+    forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_grant_bus
+    assign grant_client[s] = {grant_client_lane[s][1], grant_client_lane[s][0]};
+  end
+
+  // Failure reporting
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL cycle %0d (%0t): %s", cycle, $time, message);
+    if (failures >= MAX_FAILURES) begin
+      $display("BENCH FAIL too many failures, stopping");
+      finished = 1;
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // Core clock: credits, blocks, NPU and shim
+
+  function automatic bit two_grants(int phase);
+    return (PATTERN_BLOCKS * (phase + 1)) / PATTERN_CYCLES - (PATTERN_BLOCKS * phase) / PATTERN_CYCLES == 2;
+  endfunction
+
+  function automatic void check_core_unknowns();
+    if ($isunknown({scan_out_slice, scan_out_ingress, scan_out_top}))
+      fail($sformatf("unknown scan output: slice %b ingress %b top %b", scan_out_slice, scan_out_ingress,
+                     scan_out_top));
+    if ($isunknown({credit_valid, credit_buf, credit_init, bist_done, bist_fail}))
+      fail($sformatf("unknown control output: credit_valid %b credit_buf %b credit_init %b bist_done %b bist_fail %b",
+                     credit_valid, credit_buf, credit_init, bist_done, bist_fail));
+    if (credit_valid === 1'b1 && $isunknown({credit_client, credit_count}))
+      fail($sformatf("unknown credit message: client %b count %b", credit_client, credit_count));
+    for (int s = 0; s < SLICES; s++) begin
+      if ($isunknown(block_valid[s]))
+        fail($sformatf("block%0d_valid unknown: %b", s, block_valid[s]));
+      for (int l = 0; l < LANES; l++)
+        if (block_valid[s][l] === 1'b1 && $isunknown(block_data[s][BLOCK_W*l +: BLOCK_W]))
+          fail($sformatf("block%0d lane %0d data unknown: %h", s, l, block_data[s][BLOCK_W*l +: BLOCK_W]));
+    end
+  endfunction
+
+  function automatic void credit_init_rose();
+    credit_init_rises++;
+    credit_init_rise_cycle = cycle;
+    npu.void_credits();
+    npu.drop_queued();
+    model.clear_datapath();
+    egress.flush();
+    for (int c = 0; c < TOTAL_CLIENTS; c++)
+      npu.limit[c] = model.region_size[c];
+    if (old_credit_mode) begin
+      old_credit_active = 1;
+      old_credit_left = NPU_STOP_CYCLES - 1;
+    end
+  endfunction
+
+  function automatic void take_credits();
+    string message;
+    if (!core_up) return;
+    if (credit_init === 1'b1) begin
+      if (credit_valid === 1'b1 || credit_buf === 1'b1)
+        fail($sformatf("credit sent while credit_init is 1: credit_valid %b client %0d count %0d credit_buf %b",
+                       credit_valid, credit_client, credit_count, credit_buf));
+      return;
+    end
+    if (credit_valid === 1'b1) begin
+      message = npu.client_credit(int'(credit_client), int'(credit_count));
+      if (message != "") fail(message);
+    end
+    if (credit_buf === 1'b1) begin
+      message = npu.buffer_credit();
+      if (message != "") fail(message);
+    end
+  endfunction
+
+  function automatic void check_blocks();
+    logic [2:0] old;
+    int local_client;
+    block_t block;
+    string message;
+    old = 3'(cycle - GRANT_TO_BLOCK);
+    for (int s = 0; s < SLICES; s++) begin
+      if (!history_judged[s][old]) continue;
+      if (block_valid[s] !== history_valid[s][old]) begin
+        fail($sformatf("slice %0d: block_valid %b in cycle %0d, grant_valid was %b in cycle %0d",
+                       s, block_valid[s], cycle, history_valid[s][old], cycle - GRANT_TO_BLOCK));
+        continue;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (!history_valid[s][old][l]) continue;
+        block = block_data[s][BLOCK_W*l +: BLOCK_W];
+        local_client = history_client[s][old][l];
+        if (local_client >= CLIENTS) begin
+          if (count_bad_grants) model.bad_grant(s);
+          if (block !== idle_block())
+            fail($sformatf("slice %0d lane %0d: grant to unused client %0d gave %s %h, expected idle",
+                           s, l, local_client, block_name(block), block));
+          continue;
+        end
+        if (s * CLIENTS + local_client == trace_client)
+          note($sformatf("block for client %0d: %s %h", trace_client, block_name(block), block));
+        message = egress.check(s * CLIENTS + local_client, block);
+        if (message != "")
+          fail($sformatf("slice %0d lane %0d, grant in cycle %0d: %s", s, l, cycle - GRANT_TO_BLOCK, message));
+        if (history_window[old] && block !== idle_block()) window_nonidle[s]++;
+        if (cover_on && block[1:0] == 2'b10 && block !== idle_block() && block !== start_block()
+            && block !== error_block())
+          for (int k = 0; k < 8; k++)
+            if (block[9:2] == terminate_type(k)) cover_terminate[k][history_phase[old]] = 1;
+      end
+    end
+  endfunction
+
+  function automatic void record_grants();
+    logic [2:0] slot;
+    slot = 3'(cycle);
+    history_phase[slot] = cycle % PATTERN_CYCLES;
+    history_window[slot] = 0;
+    if (window_left > 0 && (window_cycles > 0 || history_phase[slot] == 0)) begin
+      history_window[slot] = 1;
+      window_cycles++;
+      window_left--;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      history_valid[s][slot] = grant_valid[s];
+      history_judged[s][slot] = blocks_judged;
+      for (int l = 0; l < LANES; l++)
+        history_client[s][slot][l] = int'(grant_client[s][CLIENT_W*l +: CLIENT_W]);
+    end
+  endfunction
+
+  // Grants for the cycle that starts now
+  function automatic void drive_grants();
+    int phase;
+    int next_phase;
+    logic [LANES-1:0] valid;
+    int client [LANES];
+    next_phase = (cycle + 1) % PATTERN_CYCLES;
+    phase = next_phase;
+    for (int s = 0; s < SLICES; s++) begin
+      valid = '0;
+      client[0] = 0;
+      client[1] = 0;
+      if (blocks_judged && grant_list[s].size() != 0) begin
+        case (grant_mode[s])
+          GRANT_CALENDAR, GRANT_SINGLE: begin
+            if (two_grants(phase)) valid = 2'b11;
+            else valid = (phase % 2 == 0) ? 2'b01 : 2'b10;
+            for (int l = 0; l < LANES; l++)
+              if (valid[l]) begin
+                if (grant_mode[s] == GRANT_SINGLE) client[l] = grant_list[s][0];
+                else client[l] = grant_list[s][grant_slot[s] % grant_list[s].size()];
+                grant_slot[s]++;
+              end
+          end
+          GRANT_BOTH: begin
+            valid = 2'b11;
+            client[0] = grant_list[s][0];
+            client[1] = grant_list[s][1 % grant_list[s].size()];
+          end
+          default: ;
+        endcase
+      end
+      if (blocks_judged && grant_mode[s] == GRANT_UNUSED) begin
+        valid = 2'b11;
+        for (int l = 0; l < LANES; l++)
+          client[l] = CLIENTS + (unused_sweep[s] + l) % ((1 << CLIENT_W) - CLIENTS);
+        unused_sweep[s]++;
+      end
+      grant_valid[s] <= valid;
+      for (int l = 0; l < LANES; l++)
+        grant_client_lane[s][l] <= 4'(client[l]);
+    end
+  endfunction
+
+  function automatic void generate_traffic();
+    ref_cell item;
+    for (int c = 0; c < TOTAL_CLIENTS; c++) begin
+      if (!generate_on[c] || npu.queued[c].size() != 0) continue;
+      if (generate_orphans[c]) begin
+        item = new(generate_queue[c], c, 0, 1, random.range(1, CELL_BYTES));
+        item.fill(random);
+        npu.add_cell(item);
+      end else begin
+        npu.add_packet(c, generate_queue[c], random.range(generate_low[c], generate_high[c]), random);
+      end
+    end
+  endfunction
+
+  function automatic void drive_cell(ref_cell item);
+    if (item.client == trace_client)
+      note($sformatf("cell for client %0d: queue %0d sop %0d eop %0d bytes %0d first data %h", item.client,
+                     item.queue, item.sop, item.eop, item.bytes, 64'(item.data_bits())));
+    cell_valid <= 1'b1;
+    cell_header <= item.header();
+    cell_data <= item.data_bits();
+    cells_sent++;
+  endfunction
+
+  function automatic ref_cell single_cell_packet(int c);
+    ref_cell item;
+    item = new(c, c, 1, 1, random.range(1, CELL_BYTES));
+    item.fill(random);
+    return item;
+  endfunction
+
+  function automatic void drive_npu();
+    ref_cell item;
+    fate_t fate;
+    cell_valid <= 1'b0;
+    cell_header <= '0;
+
+    // The cell sent after bist_done is judged by the cycle it reached the pins in
+    if (done_cell_armed && bist_done === 1'b1) begin
+      done_cell_armed = 0;
+      done_cell_sent = 1;
+      done_cell_cycle = cycle + 1;
+      drive_cell(done_cell);
+      return;
+    end
+
+    if (old_credit_active) begin
+      item = single_cell_packet(old_credit_client);
+      old_credit_client = (old_credit_client + 1) % TOTAL_CLIENTS;
+      drive_cell(item);
+      void'(model.take_cell(item, 1));
+      old_credit_cells++;
+      if (core_up && cycle - core_release_cycle >= 12) old_credit_late_cells++;
+      old_credit_left--;
+      if (old_credit_left == 0) old_credit_active = 0;
+      return;
+    end
+
+    if (!npu_on || npu_hold || credit_init_seen || !core_up) return;
+    generate_traffic();
+    item = npu.pick();
+    if (item == null) begin
+      if (npu.buffer_credits == 0) stall_buffer++;
+      else if (npu.queued_cells() != 0) stall_client++;
+      return;
+    end
+    drive_cell(item);
+    fate = model.take_cell(item, 0);
+    if (fate == FATE_INIT) fail("model took a cell as sent during initialization");
+  endfunction
+
+  function automatic void core_edge();
+    cycle++;
+    if (max_cycles != 0 && cycle > max_cycles) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
+      finished = 1;
+      $finish;
+    end
+
+    if (!core_up) core_reset_edges++;
+    else core_reset_edges = 0;
+
+    if (judge) begin
+      check_core_unknowns();
+      if (!core_up && core_reset_edges >= 2 && credit_init !== 1'b1)
+        fail($sformatf("credit_init is %b in core reset, %0d edges after assertion", credit_init, core_reset_edges));
+    end
+
+    if (judge && credit_init === 1'b1 && !credit_init_seen) credit_init_rose();
+    if (judge && credit_init === 1'b0 && credit_init_seen) begin
+      credit_init_falls++;
+      credit_init_fall_cycle = cycle;
+    end
+    if (judge) credit_init_seen = (credit_init === 1'b1);
+
+    if (judge) take_credits();
+
+    // Blocks of the cycle in which the reset pin fell are not judged, since the model was already cleared
+    if (!core_up) begin
+      for (int s = 0; s < SLICES; s++)
+        for (int h = 0; h < HISTORY; h++)
+          history_judged[s][h] = 0;
+    end
+
+    record_grants();
+    if (judge) check_blocks();
+
+    drive_npu();
+    drive_grants();
+  endfunction
+
+  always @(posedge core_clk) if (!finished) core_edge();
+
+  // Ring clock: master and response monitor
+
+  function automatic void ring_edge();
+    bit release_now;
+    release_now = 0;
+    if (!ring_up) ring_reset_edges++;
+    else ring_reset_edges = 0;
+
+    if (ring_judge) begin
+      if ($isunknown({ring_in_ready, ring_out_valid}))
+        fail($sformatf("unknown ring output: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
+      if (ring_out_valid === 1'b1 && $isunknown(ring_out_data))
+        fail($sformatf("unknown ring_out_data %h", ring_out_data));
+      if (!ring_up && ring_reset_edges >= 2 && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0))
+        fail($sformatf("ring in reset: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
+      if (ring_up && ring_out_valid === 1'b1 && ring_out_ready === 1'b1) begin
+        if (abandoned_tag >= 0 && int'(ring_out_data[63:56]) == abandoned_tag)
+          fail($sformatf("response %h answers a request from before the ring reset", ring_out_data));
+        else if (ring_outstanding == 0)
+          fail($sformatf("response %h with no request outstanding", ring_out_data));
+        else begin
+          responses.push_back(ring_out_data);
+          ring_outstanding--;
+          ring_response_cycle = cycle;
+        end
+      end
+    end
+
+    // Handshake of the request driven in the cycle that just ended
+    if (ring_in_valid === 1'b1 && ring_up && ring_in_ready === 1'b1) begin
+      void'(requests.pop_front());
+      ring_outstanding++;
+      ring_accepted++;
+      ring_accept_cycle = cycle;
+      ring_in_valid <= 1'b0;
+    end
+
+    // Ring reset requested by the sequence
+    if (ring_reset_left > 0) begin
+      if (ring_up) begin
+        ring_rst_n <= 1'b0;
+        ring_up = 0;
+        if (ring_outstanding != 0) abandoned_tag = last_tag;
+        ring_outstanding = 0;
+        responses.delete();
+        ring_in_valid <= 1'b0;
+      end
+      ring_reset_left--;
+      if (ring_reset_left == 0) begin
+        ring_rst_n <= 1'b1;
+        ring_up = 1;
+        release_now = 1;
+      end
+    end
+
+    // A queued request goes out at once, also in the first cycle after a ring reset
+    if (ring_reset_left == 0 && (ring_up || release_now) && requests.size() != 0
+        && !(ring_in_valid === 1'b1 && ring_in_ready !== 1'b1)) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= requests[0];
+      last_tag = int'(requests[0][63:56]);
+    end
+    ring_out_ready <= !ring_out_hold;
+  endfunction
+
+  always @(posedge ring_clk) if (!finished) ring_edge();
+
+  // Ring master
+
+  task automatic ring_request(input bit write, input int node, input int offset, input logic [31:0] wdata,
+                              output int tag);
+    int accepted;
+    tag = ring_tag;
+    ring_tag = (ring_tag + 1) % 256;
+    accepted = ring_accepted;
+    requests.push_back({8'(tag), 7'b0, write, 16'(node * 4096 + offset), wdata});
+    if (trace_ring) note($sformatf("ring request %h", requests[requests.size() - 1]));
+    while (ring_accepted == accepted) @(posedge ring_clk);
+  endtask
+
+  task automatic ring_response(input int tag, input bit write, input int node, input int offset);
+    logic [RING_W-1:0] response;
+    int waited;
+    waited = 0;
+    while (responses.size() == 0) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > RING_TIMEOUT) begin
+        fail($sformatf("no ring response to tag %0d (node %0d offset %h) after %0d ring cycles",
+                       tag, node, offset, RING_TIMEOUT));
+        ring_outstanding = 0;
+        ring_data = 'x;
+        ring_error = 1;
+        return;
+      end
+    end
+    response = responses.pop_front();
+    if (trace_ring) note($sformatf("ring response %h", response));
+    ring_data = response[31:0];
+    ring_error = response[49];
+    if (int'(response[63:56]) != tag || int'(response[47:44]) != node || int'(response[43:32]) != offset
+        || response[48] != write)
+      fail($sformatf("ring response %h does not match request tag %0d node %0d offset %h write %0d",
+                     response, tag, node, offset, write));
+    if (response[55:50] != 0)
+      fail($sformatf("ring response %h has reserved bits set", response));
+    if (write && !ring_error && ring_data != 0)
+      fail($sformatf("write response %h carries data", response));
+  endtask
+
+  // Leaves the answer in ring_data and ring_error
+  task automatic register_access(input bit write, input int node, input int offset, input logic [31:0] wdata);
+    int tag;
+    ring_request(write, node, offset, wdata, tag);
+    ring_response(tag, write, node, offset);
+  endtask
+
+  task automatic register_write(input int node, input int offset, input logic [31:0] data);
+    register_access(1, node, offset, data);
+    if (ring_error) fail($sformatf("write to node %0d offset %h answered with error", node, offset));
+  endtask
+
+  task automatic register_read(input int node, input int offset, output logic [31:0] data);
+    register_access(0, node, offset, '0);
+    data = ring_data;
+    if (ring_error) fail($sformatf("read of node %0d offset %h answered with error", node, offset));
+  endtask
+
+  task automatic register_expect(input int node, input int offset, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    register_read(node, offset, data);
+    if (data !== want) fail($sformatf("%s (node %0d offset %h) reads %0d (%h), expected %0d", what, node, offset,
+                                      data, data, want));
+  endtask
+
+  // Holds ring_rst_n low for some ring cycles; a queued request goes out in the first cycle after
+  task automatic ring_reset(input int edges);
+    ring_reset_left = edges;
+    while (ring_reset_left != 0) @(posedge ring_clk);
+  endtask
+
+  // A write that may meet a core still coming out of reset, which answers with an error
+  task automatic map_write(input int queue, input logic [31:0] entry);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      register_access(1, NODE_INGRESS, queue, entry);
+      if (!ring_error) begin
+        model.map[queue] = entry;
+        return;
+      end
+      if (cycle - core_release_cycle > 2000) begin
+        fail($sformatf("map write of queue %0d answered with error", queue));
+        return;
+      end
+    end
+    fail($sformatf("map write of queue %0d still refused after 8 attempts", queue));
+  endtask
+
+  task automatic program_map();
+    for (int c = 0; c < TOTAL_CLIENTS; c++)
+      map_write(c, map_entry(c));
+  endtask
+
+  // Resets and initialization
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic core_reset_assert();
+    core_rst_n = 1'b0;
+    core_up = 0;
+    npu_hold = 1;
+    blocks_judged = 0;
+    model.core_reset();
+    egress.flush();
+    npu.drop_queued();
+    for (int c = 0; c < TOTAL_CLIENTS; c++)
+      npu.limit[c] = model.region_size[c];
+  endtask
+
+  task automatic core_reset_release();
+    core_rst_n = 1'b1;
+    core_up = 1;
+    core_release_cycle = cycle;
+  endtask
+
+  // credit_init falls CREDIT_INIT_CYCLES after the event, then the full credits arrive
+  task automatic wait_initialized(input int start_cycle, input string what);
+    int waited;
+    waited = 0;
+    while (credit_init_seen || credit_init_falls == 0 || credit_init_fall_cycle <= start_cycle) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 40000) begin
+        fail($sformatf("credit_init still 1 after %s", what));
+        return;
+      end
+    end
+    if (credit_init_fall_cycle - start_cycle < CREDIT_INIT_CYCLES)
+      fail($sformatf("credit_init fell %0d cycles after %s, expected at least %0d",
+                     credit_init_fall_cycle - start_cycle, what, CREDIT_INIT_CYCLES));
+    waited = 0;
+    while (!npu.full_credits()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > FULL_CREDIT_CYCLES) begin
+        fail($sformatf("full credits not returned %0d cycles after credit_init fell (%s): buffer %0d",
+                       FULL_CREDIT_CYCLES, what, npu.buffer_credits));
+        for (int c = 0; c < TOTAL_CLIENTS; c++)
+          if (npu.credits[c] != npu.limit[c])
+            note($sformatf("client %0d holds %0d of %0d credits", c, npu.credits[c], npu.limit[c]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    core_up = 0;
+    npu_hold = 1;
+    blocks_judged = 0;
+    ring_reset_left = 8;
+    repeat (4) @(posedge ring_clk);
+    judge = 1;
+    ring_judge = 1;
+    while (ring_reset_left != 0) @(posedge ring_clk);
+    @(negedge core_clk);
+    core_reset_release();
+  endtask
+
+  // After reset release: map programmed, grants running, credits full
+  task automatic start_bridge();
+    int released;
+    released = core_release_cycle;
+    fork
+      begin
+        wait_cycles(16);
+        blocks_judged = 1;
+      end
+    join_none
+    register_access(0, NODE_TOP, TOP_ID, '0);
+    if (!ring_error && ring_data !== ID_VALUE) fail($sformatf("ID register reads %h", ring_data));
+    program_map();
+    wait_initialized(released, "core reset");
+    if (credit_init_fall_cycle - released > CREDIT_INIT_CYCLES + INIT_SLACK)
+      fail($sformatf("credit_init fell %0d cycles after the core reset ended", credit_init_fall_cycle - released));
+    npu_hold = 0;
+  endtask
+
+  // Traffic and grant setup
+
+  task automatic calendar_all();
+    for (int s = 0; s < SLICES; s++) begin
+      grant_mode[s] = GRANT_CALENDAR;
+      grant_list[s].delete();
+      for (int l = 0; l < CLIENTS; l++)
+        grant_list[s].push_back(l);
+    end
+  endtask
+
+  task automatic traffic(input int c, input int low, input int high);
+    generate_on[c] = 1;
+    generate_low[c] = low;
+    generate_high[c] = high;
+    generate_queue[c] = c;
+    generate_orphans[c] = 0;
+  endtask
+
+  task automatic traffic_all(input int low, input int high);
+    for (int c = 0; c < TOTAL_CLIENTS; c++)
+      traffic(c, low, high);
+  endtask
+
+  task automatic traffic_stop();
+    for (int c = 0; c < TOTAL_CLIENTS; c++)
+      generate_on[c] = 0;
+  endtask
+
+  // NPU stops, every stored packet leaves, every credit comes back
+  task automatic drain(input string what);
+    int waited;
+    traffic_stop();
+    waited = 0;
+    while (npu.queued_cells() != 0 || !egress.drained()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 30000) begin
+        fail($sformatf("%s: not drained, %0d cells queued at the NPU, %0d packets stored", what,
+                       npu.queued_cells(), model.stored_packets()));
+        for (int c = 0; c < TOTAL_CLIENTS; c++)
+          if (model.expected[c].size() != 0 || egress.in_packet[c])
+            note($sformatf("client %0d: %0d packets waiting, in packet %0d, %0d credits",
+                           c, model.expected[c].size(), egress.in_packet[c], npu.credits[c]));
+        return;
+      end
+    end
+    if (model.any_open()) fail($sformatf("%s: a packet is still open in the model", what));
+    waited = 0;
+    while (!npu.full_credits() && waited < FULL_CREDIT_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(50);
+    check_full_credits(what);
+  endtask
+
+  function automatic void check_full_credits(string what);
+    if (npu.buffer_credits != EB_DEPTH)
+      fail($sformatf("%s: NPU holds %0d elastic-buffer credits, expected %0d", what, npu.buffer_credits, EB_DEPTH));
+    for (int c = 0; c < TOTAL_CLIENTS; c++)
+      if (npu.credits[c] != npu.limit[c])
+        fail($sformatf("%s: client %0d holds %0d credits, region is %0d cells", what, c, npu.credits[c],
+                       npu.limit[c]));
+  endfunction
+
+  task automatic check_counters(input string what);
+    int ingress [3];
+    int slice [5];
+    string names [5];
+    ingress = '{INGRESS_DROP_MISMATCH, INGRESS_DROP_OVERFLOW, INGRESS_FORWARDED};
+    slice = '{SLICE_DROP_FULL, SLICE_DROP_ORPHAN, SLICE_DISCARD_OVERSIZE, SLICE_GRANT_BAD, SLICE_ERROR_PACKETS};
+    names = '{"DROP_FULL", "DROP_ORPHAN", "DISCARD_OVERSIZE", "GRANT_BAD", "ERROR_PACKETS"};
+    for (int k = 0; k < 3; k++)
+      register_expect(NODE_INGRESS, ingress[k], model.counter(NODE_INGRESS, ingress[k]),
+                      $sformatf("%s ingress counter %h", what, ingress[k]));
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 5; k++)
+        register_expect(CFG_NODE_SLICE0 + s, slice[k], model.counter(CFG_NODE_SLICE0 + s, slice[k]),
+                        $sformatf("%s slice %0d %s", what, s, names[k]));
+  endtask
+
+  // Throughput over whole calendar patterns
+  task automatic measure(input int patterns, output real gbps_total, output real gbps_slice [SLICES]);
+    real elapsed;
+    for (int s = 0; s < SLICES; s++)
+      window_nonidle[s] = 0;
+    window_cycles = 0;
+    window_left = patterns * PATTERN_CYCLES;
+    while (window_left > 0) @(posedge core_clk);
+    wait_cycles(GRANT_TO_BLOCK + 2);
+    elapsed = window_cycles * period_ns;
+    gbps_total = 0.0;
+    for (int s = 0; s < SLICES; s++) begin
+      gbps_slice[s] = window_nonidle[s] * 64.0 / elapsed;
+      gbps_total += gbps_slice[s];
+    end
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    real total;
+    real per_slice [SLICES];
+    start_bridge();
+    calendar_all();
+    for (int c = 0; c < TOTAL_CLIENTS; c++)
+      traffic(c, 64, 1024);
+    for (int c = 0; c < TOTAL_CLIENTS; c += 3)
+      traffic(c, 64, 200);
+    npu_on = 1;
+    wait_cycles(1500);
+    measure(240, total, per_slice);
+    $display("FIGURE egress_gbps %0.2f", total);
+    for (int s = 0; s < SLICES; s++)
+      note($sformatf("slice %0d: %0.2f Gb/s", s, per_slice[s]));
+    if (total < 392.0) fail($sformatf("egress %0.2f Gb/s, target at least 392", total));
+    drain("workload");
+    check_counters("workload");
+  endtask
+
+  // One 100G client per slice owns all but one cell per other client, then every remainder at every phase
+  task automatic run_single();
+    real total;
+    real per_slice [SLICES];
+    int big;
+    int missing;
+    int started;
+    start_bridge();
+    big = SLOTS - (CLIENTS - 1);
+    for (int s = 0; s < SLICES; s++) begin
+      register_write(CFG_NODE_SLICE0 + s, SLICE_SIZE + 0, big);
+      model.size_register[s * CLIENTS] = big;
+      for (int l = 1; l < CLIENTS; l++) begin
+        register_write(CFG_NODE_SLICE0 + s, SLICE_BASE + l, big + l - 1);
+        register_write(CFG_NODE_SLICE0 + s, SLICE_SIZE + l, 1);
+        model.size_register[s * CLIENTS + l] = 1;
+      end
+    end
+    register_expect(CFG_NODE_SLICE0 + 3, SLICE_SIZE + 0, big, "size of client 0");
+    register_expect(CFG_NODE_SLICE0 + 3, SLICE_BASE + 1, big, "base of client 1");
+
+    // Re-initialization loads the regions and keeps the map
+    started = credit_init_rises;
+    register_write(NODE_TOP, TOP_CONTROL, 32'h2);
+    wait_cycles(64);
+    if (credit_init_rises != started + 1) fail("re-initialization did not raise credit_init");
+    wait_initialized(credit_init_rise_cycle, "re-initialization");
+
+    for (int s = 0; s < SLICES; s++) begin
+      grant_mode[s] = GRANT_SINGLE;
+      grant_list[s].delete();
+      grant_list[s].push_back(0);
+      traffic(s * CLIENTS, 2000, 2000);
+    end
+    npu_on = 1;
+    wait_cycles(1800);
+    measure(100, total, per_slice);
+    $display("FIGURE single_client_gbps %0.2f", total / SLICES);
+    for (int s = 0; s < SLICES; s++) begin
+      note($sformatf("slice %0d client 0: %0.2f Gb/s", s, per_slice[s]));
+      if (per_slice[s] < 100.0) fail($sformatf("slice %0d single client %0.2f Gb/s, target at least 100", s,
+                                               per_slice[s]));
+    end
+
+    // Both lanes on one client, every length remainder over every phase of the pattern
+    for (int s = 0; s < SLICES; s++)
+      traffic(s * CLIENTS, 64, 200);
+    wait_cycles(200);
+    cover_on = 1;
+    for (int round = 0; round < 20; round++) begin
+      wait_cycles(500);
+      missing = 0;
+      for (int k = 0; k < 8; k++)
+        for (int p = 0; p < PATTERN_CYCLES; p++)
+          if (!cover_terminate[k][p]) missing++;
+      if (missing == 0) break;
+    end
+    cover_on = 0;
+    $display("FIGURE terminate_phase_cases_missing %0d", missing);
+    if (missing != 0) fail($sformatf("%0d remainder and phase cases of the terminate block never seen", missing));
+    drain("single client");
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] status;
+    int tag;
+    int start_cycle;
+    int rises;
+    int client;
+    logic [31:0] drop_init;
+    logic [31:0] drop_mismatch;
+    start_bridge();
+    calendar_all();
+
+    // Refused while cells are stored
+    client = CLIENTS + 2;
+    grant_list[1].delete();
+    grant_list[1].push_back(0);
+    traffic(client, 100, 300);
+    npu_on = 1;
+    wait_cycles(40);
+    generate_on[client] = 0;
+    wait_cycles(200);
+    if (model.expected[client].size() == 0) fail("no packet stored before the refused BIST start");
+    rises = credit_init_rises;
+    @(negedge core_clk);
+    bist_start = 1'b1;
+    wait_cycles(40);
+    @(negedge core_clk);
+    bist_start = 1'b0;
+    wait_cycles(100);
+    register_read(NODE_TOP, TOP_STATUS, status);
+    if (status[3] !== 1'b1 || status[0] !== 1'b0 || status[4] !== 1'b0)
+      fail($sformatf("BIST start with stored cells: STATUS %h, expected refused and not busy", status));
+    if (credit_init_rises != rises) fail("refused BIST start raised credit_init");
+    if (bist_done !== 1'b0) fail("bist_done set by a refused start");
+    calendar_all();
+    drain("refused BIST");
+
+    // Accepted run from a ring write
+    register_write(NODE_INGRESS, INGRESS_DROP_INIT, 0);
+    register_write(NODE_INGRESS, INGRESS_DROP_MISMATCH, 0);
+    npu_on = 0;
+    done_cell = single_cell_packet(5);
+    done_cell_armed = 1;
+    npu.spare_open = 1;
+    npu.spare_client = done_cell.client;
+    ring_request(1, NODE_TOP, TOP_CONTROL, 32'h1, tag);
+    start_cycle = ring_accept_cycle;
+    ring_response(tag, 1, NODE_TOP, TOP_CONTROL);
+    if (ring_error) fail("BIST start write answered with error");
+    status = 0;
+    while (status[1] !== 1'b1) begin
+      register_read(NODE_TOP, TOP_STATUS, status);
+      if (cycle - start_cycle > 40000) begin
+        fail($sformatf("BIST not done after %0d cycles, STATUS %h", cycle - start_cycle, status));
+        break;
+      end
+    end
+    $display("FIGURE bist_cycles %0d", ring_response_cycle - start_cycle);
+    if (ring_response_cycle - start_cycle >= 20000)
+      fail($sformatf("BIST took %0d cycles, limit 20000", ring_response_cycle - start_cycle));
+    if (status[2] !== 1'b0 || status[3] !== 1'b0 || status[0] !== 1'b0)
+      fail($sformatf("STATUS after BIST %h, expected done without fail or refusal", status));
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+      fail($sformatf("pins after BIST: bist_done %b bist_fail %b", bist_done, bist_fail));
+    if (credit_init_rises != rises + 1) fail("BIST run did not raise credit_init exactly once");
+    model.sweep_map();
+
+    // The map is swept, so the cell sent after done is either an initialization drop or an invalid queue
+    wait_initialized(credit_init_rise_cycle, "BIST");
+    if (!done_cell_sent) fail("no cell was sent after bist_done");
+    wait_cycles(100);
+    register_read(NODE_INGRESS, INGRESS_DROP_INIT, drop_init);
+    register_read(NODE_INGRESS, INGRESS_DROP_MISMATCH, drop_mismatch);
+    note($sformatf("cell after done reached the pins in cycle %0d, credit_init fell in cycle %0d: DROP_INIT %0d DROP_MISMATCH %0d",
+                   done_cell_cycle, credit_init_fall_cycle, drop_init, drop_mismatch));
+    if (drop_init == 1 && drop_mismatch == 0) begin
+      if (done_cell_cycle > credit_init_fall_cycle + 8)
+        fail("cell sent well after credit_init fell was counted as an initialization drop");
+    end else if (drop_init == 0 && drop_mismatch == 1) begin
+      if (done_cell_cycle <= credit_init_fall_cycle - 1)
+        fail("cell sent while credit_init was 1 was refunded");
+      npu.credits[done_cell.client]--;
+      npu.buffer_credits--;
+    end else begin
+      fail($sformatf("cell after BIST done: DROP_INIT %0d DROP_MISMATCH %0d, expected exactly one drop", drop_init,
+                     drop_mismatch));
+    end
+    done_cell_sent = 0;
+    npu.spare_open = 0;
+    wait_cycles(100);
+    check_full_credits("after BIST");
+
+    // Traffic again after the map is written
+    program_map();
+    traffic_all(64, 600);
+    npu_on = 1;
+    wait_cycles(2000);
+    drain("after BIST");
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+    int tag;
+    start_bridge();
+    calendar_all();
+    traffic_all(64, 1024);
+    npu_on = 1;
+    wait_cycles(1500);
+
+    // Short reset in mid-traffic, the NPU keeps sending on old credits
+    old_credit_mode = 1;
+    old_credit_cells = 0;
+    old_credit_late_cells = 0;
+    @(negedge core_clk);
+    core_reset_assert();
+    wait_cycles(8);
+    @(negedge core_clk);
+    core_reset_release();
+    @(posedge ring_clk);
+    register_access(0, NODE_TOP, TOP_ID, '0);
+    if (!ring_error && ring_data !== ID_VALUE)
+      fail($sformatf("first access after the core reset read ID %h", ring_data));
+    note($sformatf("access in the first ring cycle after the core reset: error %0d", ring_error));
+    blocks_judged = 1;
+    program_map();
+    wait_initialized(core_release_cycle, "core reset");
+    old_credit_mode = 0;
+    npu_hold = 0;
+    note($sformatf("%0d cells on old credits, %0d of them 12 cycles or more after release", old_credit_cells,
+                   old_credit_late_cells));
+    if (old_credit_late_cells == 0) fail("no cell was sent on old credits after the reset ended");
+    register_read(NODE_INGRESS, INGRESS_DROP_INIT, data);
+    if (data < old_credit_late_cells || data > old_credit_cells)
+      fail($sformatf("DROP_INIT %0d after the core reset, cells sent on old credits %0d (late %0d)", data,
+                     old_credit_cells, old_credit_late_cells));
+    register_write(NODE_INGRESS, INGRESS_DROP_INIT, 0);
+    model.drop_init = 0;
+    wait_cycles(1500);
+
+    // Reset while a ring read is in the core chain
+    ring_request(0, CFG_NODE_SLICE0 + 3, SLICE_SIZE + 1, '0, tag);
+    @(posedge ring_clk);
+    @(negedge core_clk);
+    core_reset_assert();
+    ring_response(tag, 0, CFG_NODE_SLICE0 + 3, SLICE_SIZE + 1);
+    if (!ring_error) fail("read in flight at a core reset was answered without error");
+    wait_cycles(40);
+    core_reset_release();
+    @(posedge ring_clk);
+    register_access(0, NODE_TOP, TOP_ID, '0);
+    if (!ring_error && ring_data !== ID_VALUE)
+      fail($sformatf("first access after the second core reset read ID %h", ring_data));
+    note($sformatf("access in the first ring cycle after the second core reset: error %0d", ring_error));
+    blocks_judged = 1;
+    program_map();
+    wait_initialized(core_release_cycle, "core reset");
+    npu_hold = 0;
+    wait_cycles(1500);
+    drain("core reset");
+    check_counters("core reset");
+  endtask
+
+  task automatic run_ring_reset();
+    logic [31:0] data;
+    logic [31:0] again;
+    logic [31:0] entry;
+    int tag;
+    int queue;
+    start_bridge();
+    calendar_all();
+    traffic_all(64, 800);
+    npu_on = 1;
+    wait_cycles(800);
+
+    // Ring reset during a map write, then a read of the same entry in the first cycle after
+    queue = 100;
+    entry = map_entry(7) | 32'h0001_2300;
+    ring_request(1, NODE_INGRESS, queue, entry, tag);
+    @(posedge ring_clk);
+    ring_reset_left = 4;
+    ring_request(0, NODE_INGRESS, queue, '0, tag);
+    ring_response(tag, 0, NODE_INGRESS, queue);
+    data = ring_data;
+    if (ring_error) fail("read after a ring reset answered with error");
+    if (data !== 0 && data !== entry)
+      fail($sformatf("map entry %0d reads %h after a ring reset during its write, expected 0 or %h", queue, data,
+                     entry));
+    register_read(NODE_INGRESS, queue, again);
+    if (again !== data) fail($sformatf("map entry %0d changed from %h to %h after the ring reset", queue, data, again));
+    model.map[queue] = again;
+
+    // Ring reset with a response waiting at the ring port
+    ring_out_hold = 1;
+    ring_request(0, NODE_TOP, TOP_ID, '0, tag);
+    begin
+      int waited;
+      waited = 0;
+      while (ring_out_valid !== 1'b1 && waited < RING_TIMEOUT) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      if (ring_out_valid !== 1'b1) fail("no response offered while ring_out_ready was 0");
+    end
+    ring_reset_left = 3;
+    ring_out_hold = 0;
+    ring_request(0, NODE_INGRESS, queue, '0, tag);
+    ring_response(tag, 0, NODE_INGRESS, queue);
+    if (ring_error || ring_data !== again)
+      fail($sformatf("read after a ring reset returned %h error %0d, expected %h", ring_data, ring_error,
+                     again));
+
+    // Ring reset with nothing outstanding
+    wait_cycles(300);
+    ring_reset_left = 3;
+    ring_request(0, NODE_TOP, TOP_ID, '0, tag);
+    ring_response(tag, 0, NODE_TOP, TOP_ID);
+    if (ring_error || ring_data !== ID_VALUE)
+      fail($sformatf("ID read after a ring reset returned %h error %0d", ring_data, ring_error));
+    abandoned_tag = -1;
+
+    wait_cycles(800);
+    drain("ring reset");
+    check_counters("ring reset");
+  endtask
+
+  // Directed errors, each on its own client, with traffic on the others
+  task automatic run_errors();
+    ref_cell item;
+    int oversize;
+    int splice;
+    int lost_middle;
+    int lost_start;
+    int full;
+    int extra_queue;
+    start_bridge();
+    oversize = 1;
+    splice = 2;
+    lost_middle = 3;
+    lost_start = 4;
+    full = CLIENTS + 1;
+    extra_queue = 64 + splice;
+    map_write(extra_queue, map_entry(splice));
+
+    calendar_all();
+    grant_list[1].delete();
+    for (int l = 0; l < CLIENTS; l++)
+      if (CLIENTS + l != full) grant_list[1].push_back(l);
+    grant_mode[3] = GRANT_BOTH;
+    grant_list[3].delete();
+    grant_list[3].push_back(0);
+    grant_list[3].push_back(1);
+
+    // Background traffic
+    for (int c = 0; c < 3 * CLIENTS; c++)
+      if (c != oversize && c != splice && c != lost_middle && c != lost_start && c != full)
+        traffic(c, 64, 700);
+    traffic(3 * CLIENTS, 64, 64);
+    traffic(3 * CLIENTS + 1, 64, 64);
+    traffic(3 * CLIENTS + 2, 0, 0);
+    generate_orphans[3 * CLIENTS + 2] = 1;
+    count_bad_grants = 1;
+
+    // DR-01: one cell over the region, then a short packet
+    npu.add_packet(oversize, oversize, (REGION_DEFAULT + 1) * CELL_BYTES - 10, random);
+    npu.add_packet(oversize, oversize, 40, random);
+    npu.add_packet(oversize, oversize, 300, random);
+
+    // DR-03: two queues of one client interleaved
+    for (int k = 0; k < 4; k++) begin
+      item = new((k % 2 == 0) ? splice : extra_queue, splice, k < 2, k >= 2, (k >= 2) ? 30 + 10 * k : CELL_BYTES);
+      item.fill(random);
+      npu.add_cell(item);
+    end
+    npu.add_packet(splice, splice, 250, random);
+
+    // DR-08: invalid queue in the middle, mismatched start, whole mismatched and invalid packets
+    npu.add_packet(lost_middle, lost_middle, 5 * CELL_BYTES - 3, random);
+    npu.queued[lost_middle][2].queue = 8'd250;
+    npu.add_packet(lost_middle, lost_middle, 130, random);
+    npu.add_packet(lost_start, lost_start, 4 * CELL_BYTES, random);
+    npu.queued[lost_start][0].queue = 8'd5;
+    npu.add_packet(lost_start, lost_start, 70, random);
+    npu.add_packet(lost_start, 6, 50, random);
+    npu.add_packet(lost_start, 251, 50, random);
+    npu.add_packet(lost_start, lost_start, 190, random);
+
+    // Fill the region of a client that is not granted
+    for (int cells = 0; cells < REGION_DEFAULT; cells += 10)
+      npu.add_packet(full, full, ((REGION_DEFAULT - cells < 10) ? REGION_DEFAULT - cells : 10) * CELL_BYTES - 1,
+                     random);
+
+    npu_on = 1;
+    for (int waited = 0; waited < 5000 && npu.queued[full].size() != 0; waited++)
+      wait_cycles(1);
+    wait_cycles(100);
+    if (npu.credits[full] != 0 || npu.queued[full].size() != 0)
+      fail($sformatf("region of client %0d not filled: %0d credits, %0d cells queued", full, npu.credits[full],
+                     npu.queued[full].size()));
+    item = single_cell_packet(full);
+    item.no_credit = 1;
+    npu.add_cell(item);
+
+    // DR-15: every unused client number on both lanes
+    grant_mode[2] = GRANT_UNUSED;
+    wait_cycles(2 * ((1 << CLIENT_W) - CLIENTS) + 4);
+    grant_mode[2] = GRANT_CALENDAR;
+
+    wait_cycles(400);
+    grant_list[1].push_back(1);
+    npu.add_packet(full, full, 500, random);
+    wait_cycles(3000);
+    drain("errors");
+    count_bad_grants = 0;
+    check_counters("errors");
+    note($sformatf("bad grants %0d on slice 2, errored packets sent %0d", model.grant_bad[2], egress.sent_errored));
+    if (egress.sent_errored != model.error_packets[0] + model.error_packets[1] || egress.sent_errored < 2)
+      fail($sformatf("%0d errored packets were sent, the model closed %0d on slice 0 and %0d on slice 1",
+                     egress.sent_errored, model.error_packets[0], model.error_packets[1]));
+  endtask
+
+  // DR-06: a map write while the NPU sends a cell every cycle
+  task automatic run_map_load();
+    int mark;
+    int idle_cycles;
+    int load_cycles;
+    int sent_before;
+    real rate;
+    logic [31:0] data;
+    start_bridge();
+    mark = cycle;
+    map_write(200, map_entry(9));
+    idle_cycles = cycle - mark;
+
+    calendar_all();
+    traffic_all(65, 65);
+    npu_on = 1;
+    wait_cycles(800);
+    sent_before = npu.sent;
+    wait_cycles(340);
+    rate = (npu.sent - sent_before) / 340.0;
+    $display("FIGURE map_load_cell_rate %0.3f", rate);
+    if (rate < 0.9) fail($sformatf("NPU sent %0.3f cells a cycle, the case needs nearly one", rate));
+
+    mark = cycle;
+    map_write(201, map_entry(10));
+    load_cycles = cycle - mark;
+    $display("FIGURE map_write_cycles_idle %0d", idle_cycles);
+    $display("FIGURE map_write_cycles_loaded %0d", load_cycles);
+    if (load_cycles > idle_cycles + 256)
+      fail($sformatf("map write took %0d cycles under load, %0d idle, bound %0d more", load_cycles, idle_cycles, 256));
+    mark = cycle;
+    register_read(NODE_INGRESS, 201, data);
+    if (data !== map_entry(10)) fail($sformatf("map entry 201 reads %h under load", data));
+    if (cycle - mark > idle_cycles + 256)
+      fail($sformatf("map read took %0d cycles under load", cycle - mark));
+    wait_cycles(500);
+    drain("map load");
+    check_counters("map load");
+  endtask
+
+  // Main sequence
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace_ring = $test$plusargs("trace_ring");
+    if (!$value$plusargs("trace_client=%d", trace_client)) trace_client = -1;
+    model = new();
+    egress = new(model);
+    npu = new();
+    random = new(seed);
+    abandoned_tag = -1;
+    for (int s = 0; s < SLICES; s++) begin
+      grant_valid[s] = '0;
+      grant_client_lane[s][0] = '0;
+      grant_client_lane[s][1] = '0;
+      grant_mode[s] = GRANT_OFF;
+      for (int h = 0; h < HISTORY; h++) begin
+        history_judged[s][h] = 0;
+        history_valid[s][h] = '0;
+        history_client[s][h][0] = 0;
+        history_client[s][h][1] = 0;
+      end
+    end
+    for (int k = 0; k < 8; k++)
+      for (int p = 0; p < PATTERN_CYCLES; p++)
+        cover_terminate[k][p] = 0;
+    case (test_name)
+      "workload": max_cycles = 30000;
+      "single": max_cycles = 30000;
+      "bist": max_cycles = 30000;
+      "core_reset": max_cycles = 30000;
+      "ring_reset": max_cycles = 20000;
+      "errors": max_cycles = 25000;
+      "map_load": max_cycles = 20000;
+      default: max_cycles = 1000;
+    endcase
+    note($sformatf("test %s seed %0d period %0.3f ns", test_name, seed, period_ns));
+
+    power_on_reset();
+    case (test_name)
+      "workload": run_workload();
+      "single": run_single();
+      "bist": run_bist();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "errors": run_errors();
+      "map_load": run_map_load();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    note($sformatf("%0d cells sent, %0d non-idle and %0d idle blocks checked", cells_sent, egress.nonidle,
+                   egress.idle));
+    note($sformatf("NPU waited %0d cycles for elastic-buffer credits and %0d for client credits", stall_buffer,
+                   stall_client));
+    finished = 1;
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  end
+
+endmodule
