@@ -6,6 +6,7 @@ BSAR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 .DEFAULT_GOAL := all
 
 include $(BSAR_ROOT)/flow/flow.mk
+include $(BSAR_ROOT)/tools/equiv.mk
 
 .PHONY: all place unit model ci
 
@@ -25,3 +26,65 @@ model:
 # Continuous integration
 ci:
 	bash scripts/ci.sh
+
+# Project checks beyond sign-off
+# The reset check, the targets of every level and flat timing, each on the latest layout: the
+# routed database where there is one, else the placed one. A check that finds no input fails.
+CHECKS_DIR := $(BSAR_BUILD)/checks
+check_db = $(lastword $(wildcard $($(1)_RESULTS)/3_place.odb $($(1)_RESULTS)/6_final.odb))
+check_def = $(or $(lastword $(wildcard $(BSAR_BUILD)/$(1)/placed.def $(BSAR_BUILD)/$(1)/final.def)),$(BSAR_BUILD)/$(1)/final.def)
+check_spef = $(if $(filter %/final.def,$(call check_def,$(1))),$($(1)_RESULTS)/6_final.spef)
+CHECK_LEVELS = $(foreach level,$(LEVELS),$(if $(call check_db,$(level)),$(level)))
+
+.PHONY: checks check-netlists reset-check flat-timing $(addprefix targets-,$(LEVELS))
+
+checks:
+	@failed=0; \
+	for check in reset-check $(addprefix targets-,$(LEVELS)) flat-timing; do \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "checks: $$failed failed"; \
+	test $$failed -eq 0
+
+# Netlists of the latest layouts, without physical cells
+check-netlists:
+	rm -rf $(CHECKS_DIR)/netlists
+	mkdir -p $(CHECKS_DIR)/netlists
+	$(foreach level,$(CHECK_LEVELS),env BSAR_DB=$(call check_db,$(level)) \
+	  BSAR_NETLIST=$(CHECKS_DIR)/netlists/$(level).v $(PNR_RUN) $(BSAR_ROOT)/scripts/write_netlist.tcl \
+	  > $(CHECKS_DIR)/netlists/$(level).log 2>&1 || { tail -20 $(CHECKS_DIR)/netlists/$(level).log; exit 1; };)
+
+# Four-state reset check, on the RTL and with the netlists of the latest layouts
+reset-check: check-netlists
+	RESET_CHECK_BUILD=$(CHECKS_DIR)/reset_four_state $(BSAR_ROOT)/scripts/reset_four_state.sh
+	$(if $(CHECK_LEVELS),RESET_CHECK_BUILD=$(CHECKS_DIR)/reset_four_state_netlist $(BSAR_ROOT)/scripts/reset_four_state.sh \
+	  $(foreach level,$(CHECK_LEVELS),$(CHECKS_DIR)/netlists/$(level).v))
+
+# Utilization, channels, SLVT share and memory setup margin of one level
+TARGETS_SDC ?=
+$(addprefix targets-,$(LEVELS)): targets-%:
+	mkdir -p $(CHECKS_DIR)
+	env BSAR_LEVEL=$* BSAR_DEF=$(call check_def,$*) $(if $(call check_spef,$*),BSAR_SPEF=$(call check_spef,$*)) \
+	  $(if $(TARGETS_SDC),BSAR_SDC=$(TARGETS_SDC)) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_RUN) $(BSAR_ROOT)/scripts/measure_targets.tcl > $(CHECKS_DIR)/targets_$*.log 2>&1; \
+	status=$$?; \
+	grep -E '^(TARGET|memory inputs|cannot read)' $(CHECKS_DIR)/targets_$*.log || tail -20 $(CHECKS_DIR)/targets_$*.log; \
+	exit $$status
+
+# Flat timing across the levels at both corners, after the top's own timing in the same terms
+FLAT_PROPAGATED ?= 1
+$(foreach level,$(LEVELS),$(eval FLAT_SPEF_$(level) ?= $($(level)_RESULTS)/6_final.spef))
+FLAT_INPUTS = $(foreach level,$(LEVELS),BSAR_NETLIST_$(level)=$(CHECKS_DIR)/netlists/$(level).v \
+  BSAR_SPEF_$(level)=$(FLAT_SPEF_$(level)))
+
+flat-timing: check-netlists
+	@failed=0; \
+	for corner in slow fast; do for view in abstract flat; do \
+	  log=$(CHECKS_DIR)/flat_timing/$${view}_$$corner.log; \
+	  mkdir -p $(CHECKS_DIR)/flat_timing; \
+	  env $(FLAT_INPUTS) BSAR_VIEW=$$view BSAR_CORNER=$$corner BSAR_PROPAGATED=$(FLAT_PROPAGATED) \
+	    BSAR_OUT=$(CHECKS_DIR)/flat_timing FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR_RUN) $(BSAR_ROOT)/scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+	  grep -E '^(TOP|FLAT|FAIL)' $$log || { tail -20 $$log; failed=$$((failed + 1)); }; \
+	done; done; \
+	test $$failed -eq 0
