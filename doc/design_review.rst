@@ -1,0 +1,170 @@
+===========================
+Bhaktapur-SAR design review
+===========================
+
+The plan was reviewed before design work against the requirements alone. The review worked concrete cases
+through the plan, recomputed its budgets and reported the faults it could show, each with its failing case
+(DR-01 to DR-15). A second review of the interface specification and the first RTL structure found six more
+cases (R2-1 to R2-6). The plan and the specification were fixed for every finding.
+
+The tests named below are runs of the top-level testbench (``bsar_tb`` with ``+test=NAME``), unit benches
+under ``tb/unit/``, or checks of the sign-off and of the project's own scripts. Every bench run checks the
+credits held by the NPU model every cycle and the full credits after draining, so every run also covers the
+credit invariant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-01
+     - With store-and-forward in fixed regions of 256/CLIENTS cells, a packet longer than its region never
+       completes and its client stops for good (a 1,518-byte frame at 12 clients, anything above 2,048
+       bytes at 8).
+     - high
+     - Region base and size are registers. A packet that fills its region without an end is discarded,
+       counted and freed, and its later cells are dropped and freed. The largest packet of each region
+       size is stated.
+     - run ``errors`` (one cell over the region, then a short packet). The 1,518-byte case at 12 equal
+       regions needs ``CLIENTS = 12`` and is not covered yet
+   * - DR-02
+     - A single 100G client with 2,000-byte frames in a 32-cell region reaches only about 92 Gb/s, because
+       the next frame can complete only after the previous one has left.
+     - high
+     - Programmable regions let one client take the whole buffer, and the sizing rule (largest packet plus
+       the credit round trip times the rate) is stated.
+     - run ``single``
+   * - DR-03
+     - Two queues of one client interleave packets at cell level, and per-client reassembly splices them.
+     - high
+     - None in the structure: per-queue reassembly needs a read-modify-write of queue state for every cell,
+       which the single-port map cannot give at a cell a cycle. Whole packets per client are an obligation
+       of the NPU, and a start on an open packet ends it with an error block.
+     - run ``errors`` (two queues of one client interleaved)
+   * - DR-04
+     - Two grants to one client in one cycle decided from the same state repeat a terminate and duplicate
+       bytes.
+     - high
+     - Lane 1 continues from lane 0's result in one update a cycle, the encoder sees two descriptor
+       entries and pops up to 16 bytes, and a packet starts only once its first words are prefetched.
+     - run ``single`` (both lanes on one client, every length remainder at every phase of the grant
+       pattern)
+   * - DR-05
+     - A slice can free three cells in one cycle but the release port carried one, so credits leak and the
+       slice stops after about 35,000 cycles.
+     - high
+     - A release counter for each client, drained one client a cycle with a count.
+     - run ``errors`` (two clients on both lanes every cycle with a stream of orphan cells on slice 3), and
+       the credit check of every run
+   * - DR-06
+     - Queue map writes wait for a cycle with no cell, and with 65-byte packets on four slices the NPU can
+       send every cycle, so a ring access hangs.
+     - medium
+     - While a map access waits, elastic-buffer credits are held back, so a free cycle comes within 64
+       cells and the credit loop.
+     - run ``map_load``
+   * - DR-07
+     - ``credit_init`` rose only after a core reset, so a cell sent on an old credit just after the reset
+       was taken and the elastic buffer could be overrun.
+     - high
+     - ``credit_init`` resets to 1 and is held for a stated time, cells meanwhile are dropped without a
+       credit, and the full credits follow its fall. A core reset is part of the protocol model.
+     - run ``core_reset`` (reset in mid-traffic, the NPU sending on old credits after the release)
+   * - DR-08
+     - Refunding a cell dropped for a full region creates a credit that never existed, a cell for an
+       invalid queue cannot name a client to refund, and a start on an open packet splices two frames.
+     - high
+     - The header carries the charged client, checked against the map. Refunds follow the error table of
+       the interface specification.
+     - run ``errors`` (invalid queue, mismatched start, whole mismatched and invalid packets, full
+       region) and the protocol model
+   * - DR-09
+     - The ring crossing was reset from one side only: a core reset during a ring read left the ring
+       waiting, and a ring reset during a map write returned a stale response.
+     - high
+     - Each reset is synchronized into the other domain and clears both halves. Accesses to a core in
+       reset complete with an error, requests carry a sequence bit, and ``ring_in_ready`` is low during a
+       ring reset.
+     - runs ``core_reset`` (reset during a ring read, access in the first ring cycle after) and
+       ``ring_reset``, and unit bench ``ring_ctrl_tb``
+   * - DR-10
+     - A BIST run started with cells stored leaves zeros in the buffer and an all-zero queue map, so
+       stored packets leave as zeros and later cells are dropped.
+     - high
+     - BIST starts only when the bridge is empty and is otherwise refused with a status bit. Grants get
+       idle blocks and no credits are sent during the run, and the reset sequence with the map sweep runs
+       at its end.
+     - run ``bist`` (refused with cells stored, then an accepted run and a cell right after done)
+   * - DR-11
+     - At about 1.5 W/mm2 with single-point bumps 50 um apart, the top's static IR drop reads 2.4 to 5%
+       against its share.
+     - high
+     - Bumps in a 35 um checkerboard, each given as several points on the M9 straps under its pad, and
+       the 3% shared as 0.5% in a partition and 2.5% at the top.
+     - sign-off IR check at the top and at each partition, not run yet
+   * - DR-12
+     - A 136 x 124 um slice is at 57 to 64% utilization, and four slices, the ingress and the channels
+       leave 28 to 44 um for a west channel limited to 12 um.
+     - medium
+     - First outline about 720 x 144 um with slices about 146 x 130 um and a 12 um west channel, and the
+       outline set from synthesis with scan flops.
+     - floorplan check in CI and the targets script on the placed design: slice 51.4%, ingress 53.6%,
+       top channels 12.00 um west, about 10 um between partitions and 11.88 um north
+   * - DR-13
+     - The north channel's 437 raw tracks were counted as usable, while the chain, scan and releases
+       needed about 310 at the west end.
+     - medium
+     - The channel is budgeted at 70%, the chain moves 32-bit beats and the scan-out mux sits beside each
+       slice, for a demand of about 245.
+     - not covered yet
+   * - DR-14
+     - Chains stitched by location mix ``ring_clk`` and ``core_clk`` flops in the west channel.
+     - low
+     - No chain mixes clock domains.
+     - not covered yet
+   * - DR-15
+     - At 6 or 12 clients a grant can name a client that does not exist and drive unknown block data.
+     - low
+     - Such a grant gets an idle block and is counted.
+     - run ``errors`` (every unused client number on both lanes)
+   * - R2-1
+     - A region's size is changed while its old credits are still held by the NPU, and the client hangs.
+     - high
+     - A software re-initialization (CONTROL bit 1) opens the initialization window with the
+       configuration kept, so new sizes take effect with fresh credits.
+     - run ``single`` (regions loaded by a re-initialization, map kept)
+   * - R2-2
+     - A packet that lost a middle cell in the ingress is sent as good, and a non-start cell with no open
+       packet has no rule.
+     - high
+     - A lost flag for each charged client marks the next forwarded cell, and the slice marks the open
+       packet errored. Orphan non-start cells are dropped, counted and freed.
+     - run ``errors`` (lost middle cell, lost start)
+   * - R2-3
+     - An error block directly followed by a start block makes an 802.3 receiver drop the next good packet.
+     - medium
+     - An errored packet ends with E and then T_0, so the receiver is back in step before the next start.
+     - run ``errors`` (every errored packet is checked against the reference model's E, T_0 framing)
+   * - R2-4
+     - After a ring reset alone, an old response still in the core chain can answer a new request.
+     - high
+     - An access-outstanding flag in the core domain, which the ring reset does not clear, keeps new
+       requests out until the old message is back, and its response is dropped.
+     - run ``ring_reset`` (ring reset during a map write, read of the entry in the first cycle after), and
+       unit bench ``ring_ctrl_tb``
+   * - R2-5
+     - A queue map write soon after a core reset is acknowledged and then erased by the sweep.
+     - medium
+     - Map accesses wait for the end of the sweep and are acknowledged only after they are written.
+     - every bench run (the map is written right after the reset is released), run ``core_reset``
+   * - R2-6
+     - The asynchronous assertion of a reset reaches synchronous-reset flops untimed.
+     - medium
+     - Two plain flops follow the asynchronous stages of each reset synchronizer, so both edges of the
+       distributed reset are clocked and timed.
+     - unit bench ``common_cells_tb`` and the four-state reset check (passes on the RTL and the placed
+       netlists). Timing of the reset paths at sign-off has not been run yet.
