@@ -73,7 +73,7 @@
       "+test=map_load +seed=7"
     ]
   },
-  "spec": null,
+  "spec": "doc/interface.rst",
   "model": "tb/bsar_ref_pkg.sv",
   "macros": [
     "fakeram7_256x32",

@@ -83,7 +83,7 @@
       "+test=map_load +seed=7"
     ]
   },
-  "spec": null,
+  "spec": "doc/interface.rst",
   "model": "tb/bsar_ref_pkg.sv",
   "macros": [
     "bsar_ingress",
