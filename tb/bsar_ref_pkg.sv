@@ -230,6 +230,7 @@ package bsar_ref_pkg;
     int discard_oversize[SLICES];
     int error_packets[SLICES];
     int grant_bad[SLICES];
+    int blocks_sent[SLICES];
 
     // Cells that the slices free without sending them
     int released[TOTAL_CLIENTS];
@@ -264,6 +265,7 @@ package bsar_ref_pkg;
         discard_oversize[s] = 0;
         error_packets[s] = 0;
         grant_bad[s] = 0;
+        blocks_sent[s] = 0;
       end
     endfunction
 
@@ -286,6 +288,10 @@ package bsar_ref_pkg;
       grant_bad[slice % SLICES]++;
     endfunction
 
+    function void sent_block(int slice);
+      blocks_sent[slice % SLICES]++;
+    endfunction
+
     // Expected value of a counter register, by node and offset
     function int counter(int node, int offset);
       if (node == CFG_NODE_INGRESS) begin
@@ -302,6 +308,7 @@ package bsar_ref_pkg;
         'h042: return discard_oversize[(node - CFG_NODE_SLICE0) % SLICES];
         'h043: return grant_bad[(node - CFG_NODE_SLICE0) % SLICES];
         'h044: return error_packets[(node - CFG_NODE_SLICE0) % SLICES];
+        'h045: return blocks_sent[(node - CFG_NODE_SLICE0) % SLICES];
         default: return 0;
       endcase
     endfunction

@@ -34,6 +34,10 @@ module bsar_tb;
   localparam int SLICE_DISCARD_OVERSIZE = 'h042;
   localparam int SLICE_GRANT_BAD = 'h043;
   localparam int SLICE_ERROR_PACKETS = 'h044;
+  localparam int SLICE_BLOCKS_SENT = 'h045;
+  localparam int SLICE_STATUS = 'h060;
+  localparam int INGRESS_STATUS = 'h104;
+  localparam int TOP_CREDIT_DROP = 'h003;
 
   // Grant modes of the shim model
   localparam int GRANT_OFF = 0;
@@ -352,6 +356,7 @@ module bsar_tb;
         message = egress.check(s * CLIENTS + local_client, block);
         if (message != "")
           fail($sformatf("slice %0d lane %0d, grant in cycle %0d: %s", s, l, cycle - GRANT_TO_BLOCK, message));
+        if (block !== idle_block()) model.sent_block(s);
         if (history_window[old] && block !== idle_block()) window_nonidle[s]++;
         if (cover_on && block[1:0] == 2'b10 && block !== idle_block() && block !== start_block()
             && block !== error_block())
@@ -382,11 +387,9 @@ module bsar_tb;
   // Grants for the cycle that starts now
   function automatic void drive_grants();
     int phase;
-    int next_phase;
     logic [LANES-1:0] valid;
     int client [LANES];
-    next_phase = (cycle + 1) % PATTERN_CYCLES;
-    phase = next_phase;
+    phase = (cycle + 1) % PATTERN_CYCLES;
     for (int s = 0; s < SLICES; s++) begin
       valid = '0;
       client[0] = 0;
@@ -851,20 +854,31 @@ module bsar_tb;
                        npu.limit[c]));
   endfunction
 
+  // Counters and status of a drained bridge
   task automatic check_counters(input string what);
     int ingress [3];
-    int slice [5];
-    string names [5];
+    int slice [6];
+    string names [6];
+    logic [31:0] status;
     ingress = '{INGRESS_DROP_MISMATCH, INGRESS_DROP_OVERFLOW, INGRESS_FORWARDED};
-    slice = '{SLICE_DROP_FULL, SLICE_DROP_ORPHAN, SLICE_DISCARD_OVERSIZE, SLICE_GRANT_BAD, SLICE_ERROR_PACKETS};
-    names = '{"DROP_FULL", "DROP_ORPHAN", "DISCARD_OVERSIZE", "GRANT_BAD", "ERROR_PACKETS"};
+    slice = '{SLICE_DROP_FULL, SLICE_DROP_ORPHAN, SLICE_DISCARD_OVERSIZE, SLICE_GRANT_BAD, SLICE_ERROR_PACKETS,
+              SLICE_BLOCKS_SENT};
+    names = '{"DROP_FULL", "DROP_ORPHAN", "DISCARD_OVERSIZE", "GRANT_BAD", "ERROR_PACKETS", "BLOCKS_SENT"};
     for (int k = 0; k < 3; k++)
       register_expect(NODE_INGRESS, ingress[k], model.counter(NODE_INGRESS, ingress[k]),
                       $sformatf("%s ingress counter %h", what, ingress[k]));
-    for (int s = 0; s < SLICES; s++)
-      for (int k = 0; k < 5; k++)
+    register_expect(NODE_INGRESS, INGRESS_STATUS, 0, {what, " ingress STATUS"});
+    register_expect(NODE_TOP, TOP_CREDIT_DROP, 0, {what, " CREDIT_DROP"});
+    register_read(NODE_TOP, TOP_STATUS, status);
+    if ((status & 32'h3FD) != 0) fail($sformatf("%s: top STATUS %h, expected idle without fail or refusal", what,
+                                               status));
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 6; k++)
         register_expect(CFG_NODE_SLICE0 + s, slice[k], model.counter(CFG_NODE_SLICE0 + s, slice[k]),
                         $sformatf("%s slice %0d %s", what, s, names[k]));
+      register_read(CFG_NODE_SLICE0 + s, SLICE_STATUS, status);
+      if (status[0] !== 1'b1) fail($sformatf("%s: slice %0d STATUS %h, expected idle", what, s, status));
+    end
   endtask
 
   // Throughput over whole calendar patterns
@@ -1008,6 +1022,7 @@ module bsar_tb;
     // Accepted run from a ring write
     register_write(NODE_INGRESS, INGRESS_DROP_INIT, 0);
     register_write(NODE_INGRESS, INGRESS_DROP_MISMATCH, 0);
+    model.drop_mismatch = 0;
     npu_on = 0;
     done_cell = single_cell_packet(5);
     done_cell_armed = 1;
@@ -1051,6 +1066,7 @@ module bsar_tb;
         fail("cell sent while credit_init was 1 was refunded");
       npu.credits[done_cell.client]--;
       npu.buffer_credits--;
+      model.drop_mismatch++;
     end else begin
       fail($sformatf("cell after BIST done: DROP_INIT %0d DROP_MISMATCH %0d, expected exactly one drop", drop_init,
                      drop_mismatch));
@@ -1066,6 +1082,7 @@ module bsar_tb;
     npu_on = 1;
     wait_cycles(2000);
     drain("after BIST");
+    check_counters("after BIST");
   endtask
 
   task automatic run_core_reset();
@@ -1083,7 +1100,7 @@ module bsar_tb;
     old_credit_late_cells = 0;
     @(negedge core_clk);
     core_reset_assert();
-    wait_cycles(8);
+    wait_cycles(16);
     @(negedge core_clk);
     core_reset_release();
     @(posedge ring_clk);
@@ -1171,7 +1188,7 @@ module bsar_tb;
       end
       if (ring_out_valid !== 1'b1) fail("no response offered while ring_out_ready was 0");
     end
-    ring_reset_left = 3;
+    ring_reset_left = 4;
     ring_out_hold = 0;
     ring_request(0, NODE_INGRESS, queue, '0, tag);
     ring_response(tag, 0, NODE_INGRESS, queue);
@@ -1181,7 +1198,7 @@ module bsar_tb;
 
     // Ring reset with nothing outstanding
     wait_cycles(300);
-    ring_reset_left = 3;
+    ring_reset_left = 4;
     ring_request(0, NODE_TOP, TOP_ID, '0, tag);
     ring_response(tag, 0, NODE_TOP, TOP_ID);
     if (ring_error || ring_data !== ID_VALUE)
