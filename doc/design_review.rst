@@ -4,8 +4,8 @@ Bhaktapur-SAR design review
 
 The plan was reviewed before design work against the requirements alone. The review worked concrete cases
 through the plan, recomputed its budgets and reported the faults it could show, each with its failing case
-(DR-01 to DR-15). A second review of the interface specification and the first RTL structure found six more
-cases (R2-1 to R2-6). The plan and the specification were fixed for every finding.
+(DR-01 to DR-15). A second review of the plan found six more cases (R2-1 to R2-6). The plan and the
+specification were changed for every finding, except where the table gives the reason for none.
 
 The tests named below are runs of the top-level testbench (``bsar_tb`` with ``+test=NAME``), unit benches
 under ``tb/unit/``, or checks of the sign-off and of the project's own scripts. Every bench run checks the
@@ -168,3 +168,14 @@ credit invariant.
        distributed reset are clocked and timed.
      - unit bench ``common_cells_tb`` and the four-state reset check (passes on the RTL and the placed
        netlists). Timing of the reset paths at sign-off has not been run yet.
+   * - B-01
+     - Found by the bench's workload run, not by a review: the elastic buffer is served in order, and a
+       slice takes at most four cells per write-buffer credit loop. When the NPU sends all the clients of
+       one slice in a row, the head cell waits for its slice's credit and holds the other slices, and
+       egress falls to 243 Gb/s.
+     - medium
+     - Not fixed in the design. The interface specification states that the NPU must spread consecutive
+       cells over the slices to reach 400 Gb/s; a per-client round robin over clients numbered slice first
+       does so (400.08 Gb/s). Fixing it would need more write-buffer entries in every slice or an
+       out-of-order forward stage.
+     - run ``workload`` (slice-interleaved order); the plain order is not kept as a run
