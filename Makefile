@@ -8,12 +8,28 @@ BSAR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(BSAR_ROOT)/flow/flow.mk
 include $(BSAR_ROOT)/tools/equiv.mk
 
-.PHONY: all place unit model ci
+.PHONY: all place route final scan signoff unit model ci
 
 # Every level through placement
 all: place
 
 place: place-bsar_slice place-bsar_ingress place-bsar_top
+
+# Every level routed, then its final layout, partitions first
+route: route-bsar_slice route-bsar_ingress route-bsar_top
+
+final: final-bsar_slice final-bsar_ingress final-bsar_top
+
+# Scan shift simulation of every routed level
+scan: scan-bsar_slice scan-bsar_ingress scan-bsar_top
+
+# Sign-off of every level, partitions first, each into its own folder
+SIGNOFF_JOBS ?= 4
+
+signoff: final
+	signoff run signoff/bsar_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/bsar_slice
+	signoff run signoff/bsar_ingress.toml -j $(SIGNOFF_JOBS) --out build/signoff/bsar_ingress
+	signoff run signoff/bsar_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/bsar_top
 
 # Unit benches of the shared modules and the partitions
 unit:

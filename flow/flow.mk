@@ -1,5 +1,6 @@
-# Physical flow of every level through placement: synth-LEVEL, floorplan-LEVEL and place-LEVEL.
-# Included by the top Makefile, or run alone as make -f flow/flow.mk place-bsar_slice.
+# Physical flow of every level: synth-LEVEL, floorplan-LEVEL, place-LEVEL, cts-LEVEL, grt-LEVEL,
+# route-LEVEL and final-LEVEL. Included by the top Makefile, or run alone as
+# make -f flow/flow.mk route-bsar_slice.
 
 BSAR_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BSAR_FLOW := $(BSAR_ROOT)/flow
@@ -50,15 +51,20 @@ $(1)_DIR := $(BSAR_BUILD)/$(1)
 $(1)_NETLIST := $$($(1)_DIR)/synth/$(1).v
 $(1)_RESULTS := $$($(1)_DIR)/results/asap7/$(1)/base
 SDC_$(1) ?= $(BSAR_ROOT)/constraints/$(1)/func.sdc
+$(1)_FLOW_SDC := $$($(1)_DIR)/flow.sdc
+$(1)_VIEW_SDC := $$($(1)_DIR)/views.sdc
 $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BSAR_FLOW)/$(1)/config.mk WORK_HOME=$$($(1)_DIR) \
   BSAR_ROOT=$(BSAR_ROOT) BSAR_FLOW=$(BSAR_FLOW) BSAR_BUILD=$(BSAR_BUILD) \
-  BSAR_NETLIST=$$($(1)_NETLIST) BSAR_SDC=$$(SDC_$(1)) \
+  BSAR_NETLIST=$$($(1)_NETLIST) BSAR_SDC=$$($(1)_FLOW_SDC) BSAR_FLOW_SDC=$$($(1)_FLOW_SDC) \
+  BSAR_CONSTRAINTS=$(BSAR_ROOT)/constraints/$(1) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(FLOW_TOOL_VARS)
 $(1)_HOOKS := $(BSAR_FLOW)/common/platform.mk $(BSAR_FLOW)/$(1)/config.mk \
   $(addprefix $(BSAR_FLOW)/common/,floorplan.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl)
+$(1)_LAYOUT_ENV = BSAR_LEVEL=$(1) BSAR_BUILD=$(BSAR_BUILD) BSAR_FLOW=$(BSAR_FLOW) BSAR_RESULTS=$$($(1)_RESULTS) \
+  BSAR_REPORTS=$$($(1)_DIR)/reports BSAR_FLOW_SDC=$$($(1)_FLOW_SDC) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) views-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1)
 
 # Synthesis
 synth-$(1): $$($(1)_NETLIST)
@@ -77,20 +83,32 @@ $$($(1)_NETLIST): $$($(1)_DIR)/stamps/synth.sha
 # Floorplan: outline, pins, macros, scan flops, taps and power grid
 floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 
-$$($(1)_DIR)/stamps/floorplan.sha: $$($(1)_NETLIST) $$(FLOORPLAN_VIEWS_$(1)) FORCE
-	$$(call write_stamp,$$($(1)_NETLIST) $$(SDC_$(1)) $$($(1)_HOOKS) $$(FLOORPLAN_VIEWS_$(1)) $$(FLOORPLAN_MODELS_$(1)) $(BSAR_ROOT)/tools/tools.mk,floorplan $$(LAYOUT_DONT_USE))
+# Layout constraints
+# The layout reads the functional constraints with scan_en left free, so that the shift paths
+# between the scan flops get their hold repair too. The partition views are written without the
+# input driving cells, since the top drives those pins with its own cells.
+$$($(1)_FLOW_SDC): $$(SDC_$(1))
+	mkdir -p $$(@D)
+	sed '/^set_case_analysis 0 \[get_ports scan_en\]$$$$/d' $$< > $$@
+	test $$$$(($$$$(wc -l < $$<) - $$$$(wc -l < $$@))) -eq 1 || { echo "$$<: no single scan_en case to free"; rm -f $$@; exit 1; }
+
+$$($(1)_VIEW_SDC): $$($(1)_FLOW_SDC)
+	grep -v '^set_driving_cell ' $$< > $$@
+
+$$($(1)_DIR)/stamps/floorplan.sha: $$($(1)_NETLIST) $$($(1)_FLOW_SDC) $$(FLOORPLAN_VIEWS_$(1)) FORCE
+	$$(call write_stamp,$$($(1)_NETLIST) $$($(1)_FLOW_SDC) $$($(1)_HOOKS) $$(FLOORPLAN_VIEWS_$(1)) $$(FLOORPLAN_MODELS_$(1)) $(BSAR_ROOT)/tools/tools.mk,floorplan $$(LAYOUT_DONT_USE))
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan.sha
 	mkdir -p $$($(1)_RESULTS)
 	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
-	cp $$(SDC_$(1)) $$($(1)_RESULTS)/1_2_yosys.sdc
+	cp $$($(1)_FLOW_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
 	$$($(1)_ORFS) do-1_synth do-floorplan
 
 # Placement, then its timing and checks, a DEF for the early sign-off run and a picture
 place-$(1): $$($(1)_DIR)/placed.def
 
 $$($(1)_DIR)/stamps/place.sha: $$($(1)_RESULTS)/2_floorplan.odb FORCE
-	$$(call write_stamp,$$($(1)_DIR)/stamps/floorplan.sha $(BSAR_FLOW)/common/place.mk,place)
+	$$(call write_stamp,$$($(1)_DIR)/stamps/floorplan.sha $(BSAR_FLOW)/common/place.mk $(BSAR_FLOW)/common/scan_stitch.tcl $(BSAR_ROOT)/rtl/bsar_pkg.sv,place)
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/stamps/place.sha
 	$$($(1)_ORFS) do-place
@@ -104,13 +122,62 @@ $$($(1)_DIR)/placed.def: $$($(1)_RESULTS)/3_place.odb $(BSAR_FLOW)/common/time_p
 	  || { tail -20 $$($(1)_DIR)/picture.log; exit 1; }; \
 	if [ $$$$status -ne 0 ]; then grep -E 'FAIL|ERROR|run ends' $$($(1)_DIR)/time_placed.log; exit 1; fi
 
-# Early views of a placed partition, one corner a session
+# Clock tree, with the memories on the register tree and timing repaired against it
+cts-$(1): $$($(1)_RESULTS)/4_cts.odb
+
+$$($(1)_DIR)/stamps/cts.sha: $$($(1)_RESULTS)/3_place.odb FORCE
+	$$(call write_stamp,$$($(1)_DIR)/stamps/place.sha $(BSAR_FLOW)/common/cts.mk $(BSAR_FLOW)/common/cts_pre.tcl $(BSAR_FLOW)/common/cts_post.tcl $(BSAR_FLOW)/common/scan_order.tcl $(BSAR_FLOW)/common/modes.tcl \
+	  $(BSAR_ROOT)/constraints/$(1)/bist.sdc $(BSAR_ROOT)/constraints/$(1)/shift.sdc,cts)
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/stamps/cts.sha
+	$$($(1)_ORFS) do-cts
+	$$(call time_layout,$(1),cts)
+
+# Global route, which stops the flow on overflow or on a setup miss beyond GRT_SETUP_LIMIT_PS
+grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
+
+$$($(1)_DIR)/stamps/grt.sha: $$($(1)_RESULTS)/4_cts.odb FORCE
+	$$(call write_stamp,$$($(1)_DIR)/stamps/cts.sha $(BSAR_FLOW)/common/route.mk $(BSAR_FLOW)/common/grt_post.tcl,grt $$(GRT_SETUP_LIMIT_PS))
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt.sha
+	$$($(1)_ORFS) do-5_1_grt
+	@cat $$($(1)_DIR)/reports/grt_summary.txt
+	@awk -v limit=$$(GRT_SETUP_LIMIT_PS) '$$$$1 == "overflow" && $$$$2 > 0 {bad = 1; print "global route overflows"} \
+	  $$$$1 == "setup_wns_ps" && $$$$2 < limit {bad = 1; print "setup misses by more than " (-limit) " ps"} \
+	  END {exit bad}' $$($(1)_DIR)/reports/grt_summary.txt || { rm -f $$@; exit 1; }
+
+# Detailed route and fillers
+route-$(1): $$($(1)_RESULTS)/5_route.odb
+
+$$($(1)_DIR)/stamps/route.sha: $$($(1)_RESULTS)/5_1_grt.odb FORCE
+	$$(call write_stamp,$$($(1)_DIR)/stamps/grt.sha $(BSAR_FLOW)/common/route_post.tcl $(BSAR_FLOW)/common/modes.tcl,route)
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/route.sha
+	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final layout: database, DEF and GDS for sign-off, timing at each corner, a picture, and the
+# views of a partition
+final-$(1): $$($(1)_DIR)/final.gds $$(if $$(filter $(1),$(PARTITIONS)),views-$(1))
+
+$$($(1)_DIR)/final.def: $$($(1)_RESULTS)/5_route.odb $(BSAR_FLOW)/common/time_layout.tcl $(BSAR_FLOW)/common/clock_report.tcl
+	$$($(1)_ORFS) do-finish
+	cp $$($(1)_RESULTS)/6_final.def $$@
+	$$(call time_layout,$(1),final)
+	env BSAR_LEVEL=$(1) BSAR_BUILD=$(BSAR_BUILD) BSAR_DEF=$$@ BSAR_IMAGE=$$($(1)_DIR)/final.png FLOW_HOME=$(FLOW_HOME) \
+	  $(IMAGE_RUN) $(BSAR_FLOW)/common/picture.tcl > $$($(1)_DIR)/picture_final.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/picture_final.log; exit 1; }
+
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def
+	$$($(1)_ORFS) do-gds
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+
+# Views of a routed partition, one corner a session, from constraints without input drivers
 views-$(1): $$($(1)_DIR)/views/$(1).lef
 
-$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/placed.def $(BSAR_FLOW)/common/views.tcl
+$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/final.def $$($(1)_VIEW_SDC) $(BSAR_FLOW)/common/views.tcl
 	for corner in slow typical fast; do \
 	  env BSAR_LEVEL=$(1) BSAR_CORNER=$$$$corner BSAR_RESULTS=$$($(1)_RESULTS) BSAR_VIEWS=$$(@D) \
-	    BSAR_SDC=$$(SDC_$(1)) FLOW_HOME=$(FLOW_HOME) \
+	    BSAR_SDC=$$($(1)_VIEW_SDC) FLOW_HOME=$(FLOW_HOME) \
 	    $(PNR_RUN) $(BSAR_FLOW)/common/views.tcl > $$($(1)_DIR)/views_$$$$corner.log 2>&1 \
 	    || { tail -20 $$($(1)_DIR)/views_$$$$corner.log; exit 1; }; \
 	done
@@ -120,4 +187,31 @@ endef
 FLOORPLAN_VIEWS_bsar_top = $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/views/$(part).lef)
 FLOORPLAN_MODELS_bsar_top = $(foreach part,$(PARTITIONS),$(foreach corner,slow typical fast,$(BSAR_BUILD)/$(part)/views/$(part)_$(corner).lib))
 
+# Timing of a stage in the functional and shift modes at both corners, one session each
+define time_layout
+	for mode in func bist shift; do for corner in slow fast; do \
+	  env $($(1)_LAYOUT_ENV) BSAR_STAGE=$(2) BSAR_MODE=$$mode BSAR_CORNER=$$corner \
+	    BSAR_MODE_SDC=$(BSAR_ROOT)/constraints/$(1)/$$mode.sdc $(PNR_RUN) $(BSAR_FLOW)/common/time_layout.tcl \
+	    > $($(1)_DIR)/time_$(2)_$${mode}_$$corner.log 2>&1 \
+	    || { rm -f $@; tail -20 $($(1)_DIR)/time_$(2)_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+endef
+
+# Largest setup miss at global route that detailed routing may start from (ps)
+GRT_SETUP_LIMIT_PS ?= -20
+
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Scan shift simulation of each routed level, the top with its partitions
+SCAN_SHIFT = python3 $(BSAR_ROOT)/scripts/scan_shift.py
+FINAL_NETLIST = $(BSAR_BUILD)/$(1)/results/asap7/$(1)/base/6_final.v
+
+.PHONY: $(addprefix scan-,$(LEVELS))
+
+$(addprefix scan-,$(PARTITIONS)): scan-%: final-%
+	$(SCAN_SHIFT) $* --netlist $(call FINAL_NETLIST,$*) --chains $(BSAR_BUILD)/$*/scan_chains.txt \
+	  --work $(BSAR_BUILD)/$*/scan_shift
+
+scan-bsar_top: final-bsar_top
+	$(SCAN_SHIFT) bsar_top $(foreach level,bsar_top $(PARTITIONS),--netlist $(call FINAL_NETLIST,$(level)) \
+	  --chains $(BSAR_BUILD)/$(level)/scan_chains.txt) --work $(BSAR_BUILD)/bsar_top/scan_shift

@@ -14,3 +14,5 @@ export MAX_ROUTING_LAYER = M6
 export BSAR_INGRESS_OUTER_MARGIN = 8
 
 include $(BSAR_FLOW)/common/place.mk
+include $(BSAR_FLOW)/common/cts.mk
+include $(BSAR_FLOW)/common/route.mk

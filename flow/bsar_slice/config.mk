@@ -10,4 +10,16 @@ export DIE_AREA = 0 0 $(BSAR_OUTLINE)
 export CORE_AREA = $(DIE_AREA)
 export MAX_ROUTING_LAYER = M6
 
+# Keep-out beside the memories
+# The memories' pins line one long edge on M4, and with the stock 2 um the global route overflowed
+# by a track or two at those edges; 3 um leaves the wires room to reach them.
+export MACRO_ROWS_HALO_X = 3
+
+# The read path from all four banks to the shim pins fills the band south of the banks more than
+# the write path fills the north band, and the global route overflowed there by a track or two.
+# The banks stand this far (um) above mid height, which gives the south band 8 more rows.
+export BSAR_BANK_LIFT = 4.32
+
 include $(BSAR_FLOW)/common/place.mk
+include $(BSAR_FLOW)/common/cts.mk
+include $(BSAR_FLOW)/common/route.mk

@@ -9,6 +9,7 @@ export ADDITIONAL_LEFS += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/vie
 export ADDITIONAL_LIBS += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/views/$(part)_slow.lib)
 export SLOW_LIB_FILES += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/views/$(part)_slow.lib)
 export FAST_LIB_FILES += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/views/$(part)_fast.lib)
+export ADDITIONAL_GDS += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/final.gds)
 
 # Floorplan
 # The outline follows from the partitions and the channels (um). The partitions stand flush with
@@ -26,3 +27,5 @@ export MAX_ROUTING_LAYER = M7
 export DONT_BUFFER_PORTS = 1
 
 include $(BSAR_FLOW)/common/place.mk
+include $(BSAR_FLOW)/common/cts.mk
+include $(BSAR_FLOW)/common/route.mk

@@ -41,7 +41,7 @@ proc size_of {inst} {
 
 switch $design {
   bsar_slice {
-    # Slice buffer: four banks in a row at mid height, as two facing pairs (MY, R0), each pair
+    # Slice buffer: four banks in a row about mid height (lifted by BSAR_BANK_LIFT), as two facing pairs (MY, R0), each pair
     # around one logic column. The pin edges carry read data at their south end and the address
     # at their north end, so the read path lies south and the write path north. The free width
     # is split into the west margin (feedthrough), two logic columns, the gap between the
@@ -55,7 +55,7 @@ switch $design {
     set west_margin [expr {0.14 * $free}]
     set column [expr {0.25 * $free}]
     set pair_gap [expr {2 * $::env(MACRO_ROWS_HALO_X) + 1.0}]
-    set y [expr {($die_height - $macro_height) / 2}]
+    set y [expr {($die_height - $macro_height) / 2 + $::env(BSAR_BANK_LIFT)}]
 
     set x $west_margin
     place [lindex $banks 0] $x $y MY

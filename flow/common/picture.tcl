@@ -15,6 +15,11 @@ if {$::env(BSAR_LEVEL) eq "bsar_top"} {
 }
 read_def $::env(BSAR_DEF)
 
+# Markers, such as the congestion report of the global route
+if {[info exists ::env(BSAR_MARKERS)] && $::env(BSAR_MARKERS) ne ""} {
+  gui::load_drc $::env(BSAR_MARKERS)
+}
+
 # Cells, macros and pins at 0.1 um a pixel; the supply grid would hide the placement
 save_image -resolution 0.1 \
   -display_option {Nets/Power false} \

@@ -1,15 +1,10 @@
-# Early views of a placed partition for the top's floorplan, placement and early checks: a LEF
-# abstract and a timing model with ideal clocks, one corner a session (BSAR_CORNER)
+# Views of a routed partition for the top: a LEF abstract and a timing model of one corner a
+# session (BSAR_CORNER), from the extracted layout with its clock tree
 
 set part $::env(BSAR_LEVEL)
 set views $::env(BSAR_VIEWS)
 set corner $::env(BSAR_CORNER)
 file mkdir $views
-
-read_db $::env(BSAR_RESULTS)/3_place.odb
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$part.lef
-}
 
 # One corner only, since a model written with several loaded takes the slow clock-to-output
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
@@ -23,11 +18,19 @@ foreach vt {R L SL} {
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
   read_liberty $lib_dir/$macro.lib
 }
-read_sdc $::env(BSAR_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
 
-# The top drives these ports itself, so the partition's own driving cells are taken off the
-# model; left on, every arc would carry that cell's delay once more.
-set_drive 0 [all_inputs]
+read_db $::env(BSAR_RESULTS)/6_final.odb
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$part.lef
+}
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $platform/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# The constraints carry no input driving cells: the top drives these pins with its own cells, and
+# a driver left in the model would add its delay to every arc once more.
+set ::clock_tree_built 1
+read_sdc $::env(BSAR_SDC)
+set_propagated_clock [all_clocks]
 write_timing_model -library_name ${part}_${corner} $views/${part}_${corner}.lib

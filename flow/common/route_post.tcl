@@ -1,0 +1,14 @@
+# After detailed routing
+# Timing is repaired once more on extracted wires, in every mode as after the tree, so that the
+# hold margin holds on the parasitics that sign-off reads.
+set rules $::env(BSAR_RCX_RULES)
+
+source $::env(BSAR_FLOW)/common/modes.tcl
+
+repair_routed_timing -setup_margin $::env(BSAR_SETUP_MARGIN) -hold_margin $::env(BSAR_HOLD_MARGIN) \
+  -extract_args [list -for_timing -ext_model_file $rules]
+
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+  puts [format "Routed slack in %s: setup %.1f ps, hold %.1f ps" $scene \
+    [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
