@@ -81,3 +81,15 @@ the one whose RTL and scripts the run used.
      - 7,569
      - 999
      - :doc:`p2_placed_levels`
+   * - B10 / R1
+     - slice, routed, first full sign-off
+     - 5268c9b, f229a64
+     - final, sign-off
+     - +73.9 (func), -926.1 (bist)
+     - n/a
+     - +12.4
+     - 16 edges over the reserve, 0 over the tracks
+     - 0
+     - 36,257
+     - 6,412
+     - :doc:`r1_slice_first_signoff`

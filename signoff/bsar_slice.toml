@@ -175,3 +175,9 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Ports that the slice does not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is in every partition's port list so that the levels keep one scan interface; the slice has no logic that changes in test mode"
