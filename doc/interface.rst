@@ -501,7 +501,8 @@ them in this order: the ingress checks first, then the slice.
        exist)
    * - elastic buffer full (the NPU sent without a buffer credit)
      - ingress drops the cell, counts ``DROP_OVERFLOW`` and sets the lost flag of the charged client
-     - elastic-buffer credit only
+     - one credit of the charged client, on ``rel_valid``. No elastic-buffer credit, because the cell
+       never held one (found by the message model, see the protocol model document)
    * - cell while the ingress sees the initialization window, BIST or the map sweep
      - ingress drops the cell and counts ``DROP_INIT``
      - none

@@ -286,7 +286,10 @@ module ingress_tb;
         lost_model[index] = 1'b1;
       end
     end else if (predict_overflow) begin
+      // Sent without a buffer credit, so only the client credit comes back
       count_overflow++;
+      eb_credits++;
+      refunds_expected[index]++;
       lost_model[index] = 1'b1;
     end else begin
       item.head = '0;
