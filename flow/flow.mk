@@ -157,15 +157,18 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/route.sha
 
 # Final layout: database, DEF and GDS for sign-off, timing at each corner, a picture, and the
 # views of a partition
-final-$(1): $$($(1)_DIR)/final.gds $$(if $$(filter $(1),$(PARTITIONS)),views-$(1))
+final-$(1): $$($(1)_DIR)/final.gds $$($(1)_DIR)/reports/final_timing.txt $$(if $$(filter $(1),$(PARTITIONS)),views-$(1))
 
-$$($(1)_DIR)/final.def: $$($(1)_RESULTS)/5_route.odb $(BSAR_FLOW)/common/time_layout.tcl $(BSAR_FLOW)/common/clock_report.tcl
+$$($(1)_DIR)/final.def: $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_ORFS) do-finish
 	cp $$($(1)_RESULTS)/6_final.def $$@
-	$$(call time_layout,$(1),final)
 	env BSAR_LEVEL=$(1) BSAR_BUILD=$(BSAR_BUILD) BSAR_DEF=$$@ BSAR_IMAGE=$$($(1)_DIR)/final.png FLOW_HOME=$(FLOW_HOME) \
 	  $(IMAGE_RUN) $(BSAR_FLOW)/common/picture.tcl > $$($(1)_DIR)/picture_final.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/picture_final.log; exit 1; }
+
+$$($(1)_DIR)/reports/final_timing.txt: $$($(1)_DIR)/final.def $(BSAR_FLOW)/common/time_layout.tcl $(BSAR_FLOW)/common/clock_report.tcl
+	$$(call time_layout,$(1),final)
+	cat $$(@D)/final_*_summary.txt > $$@
 
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def
 	$$($(1)_ORFS) do-gds

@@ -49,6 +49,8 @@ foreach clock [all_clocks] {
   # Register clock pins, without clock gates and macros
   set registers [dict create]
   set macros [dict create]
+  set slowest_edge 0.0
+  set slowest_pin ""
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [$pin instance]
     set arrival [clock_arrival $pin $name]
@@ -58,6 +60,11 @@ foreach clock [all_clocks] {
     set master [[sta::sta_to_db_inst $cell] getMaster]
     if {![$master isBlock] && ![string match ICG* [$master getName]]} {
       dict set registers [get_full_name $cell] $arrival
+      set slew [get_property $pin slew_max]
+      if {$slew > $slowest_edge} {
+        set slowest_edge $slew
+        set slowest_pin [get_full_name $pin]
+      }
     }
   }
   if {[dict size $registers] == 0} {
@@ -66,6 +73,14 @@ foreach clock [all_clocks] {
   }
   lassign [spread [dict values $registers]] count low mean high
   puts $out [format "%-12s %-34s %7d %9.1f %9.1f %9.1f %9.1f" $name registers $count $low $mean $high [expr {$high - $low}]]
+  puts $out [format "%-12s %-34s %7s %9.1f ps slew at %s" $name "largest clock slew" "" $slowest_edge $slowest_pin]
+
+  # Latest and earliest registers
+  set ranked [lsort -real -index 1 [lmap {cell arrival} $registers {list $cell $arrival}]]
+  foreach entry [concat [lrange $ranked 0 2] [lrange $ranked end-4 end]] {
+    lassign $entry cell arrival
+    puts $out [format "%-12s %-34s %7d %9.1f %9s %9s %+9.1f" $name $cell 1 $arrival "" "" [expr {$arrival - $mean}]]
+  }
 
   # Registers on port paths, against the mean of all registers
   set port_registers [dict create]

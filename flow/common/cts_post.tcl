@@ -42,14 +42,22 @@ proc net_driver {net} {
   return ""
 }
 
-# Memory clock pins on the nearest leaf of the register tree
+# Memory clock pins on the register tree
+# Each memory gets a buffer of its own beside its clock pins, fed from the net that feeds the
+# nearest leaf buffer, so that it is clocked one leaf stage down like the registers. Hung on the
+# leaf net itself, the memories' pin load made that leaf 65 ps later than the rest at the ingress.
+set memories [dict create]
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin_name net_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set root [$block findNet $net_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  dict lappend memories $inst_name [list $pin_name $net_name]
+}
+set index 0
+dict for {inst_name pins} $memories {
+  set inst [$block findInst $inst_name]
+  lassign [lindex $pins 0] pin_name net_name
+  lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
   set best ""
-  foreach leaf [tree_leaves $root] {
+  foreach leaf [tree_leaves [$block findNet $net_name]] {
     set driver [net_driver $leaf]
     if {$driver eq ""} {
       continue
@@ -57,18 +65,29 @@ foreach entry $::memory_clock_pins {
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best [$driver getInst]
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    set best $root
-    utl::warn FLW 551 "$inst_name/$pin_name has no register tree below $net_name and goes back on its root"
+    utl::error FLW 551 "$inst_name has no register tree below $net_name"
   }
-  $iterm connect $best
-  puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  set feed [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_memory_$index]
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block clknet_memory_$index]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock_net
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect $clock_net
+  }
+  puts [format "Clock tree: %s on clkbuf_memory_%d (%s), fed like %s %.1f um away" $inst_name $index \
+    [[$best getMaster] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  incr index
 }
+global_connect
 
 # Port budgets against the tree, in every mode
 source $::env(BSAR_FLOW)/common/modes.tcl

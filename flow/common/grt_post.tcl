@@ -5,8 +5,10 @@ set summary_path $::env(BSAR_BUILD)/$::env(DESIGN_NAME)/reports/grt_summary.txt
 file mkdir [file dirname $summary_path]
 
 # The flow routes once, then again after each repair; the last report tells what detailed routing
-# gets. Its capacities are those left after the platform's 25% reserve on every layer, so an edge
-# over them may still have free tracks. Both counts are kept, and the flow stops on the second.
+# gets. Its capacities are those left after the platform's 25% reserve on every layer, rounded
+# down, so an edge over them may still have free tracks. An edge counts as short of tracks only if
+# its usage exceeds the most tracks that its reported capacity can stand for. Both counts are
+# kept, and the flow stops on the second.
 set reserve 0.25
 set congestion $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
 if {![file exists $congestion]} {
@@ -18,7 +20,7 @@ if {[file exists $congestion]} {
   set report [open $congestion]
   foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $report]] {
     incr overflow
-    if {$usage > $capacity / (1.0 - $reserve)} {
+    if {$usage > ($capacity + 1) / (1.0 - $reserve)} {
       incr short
     }
   }

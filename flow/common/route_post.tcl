@@ -1,10 +1,13 @@
 # After detailed routing
-# Timing is repaired once more on extracted wires, in every mode as after the tree, so that the
-# hold margin holds on the parasitics that sign-off reads.
+# The tree is evened out and timing repaired once more on extracted wires, in every mode as after
+# the tree, so that the margins hold on the parasitics that sign-off reads. At the ingress the
+# routed tree clocked the chain node's gated output registers 64 ps after the mean, over the 30 ps
+# that port registers may stray.
 set rules $::env(BSAR_RCX_RULES)
 
 source $::env(BSAR_FLOW)/common/modes.tcl
 
+repair_clock_tree -max_skew 30 -extract_args [list -for_timing -ext_model_file $rules]
 repair_routed_timing -setup_margin $::env(BSAR_SETUP_MARGIN) -hold_margin $::env(BSAR_HOLD_MARGIN) \
   -extract_args [list -for_timing -ext_model_file $rules]
 

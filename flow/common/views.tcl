@@ -20,8 +20,11 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
 }
 
 read_db $::env(BSAR_RESULTS)/6_final.odb
+# The routed partition fills every layer up to M6, so a layer blocked whole would cover its pins
+# too (no access point for 2,489 pins at the top). The abstract keeps the real shapes within 1 um of
+# the edge, where the top's wires reach the pins, and closes the rest.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$part.lef
+  write_abstract_lef -edge_detail 1.0 $views/$part.lef
 }
 
 set platform $::env(FLOW_HOME)/platforms/asap7
