@@ -1,8 +1,9 @@
 # Tool commands and flags for each step of the flow
 
 # Threads
-# Every tool gets the same fixed count, so that runs repeat exactly.
-TOOL_THREADS := 8
+# Every tool gets the same fixed count, so that runs repeat exactly. Four leave room for a sign-off
+# run at -j 4 beside the layout of the next level within the eight cores that the project takes.
+TOOL_THREADS := 4
 
 # Synthesis
 SYNTH_EXE := gatesyn
