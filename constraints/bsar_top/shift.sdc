@@ -47,6 +47,9 @@ set_output_delay {*}$ring_outside -min 0 -add_delay $ring_outputs
 # domain, and bist_start goes through a synchronizer too. Each is bounded to one shift period
 # and needs no hold.
 set async_inputs [get_ports {core_rst_n ring_rst_n bist_start}]
+# A clocked start lets the bound below reach the first synchronizer stages, which would
+# otherwise be unconstrained endpoints.
+set_input_delay -clock core_clk 0 $async_inputs
 set_max_delay -ignore_clock_latency -from $async_inputs $shift_period
 set_false_path -hold -from $async_inputs
 
