@@ -104,3 +104,9 @@ flat-timing: check-netlists
 	  grep -E '^(TOP|FLAT|FAIL)' $$log || { tail -20 $$log; failed=$$((failed + 1)); }; \
 	done; done; \
 	test $$failed -eq 0
+
+# Layout pictures for the documents, scaled down from the final pictures
+images: $(foreach level,bsar_slice bsar_ingress bsar_top,doc/images/$(level)_final.png)
+
+doc/images/%_final.png: build/%/final.png
+	convert $< -resize 900x -colors 64 -strip $@

@@ -93,3 +93,15 @@ the one whose RTL and scripts the run used.
      - 36,257
      - 6,412
      - :doc:`r1_slice_first_signoff`
+   * - B12 / R2
+     - slice, routed, whole sign-off
+     - d0e3a02, f44a06b
+     - final, sign-off
+     - +20.6 (func and bist)
+     - 0
+     - +14.8
+     - 0 over the tracks
+     - 0
+     - 36,257
+     - 6,393
+     - :doc:`r2_slice_signoff`
