@@ -80,7 +80,10 @@
       "+test=core_reset +seed=4",
       "+test=ring_reset +seed=5",
       "+test=errors +seed=6",
-      "+test=map_load +seed=7"
+      "+test=map_load +seed=7",
+      "+test=registers +seed=8",
+      "+test=burst +seed=9",
+      "+test=full +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

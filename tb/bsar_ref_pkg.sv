@@ -223,6 +223,7 @@ package bsar_ref_pkg;
 
     // Counters as the registers should read them
     int drop_mismatch;
+    int drop_overflow;
     int drop_init;
     int forwarded;
     int drop_full[SLICES];
@@ -257,6 +258,7 @@ package bsar_ref_pkg;
 
     function void clear_counters();
       drop_mismatch = 0;
+      drop_overflow = 0;
       drop_init = 0;
       forwarded = 0;
       for (int s = 0; s < SLICES; s++) begin
@@ -297,6 +299,7 @@ package bsar_ref_pkg;
       if (node == CFG_NODE_INGRESS) begin
         case (offset)
           'h100: return drop_mismatch;
+          'h101: return drop_overflow;
           'h102: return drop_init;
           'h103: return forwarded;
           default: return 0;
@@ -488,6 +491,9 @@ package bsar_ref_pkg;
     int pointer;
     int sent;
 
+    // Clients of one slice only, or -1 for all
+    int slice_only;
+
     // One cell whose refund is not known yet may lift a client and the buffer by one credit
     bit spare_open;
     int spare_client;
@@ -496,6 +502,7 @@ package bsar_ref_pkg;
       void_credits();
       pointer = 0;
       sent = 0;
+      slice_only = -1;
       spare_open = 0;
       spare_client = -1;
       for (int c = 0; c < TOTAL_CLIENTS; c++)
@@ -581,6 +588,7 @@ package bsar_ref_pkg;
       for (int k = 0; k < TOTAL_CLIENTS; k++) begin
         position = (pointer + k) % TOTAL_CLIENTS;
         c = (position % SLICES) * CLIENTS + position / SLICES;
+        if (slice_only >= 0 && c / CLIENTS != slice_only) continue;
         if (queued[c % QUEUE_SLOTS].size() == 0) continue;
         item = queued[c % QUEUE_SLOTS][0];
         if (credits[c] <= 0 && item.charged()) continue;

@@ -15,6 +15,9 @@ module bsar_tb;
   localparam int RING_TIMEOUT = 4000;
   localparam int FULL_CREDIT_CYCLES = 400;
   localparam int INIT_SLACK = 40;
+  localparam int RING_READY_EDGES = 4;
+  localparam int BIST_MARCH_CYCLES = 10 * SLOTS + 4;
+  localparam int QUIET_CYCLES = 30;
   localparam int ID_VALUE = 32'h4253_4152;
 
   // Register map
@@ -173,6 +176,10 @@ module bsar_tb;
   int credit_init_rise_cycle = 0;
   int credit_init_fall_cycle = 0;
 
+  // A re-initialization under traffic: grants stop at the rise and the blocks still on their way are not judged
+  bit quiet_window = 0;
+  int quiet_resume = 0;
+
   // NPU controls
   bit npu_on = 0;
   bit npu_hold = 0;
@@ -181,9 +188,19 @@ module bsar_tb;
   int generate_high [TOTAL_CLIENTS] = '{default: 0};
   int generate_queue [TOTAL_CLIENTS] = '{default: 0};
   bit generate_orphans [TOTAL_CLIENTS] = '{default: 0};
+  int generate_splice [TOTAL_CLIENTS] = '{default: 0};
   int cells_sent = 0;
   int stall_buffer = 0;
   int stall_client = 0;
+
+  // Cells sent on every cycle without regard to buffer credits, one-cell packets over the clients of a slice.
+  // Every client repeats one cell, so the cells that get through are known from their count alone.
+  int flood_left = 0;
+  int flood_client = 0;
+  int flood_cells = 0;
+  bit flood_spend = 1;
+  ref_cell flood_cell [CLIENTS];
+  int flood_sent [CLIENTS] = '{default: 0};
 
   // Sends on old credits after credit_init rises
   bit old_credit_mode = 0;
@@ -192,6 +209,11 @@ module bsar_tb;
   int old_credit_client = 0;
   int old_credit_cells = 0;
   int old_credit_late_cells = 0;
+
+  // Cells that reach the pins in cycles edge_first to edge_last, on valid queues without credits
+  int edge_first = 0;
+  int edge_last = -1;
+  int edge_cells = 0;
 
   // One cell sent on the first cycle after bist_done rises
   bit done_cell_armed = 0;
@@ -219,6 +241,7 @@ module bsar_tb;
 
   // Ring side
   int ring_reset_edges = 0;
+  int ring_release_edges = RING_READY_EDGES + 2;
   bit ring_judge = 0;
   int ring_tag = 0;
   int last_tag = 0;
@@ -305,6 +328,13 @@ module bsar_tb;
     if (old_credit_mode) begin
       old_credit_active = 1;
       old_credit_left = NPU_STOP_CYCLES - 1;
+    end
+    if (quiet_window && core_up) begin
+      blocks_judged = 0;
+      for (int s = 0; s < SLICES; s++)
+        for (int h = 0; h < HISTORY; h++)
+          history_judged[s][h] = 0;
+      quiet_resume = cycle + QUIET_CYCLES;
     end
   endfunction
 
@@ -435,6 +465,12 @@ module bsar_tb;
         item.fill(random);
         npu.add_cell(item);
       end else begin
+        // A start cell without an end, closed as errored by the next packet's start
+        if (generate_splice[c] != 0 && random.chance(generate_splice[c])) begin
+          item = new(generate_queue[c], c, 1, 0, CELL_BYTES);
+          item.fill(random);
+          npu.add_cell(item);
+        end
         npu.add_packet(c, generate_queue[c], random.range(generate_low[c], generate_high[c]), random);
       end
     end
@@ -463,12 +499,35 @@ module bsar_tb;
     cell_valid <= 1'b0;
     cell_header <= '0;
 
+    if (cycle + 1 >= edge_first && cycle + 1 <= edge_last) begin
+      item = single_cell_packet(edge_cells % TOTAL_CLIENTS);
+      drive_cell(item);
+      void'(model.take_cell(item, 1));
+      edge_cells++;
+      return;
+    end
+
     // The cell sent after bist_done is judged by the cycle it reached the pins in
     if (done_cell_armed && bist_done === 1'b1) begin
       done_cell_armed = 0;
       done_cell_sent = 1;
       done_cell_cycle = cycle + 1;
       drive_cell(done_cell);
+      return;
+    end
+
+    // Flood: every cell spends a client credit, and a buffer credit even when the NPU holds none
+    if (flood_left > 0) begin
+      item = flood_cell[flood_client];
+      if (flood_spend) begin
+        npu.credits[item.client]--;
+        npu.buffer_credits--;
+        flood_sent[flood_client]++;
+      end
+      flood_client = (flood_client + 1) % CLIENTS;
+      drive_cell(item);
+      flood_cells++;
+      flood_left--;
       return;
     end
 
@@ -530,6 +589,11 @@ module bsar_tb;
           history_judged[s][h] = 0;
     end
 
+    if (quiet_resume != 0 && cycle >= quiet_resume) begin
+      quiet_resume = 0;
+      if (core_up) blocks_judged = 1;
+    end
+
     record_grants();
     if (judge) check_blocks();
 
@@ -546,6 +610,7 @@ module bsar_tb;
     release_now = 0;
     if (!ring_up) ring_reset_edges++;
     else ring_reset_edges = 0;
+    if (ring_up && ring_release_edges <= RING_READY_EDGES) ring_release_edges++;
 
     if (ring_judge) begin
       if ($isunknown({ring_in_ready, ring_out_valid}))
@@ -554,6 +619,17 @@ module bsar_tb;
         fail($sformatf("unknown ring_out_data %h", ring_out_data));
       if (!ring_up && ring_reset_edges >= 2 && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0))
         fail($sformatf("ring in reset: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
+
+      // Ready comes back exactly at the fourth ring edge after the release
+      if (ring_up && ring_release_edges <= RING_READY_EDGES && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0))
+        fail($sformatf("ring edge %0d after the ring reset ended: ring_in_ready %b ring_out_valid %b",
+                       ring_release_edges, ring_in_ready, ring_out_valid));
+      if (ring_up && ring_release_edges == RING_READY_EDGES + 1) begin
+        if (ring_in_ready !== 1'b1)
+          fail($sformatf("ring_in_ready %b at ring edge %0d after the ring reset ended, expected 1", ring_in_ready,
+                         ring_release_edges));
+        ring_release_edges++;
+      end
       if (ring_up && ring_out_valid === 1'b1 && ring_out_ready === 1'b1) begin
         if (abandoned_tag >= 0 && int'(ring_out_data[63:56]) == abandoned_tag)
           fail($sformatf("response %h answers a request from before the ring reset", ring_out_data));
@@ -591,6 +667,7 @@ module bsar_tb;
         ring_rst_n <= 1'b1;
         ring_up = 1;
         release_now = 1;
+        ring_release_edges = 0;
       end
     end
 
@@ -813,8 +890,10 @@ module bsar_tb;
   endtask
 
   task automatic traffic_stop();
-    for (int c = 0; c < TOTAL_CLIENTS; c++)
+    for (int c = 0; c < TOTAL_CLIENTS; c++) begin
       generate_on[c] = 0;
+      generate_splice[c] = 0;
+    end
   endtask
 
   // NPU stops, every stored packet leaves, every credit comes back
@@ -938,8 +1017,14 @@ module bsar_tb;
         model.size_register[s * CLIENTS + l] = 1;
       end
     end
-    register_expect(CFG_NODE_SLICE0 + 3, SLICE_SIZE + 0, big, "size of client 0");
-    register_expect(CFG_NODE_SLICE0 + 3, SLICE_BASE + 1, big, "base of client 1");
+    for (int s = 0; s < SLICES; s++) begin
+      register_expect(CFG_NODE_SLICE0 + s, SLICE_BASE + 0, 0, $sformatf("slice %0d base of client 0", s));
+      register_expect(CFG_NODE_SLICE0 + s, SLICE_SIZE + 0, big, $sformatf("slice %0d size of client 0", s));
+      for (int l = 1; l < CLIENTS; l++) begin
+        register_expect(CFG_NODE_SLICE0 + s, SLICE_BASE + l, big + l - 1, $sformatf("slice %0d base of client %0d", s, l));
+        register_expect(CFG_NODE_SLICE0 + s, SLICE_SIZE + l, 1, $sformatf("slice %0d size of client %0d", s, l));
+      end
+    end
 
     // Re-initialization loads the regions and keeps the map
     started = credit_init_rises;
@@ -1032,6 +1117,16 @@ module bsar_tb;
     start_cycle = ring_accept_cycle;
     ring_response(tag, 1, NODE_TOP, TOP_CONTROL);
     if (ring_error) fail("BIST start write answered with error");
+
+    // Every slice engine runs 10N+4 cycles for its 256 words, so all are busy 2000 cycles in
+    while (cycle - start_cycle < 2000) @(posedge core_clk);
+    for (int s = 0; s < SLICES; s++) begin
+      register_read(CFG_NODE_SLICE0 + s, SLICE_STATUS, status);
+      if (status[3:1] !== 3'b001)
+        fail($sformatf("slice %0d STATUS %h %0d cycles into the BIST run, expected the engine busy", s, status,
+                       cycle - start_cycle));
+    end
+    register_expect(NODE_INGRESS, INGRESS_STATUS, 1, "ingress STATUS in the BIST run (sweep pending)");
     status = 0;
     while (status[1] !== 1'b1) begin
       register_read(NODE_TOP, TOP_STATUS, status);
@@ -1049,9 +1144,20 @@ module bsar_tb;
       fail($sformatf("pins after BIST: bist_done %b bist_fail %b", bist_done, bist_fail));
     if (credit_init_rises != rises + 1) fail("BIST run did not raise credit_init exactly once");
     model.sweep_map();
+    for (int s = 0; s < SLICES; s++) begin
+      register_read(CFG_NODE_SLICE0 + s, SLICE_STATUS, status);
+      if (status[3:1] !== 3'b010)
+        fail($sformatf("slice %0d STATUS %h after the BIST run, expected the engine done without fail", s, status));
+    end
 
     // The map is swept, so the cell sent after done is either an initialization drop or an invalid queue
     wait_initialized(credit_init_rise_cycle, "BIST");
+    note($sformatf("credit_init was 1 for %0d cycles in the BIST run", credit_init_fall_cycle - credit_init_rise_cycle));
+    if (credit_init_fall_cycle - credit_init_rise_cycle < BIST_MARCH_CYCLES + CREDIT_INIT_CYCLES
+        || credit_init_fall_cycle - credit_init_rise_cycle > BIST_MARCH_CYCLES + CREDIT_INIT_CYCLES + INIT_SLACK)
+      fail($sformatf("credit_init was 1 for %0d cycles in the BIST run, expected %0d to %0d",
+                     credit_init_fall_cycle - credit_init_rise_cycle, BIST_MARCH_CYCLES + CREDIT_INIT_CYCLES,
+                     BIST_MARCH_CYCLES + CREDIT_INIT_CYCLES + INIT_SLACK));
     if (!done_cell_sent) fail("no cell was sent after bist_done");
     wait_cycles(100);
     register_read(NODE_INGRESS, INGRESS_DROP_INIT, drop_init);
@@ -1345,6 +1451,364 @@ module bsar_tb;
     check_counters("map load");
   endtask
 
+  // Counters of every node are written and read back as 0
+  task automatic clear_counters(input string what);
+    int ingress [4];
+    int slice [6];
+    ingress = '{INGRESS_DROP_MISMATCH, INGRESS_DROP_OVERFLOW, INGRESS_DROP_INIT, INGRESS_FORWARDED};
+    slice = '{SLICE_DROP_FULL, SLICE_DROP_ORPHAN, SLICE_DISCARD_OVERSIZE, SLICE_GRANT_BAD, SLICE_ERROR_PACKETS,
+              SLICE_BLOCKS_SENT};
+    for (int k = 0; k < 4; k++) begin
+      register_write(NODE_INGRESS, ingress[k], 32'hFFFF_FFFF);
+      register_expect(NODE_INGRESS, ingress[k], 0, $sformatf("%s: ingress counter %h after its clear", what,
+                                                             ingress[k]));
+    end
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 6; k++) begin
+        register_write(CFG_NODE_SLICE0 + s, slice[k], 32'h0);
+        register_expect(CFG_NODE_SLICE0 + s, slice[k], 0, $sformatf("%s: slice %0d counter %h after its clear", what,
+                                                                    s, slice[k]));
+      end
+    register_write(NODE_TOP, TOP_CREDIT_DROP, 32'h1);
+    register_expect(NODE_TOP, TOP_CREDIT_DROP, 0, {what, ": CREDIT_DROP after its clear"});
+    model.clear_counters();
+  endtask
+
+  task automatic wait_ingress_empty(input string what);
+    logic [31:0] status;
+    status = 32'hFFFF_FFFF;
+    for (int k = 0; k < 40 && status[7:1] != 0; k++)
+      register_read(NODE_INGRESS, INGRESS_STATUS, status);
+    if (status[7:1] != 0) fail($sformatf("%s: elastic buffer still holds %0d cells", what, status[7:1]));
+  endtask
+
+  // One-cell packets on every cycle to the clients of one slice, then the refunds settle
+  task automatic flood(input int slice, input int cells);
+    while (npu.buffer_credits != EB_DEPTH) @(posedge core_clk);
+    for (int l = 0; l < CLIENTS; l++) begin
+      flood_cell[l] = single_cell_packet(slice * CLIENTS + l);
+      flood_sent[l] = 0;
+    end
+    flood_client = 0;
+    flood_cells = 0;
+    flood_spend = 1;
+    flood_left = cells;
+    while (flood_left != 0) @(posedge core_clk);
+    wait_cycles(20);
+    wait_ingress_empty("flood");
+    wait_cycles(4 * TOTAL_CLIENTS + 40);
+  endtask
+
+  // Register map: top writes other than CONTROL, the map after a core reset, overflow and clears
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] forwarded;
+    logic [31:0] overflow;
+    int refunds;
+    int stored;
+    int window;
+    int rises;
+    int top_offsets [6];
+    int stale [8];
+    int stale_client [8];
+    int probe [6];
+    ref_cell item;
+    start_bridge();
+
+    // Writes of all ones to top registers other than CONTROL start nothing
+    top_offsets = '{TOP_ID, TOP_STATUS, TOP_CREDIT_DROP, 'h004, 'h0FF, 'hFFF};
+    for (int k = 0; k < 6; k++) begin
+      rises = credit_init_rises;
+      register_write(NODE_TOP, top_offsets[k], 32'hFFFF_FFFF);
+      wait_cycles(40);
+      if (credit_init_rises != rises || credit_init !== 1'b0)
+        fail($sformatf("write to top offset %h raised credit_init", top_offsets[k]));
+      register_read(NODE_TOP, TOP_STATUS, data);
+      if (data[9:0] !== 10'h0)
+        fail($sformatf("STATUS %h after a write to top offset %h, expected 0", data, top_offsets[k]));
+      if (bist_done !== 1'b0) fail($sformatf("bist_done after a write to top offset %h", top_offsets[k]));
+    end
+    register_expect(NODE_TOP, TOP_ID, ID_VALUE, "ID after writes");
+    register_write(NODE_INGRESS, INGRESS_STATUS, 32'hFFFF_FFFF);
+    register_expect(NODE_INGRESS, INGRESS_STATUS, 0, "ingress STATUS after a write");
+    register_write(CFG_NODE_SLICE0 + 1, SLICE_STATUS, 32'hFFFF_FFFF);
+    register_expect(CFG_NODE_SLICE0 + 1, SLICE_STATUS, 1, "slice 1 STATUS after a write");
+
+    // Valid entries in both halves of the map, then a core reset, which must sweep them all
+    stale = '{64, 77, 101, 127, 128, 130, 200, 255};
+    stale_client = '{5, 3, 9, 21, 0, 15, 17, 11};
+    for (int k = 0; k < 8; k++) begin
+      map_write(stale[k], map_entry(stale_client[k]));
+      register_expect(NODE_INGRESS, stale[k], map_entry(stale_client[k]), $sformatf("map entry %0d", stale[k]));
+    end
+    @(negedge core_clk);
+    core_reset_assert();
+    wait_cycles(16);
+    @(negedge core_clk);
+    core_reset_release();
+
+    // No map access until the sweep is over, since a waiting write would hide a sweep that writes nothing
+    wait_cycles(600);
+    for (int k = 0; k < 8; k++)
+      register_expect(NODE_INGRESS, stale[k], 0, $sformatf("map entry %0d after the core reset", stale[k]));
+    probe = '{24, 25, 126, 129, 199, 254};
+    for (int k = 0; k < 6; k++)
+      register_expect(NODE_INGRESS, probe[k], 0, $sformatf("map entry %0d after the core reset", probe[k]));
+    start_bridge();
+
+    // Two errored packets leave side by side, so both lanes send E in one cycle
+    for (int s = 0; s < SLICES; s++) begin
+      grant_mode[s] = GRANT_OFF;
+      for (int l = 1; l <= 2; l++) begin
+        item = new(s * CLIENTS + l, s * CLIENTS + l, 1, 0, CELL_BYTES);
+        item.fill(random);
+        npu.add_cell(item);
+        npu.add_packet(s * CLIENTS + l, s * CLIENTS + l, CELL_BYTES, random);
+      end
+    end
+    npu_on = 1;
+    while (npu.queued_cells() != 0) @(posedge core_clk);
+    wait_cycles(200);
+    for (int s = 0; s < SLICES; s++) begin
+      grant_list[s].delete();
+      grant_list[s].push_back(1);
+      grant_list[s].push_back(2);
+      grant_mode[s] = GRANT_BOTH;
+    end
+    wait_cycles(60);
+    if (!egress.drained()) fail("packets of clients 1 and 2 not sent on both lanes");
+
+    // Traffic with an event for every slice counter, stale queues give mismatches
+    calendar_all();
+    for (int s = 0; s < SLICES; s++) begin
+      traffic(s * CLIENTS, 0, 0);
+      generate_orphans[s * CLIENTS] = 1;
+      for (int l = 0; l < CLIENTS; l++) begin
+        npu.add_packet(s * CLIENTS + l, s * CLIENTS + l, (REGION_DEFAULT + 1) * CELL_BYTES - 5 - l, random);
+        item = new(s * CLIENTS + l, s * CLIENTS + l, 0, 1, 20 + l);
+        item.fill(random);
+        npu.add_cell(item);
+      end
+      traffic(s * CLIENTS + 1, 64, 300);
+      item = new(s * CLIENTS + 2, s * CLIENTS + 2, 1, 0, CELL_BYTES);
+      item.fill(random);
+      npu.add_cell(item);
+      npu.add_packet(s * CLIENTS + 2, s * CLIENTS + 2, 100, random);
+      traffic(s * CLIENTS + 2, 64, 200);
+      generate_splice[s * CLIENTS + 2] = 40;
+      for (int l = 3; l < CLIENTS; l++)
+        traffic(s * CLIENTS + l, 64, 400);
+    end
+    generate_queue[3] = 77;
+    generate_queue[15] = 130;
+    npu_on = 1;
+    wait_cycles(600);
+    count_bad_grants = 1;
+    for (int s = 0; s < SLICES; s++)
+      grant_mode[s] = GRANT_UNUSED;
+    wait_cycles(2 * ((1 << CLIENT_W) - CLIENTS) + 4);
+    calendar_all();
+    wait_cycles(GRANT_TO_BLOCK + 2);
+    count_bad_grants = 0;
+    wait_cycles(600);
+    drain("register traffic");
+    check_counters("register traffic");
+    for (int s = 0; s < SLICES; s++)
+      if (model.drop_orphan[s] == 0 || model.discard_oversize[s] == 0 || model.error_packets[s] == 0
+          || model.grant_bad[s] == 0)
+        fail($sformatf("slice %0d: a counter had no event (orphan %0d oversize %0d errored %0d bad grants %0d)", s,
+                       model.drop_orphan[s], model.discard_oversize[s], model.error_packets[s],
+                       model.grant_bad[s]));
+    if (model.drop_mismatch == 0) fail("no cell on a stale queue was dropped");
+
+    // Flood slice 0 without buffer credits while it has no grants, so the elastic buffer overflows
+    grant_mode[0] = GRANT_OFF;
+    wait_cycles(20);
+    flood(0, 160);
+    register_read(NODE_INGRESS, INGRESS_DROP_OVERFLOW, overflow);
+    register_read(NODE_INGRESS, INGRESS_FORWARDED, forwarded);
+    note($sformatf("flood of %0d cells: DROP_OVERFLOW %0d, CELLS_FORWARDED %0d more", flood_cells, overflow,
+                   forwarded - model.forwarded));
+    if (overflow == 0) fail("flood of one slice did not overflow the elastic buffer");
+    if (forwarded - model.forwarded + overflow != flood_cells)
+      fail($sformatf("flood of %0d cells: %0d forwarded and %0d overflowed", flood_cells,
+                     forwarded - model.forwarded, overflow));
+
+    // Every overflow drop refunds one client credit and no buffer credit
+    if (npu.buffer_credits != EB_DEPTH - int'(overflow))
+      fail($sformatf("flood: NPU holds %0d elastic-buffer credits after %0d overflow drops, expected %0d",
+                     npu.buffer_credits, overflow, EB_DEPTH - int'(overflow)));
+    refunds = 0;
+    for (int l = 0; l < CLIENTS; l++) begin
+      stored = npu.limit[l] - npu.credits[l];
+      if (stored < 0 || stored > flood_sent[l])
+        fail($sformatf("flood: client %0d holds %0d of %0d credits after %0d cells", l, npu.credits[l], npu.limit[l],
+                       flood_sent[l]));
+      refunds += flood_sent[l] - stored;
+      for (int k = 0; k < stored; k++)
+        void'(model.take_cell(flood_cell[l], 0));
+    end
+    if (refunds != overflow)
+      fail($sformatf("flood: %0d client credits refunded for %0d overflow drops", refunds, overflow));
+    model.drop_overflow += overflow;
+
+    // The dropped cells never held a buffer credit, so the NPU takes them off its spending
+    npu.buffer_credits += overflow;
+    calendar_all();
+    drain("flood");
+    check_counters("flood");
+
+    // Cells inside the window of a re-initialization are init drops
+    rises = credit_init_rises;
+    register_write(NODE_TOP, TOP_CONTROL, 32'h2);
+    while (credit_init_rises == rises) @(posedge core_clk);
+    wait_cycles(10);
+    flood_spend = 0;
+    flood_cells = 0;
+    flood_left = 24;
+    while (flood_left != 0) @(posedge core_clk);
+    model.drop_init += flood_cells;
+    flood_spend = 1;
+    wait_initialized(credit_init_rise_cycle, "re-initialization");
+    register_expect(NODE_INGRESS, INGRESS_DROP_INIT, model.drop_init, "DROP_INIT after cells in the window");
+    check_counters("re-initialization");
+
+    // The partitions see cfg_clear fall two cycles after credit_init, so cells up to the second cycle after the
+    // fall are still init drops. The window of a re-initialization has a fixed length, so the fall is placed
+    // from the one before.
+    window = credit_init_fall_cycle - credit_init_rise_cycle;
+    rises = credit_init_rises;
+    register_write(NODE_TOP, TOP_CONTROL, 32'h2);
+    while (credit_init_rises == rises) @(posedge core_clk);
+    edge_cells = 0;
+    edge_first = credit_init_rise_cycle + window - 2;
+    edge_last = credit_init_rise_cycle + window + 1;
+    wait_initialized(credit_init_rise_cycle, "re-initialization");
+    if (credit_init_fall_cycle != edge_first + 2)
+      fail($sformatf("re-initialization window of %0d cycles, the one before was %0d, so the cells missed the fall",
+                     credit_init_fall_cycle - credit_init_rise_cycle, window));
+    if (edge_cells != 4) fail($sformatf("%0d cells sent around the fall of credit_init, expected 4", edge_cells));
+    register_expect(NODE_INGRESS, INGRESS_DROP_INIT, model.drop_init, "DROP_INIT after cells around the fall");
+    check_counters("cells around the fall of credit_init");
+    clear_counters("flood");
+
+    // Counting starts again from 0
+    traffic_all(64, 500);
+    npu_on = 1;
+    wait_cycles(800);
+    drain("after clears");
+    check_counters("after clears");
+
+    // Region registers hold what was written, client numbers without a client read 0
+    for (int s = 0; s < SLICES; s++)
+      for (int l = 0; l < CLIENTS + 1; l++) begin
+        register_write(CFG_NODE_SLICE0 + s, SLICE_BASE + l, (s * 37 + l * 11 + 5) % SLOTS);
+        register_write(CFG_NODE_SLICE0 + s, SLICE_SIZE + l, 1 + (s * 53 + l * 29 + 200) % SLOTS);
+      end
+    for (int s = 0; s < SLICES; s++)
+      for (int l = 0; l < CLIENTS + 1; l++) begin
+        register_expect(CFG_NODE_SLICE0 + s, SLICE_BASE + l, (l < CLIENTS) ? (s * 37 + l * 11 + 5) % SLOTS : 0,
+                        $sformatf("slice %0d BASE %0d", s, l));
+        register_expect(CFG_NODE_SLICE0 + s, SLICE_SIZE + l, (l < CLIENTS) ? 1 + (s * 53 + l * 29 + 200) % SLOTS : 0,
+                        $sformatf("slice %0d SIZE %0d", s, l));
+      end
+
+    // A core reset returns every counter and region register to its reset value, an overflow count included
+    grant_mode[0] = GRANT_OFF;
+    wait_cycles(20);
+    flood(0, 160);
+    register_read(NODE_INGRESS, INGRESS_DROP_OVERFLOW, overflow);
+    if (overflow == 0) fail("second flood did not overflow the elastic buffer");
+    @(negedge core_clk);
+    core_reset_assert();
+    wait_cycles(16);
+    @(negedge core_clk);
+    core_reset_release();
+    wait_cycles(600);
+    start_bridge();
+    check_counters("core reset after a flood");
+    for (int s = 0; s < SLICES; s++)
+      for (int l = 0; l < CLIENTS; l++) begin
+        register_expect(CFG_NODE_SLICE0 + s, SLICE_BASE + l, l * REGION_DEFAULT, $sformatf("slice %0d BASE %0d after reset", s, l));
+        register_expect(CFG_NODE_SLICE0 + s, SLICE_SIZE + l, REGION_DEFAULT, $sformatf("slice %0d SIZE %0d after reset", s, l));
+      end
+  endtask
+
+  // Bursts of cells for one slice, longer than its write-buffer credits and the elastic buffer
+  task automatic run_burst();
+    start_bridge();
+    calendar_all();
+    npu_on = 1;
+    for (int round = 0; round < 2; round++)
+      for (int s = 0; s < SLICES; s++) begin
+        while (npu.buffer_credits != EB_DEPTH) @(posedge core_clk);
+        npu.slice_only = s;
+        for (int l = 0; l < CLIENTS; l++)
+          for (int k = 0; k < (round == 0 ? 2 : 4); k++)
+            npu.add_packet(s * CLIENTS + l, s * CLIENTS + l, random.range(4 * CELL_BYTES + 1, 5 * CELL_BYTES), random);
+        while (npu.queued_cells() != 0) @(posedge core_clk);
+        npu.slice_only = -1;
+      end
+
+    // Both lanes of every slice on client 0, long packets
+    for (int s = 0; s < SLICES; s++) begin
+      grant_list[s].delete();
+      grant_list[s].push_back(0);
+      grant_mode[s] = GRANT_BOTH;
+      traffic(s * CLIENTS, 1000, 2500);
+    end
+    wait_cycles(1500);
+    traffic_stop();
+    calendar_all();
+    drain("burst");
+    check_counters("burst");
+  endtask
+
+  // Regions kept full while every slot of every region is written, closed and read
+  task automatic run_full();
+    int waited;
+    bit full;
+    start_bridge();
+    calendar_all();
+    for (int s = 0; s < SLICES; s++)
+      grant_mode[s] = GRANT_OFF;
+    traffic_all(CELL_BYTES + 1, 3 * CELL_BYTES);
+    for (int c = 0; c < TOTAL_CLIENTS; c++)
+      generate_splice[c] = 35;
+    npu_on = 1;
+    full = 0;
+    for (waited = 0; waited < 3000 && !full; waited++) begin
+      @(posedge core_clk);
+      full = 1;
+      for (int c = 0; c < TOTAL_CLIENTS; c++)
+        if (npu.credits[c] != 0) full = 0;
+    end
+    note($sformatf("regions full after %0d cycles", waited));
+    if (!full) fail("regions not filled");
+    calendar_all();
+    wait_cycles(2000);
+
+    // Re-initialization with the regions still full, counting again from 0 after it
+    quiet_window = 1;
+    register_write(NODE_TOP, TOP_CONTROL, 32'h2);
+    npu_on = 0;
+    wait_initialized(credit_init_rise_cycle, "re-initialization under traffic");
+    quiet_window = 0;
+    clear_counters("re-initialization under traffic");
+    traffic_stop();
+    npu_on = 1;
+
+    // From the region starts the window left, the last slot of every region is the first cell of a packet that
+    // fills the rest of the region, so every later cell is written while that first one waits for the end
+    for (int c = 0; c < TOTAL_CLIENTS; c++) begin
+      for (int k = 0; k < REGION_DEFAULT - 1; k++)
+        npu.add_packet(c, c, random.range(1, 8), random);
+      npu.add_packet(c, c, (REGION_DEFAULT - 1) * CELL_BYTES - random.range(0, CELL_BYTES - 1), random);
+    end
+    drain("full regions");
+    check_counters("full regions");
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1380,6 +1844,9 @@ module bsar_tb;
       "ring_reset": max_cycles = 20000;
       "errors": max_cycles = 25000;
       "map_load": max_cycles = 20000;
+      "registers": max_cycles = 60000;
+      "burst": max_cycles = 20000;
+      "full": max_cycles = 20000;
       default: max_cycles = 1000;
     endcase
     note($sformatf("test %s seed %0d period %0.3f ns", test_name, seed, period_ns));
@@ -1393,6 +1860,9 @@ module bsar_tb;
       "ring_reset": run_ring_reset();
       "errors": run_errors();
       "map_load": run_map_load();
+      "registers": run_registers();
+      "burst": run_burst();
+      "full": run_full();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
