@@ -102,6 +102,6 @@ the one whose RTL and scripts the run used.
      - +14.8
      - 0 over the tracks
      - 0
-     - 36,257
+     - 35,950
      - 6,393
      - :doc:`r2_slice_signoff`

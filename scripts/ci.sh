@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Continuous integration: sources, bench and mutants at every level, the slice through placement,
+# Continuous integration: sources, bench, coverage and mutants at every level, the slice through placement,
 # equivalence, early constraint checks at every level and the floorplan check. Run from the project root.
 # Two lanes run side by side: the simulations, and the layout with its checks.
 set -u -o pipefail
@@ -17,10 +17,10 @@ step() {
   fi
 }
 
-# Simulation lane: bench and mutants at every level
+# Simulation lane: bench, coverage and mutants at every level (coverage since the RTL freeze)
 simulation_lane() {
   for level in bsar_top bsar_slice bsar_ingress; do
-    step "bench-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j 6 \
+    step "bench-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 6 \
       --out "build/signoff/$level.bench"
   done
 }
