@@ -42,6 +42,43 @@ proc net_driver {net} {
   return ""
 }
 
+# Centres of the VDD straps on M5 that cross cell rows (dbu)
+# Straps over a memory and its halo reach no rails, so they are left out.
+proc row_straps {} {
+  set block [ord::get_db_block]
+  set centres {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach row [$block getRows] {
+        set area [$row getBBox]
+        if {$centre >= [$area xMin] && $centre <= [$area xMax]
+            && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+          lappend centres $centre
+          break
+        }
+      }
+    }
+  }
+  return [lsort -integer -unique $centres]
+}
+
+proc nearest {values x} {
+  set best ""
+  foreach value $values {
+    if {$best eq "" || abs($value - $x) < abs($best - $x)} {
+      set best $value
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 552 "no VDD strap on M5 crosses the rows"
+  }
+  return $best
+}
+
 # Memory clock pins on the register tree
 # Each memory gets a buffer of its own beside its clock pins, fed from the net that feeds the
 # nearest leaf buffer, so that it is clocked one leaf stage down like the registers. Hung on the
@@ -51,6 +88,7 @@ foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin_name net_name
   dict lappend memories $inst_name [list $pin_name $net_name]
 }
+set straps [row_straps]
 set index 0
 dict for {inst_name pins} $memories {
   set inst [$block findInst $inst_name]
@@ -73,8 +111,18 @@ dict for {inst_name pins} $memories {
     utl::error FLW 551 "$inst_name has no register tree below $net_name"
   }
   set feed [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_memory_$index]
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  # A register file's two clock pins load 50 fF, which a BUFx5 leaf size drove with 120 ps of
+  # slew and 70 ps late, so the buffer is at least a BUFx10.
+  set master [$best getMaster]
+  if {[regexp {^BUFx(\d+)} [$master getName] -> drive] && $drive < 10} {
+    set master [[ord::get_db] findMaster BUFx10_ASAP7_75t_R]
+  }
+  set buffer [odb::dbInst_create $block $master clkbuf_memory_$index]
+  # The buffer switches the memory's clock load every cycle. At the row end beside the macro it
+  # sat on the rails' unfed stub, 3.7 um from the first M5 strap, and dropped 0.8% there, so it
+  # stands under the nearest strap instead.
+  set buffer_x [expr {[nearest $straps $pin_x] - [[$buffer getMaster] getWidth] / 2}]
+  $buffer setLocation [expr {int($buffer_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
   set clock_net [odb::dbNet_create $block clknet_memory_$index]
   $clock_net setSigType CLOCK
@@ -84,7 +132,7 @@ dict for {inst_name pins} $memories {
     [$inst findITerm [lindex $pin 0]] connect $clock_net
   }
   puts [format "Clock tree: %s on clkbuf_memory_%d (%s), fed like %s %.1f um away" $inst_name $index \
-    [[$best getMaster] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    [$master getName] [$best getName] [ord::dbu_to_microns $best_distance]]
   incr index
 }
 global_connect

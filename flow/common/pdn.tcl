@@ -31,9 +31,25 @@ if {$design ne "bsar_top"} {
 
   # Memories
   # Their supply pins are M4 bars across the whole macro, reached from the M5 straps above.
-  define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories \
-    -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-  add_pdn_connect -grid memories -layers {M4 M5}
+  set register_files [lsearch -all -inline -glob $memories fakeregfile_*]
+  set other_memories [lsearch -all -inline -not -glob $memories fakeregfile_*]
+  if {[llength $other_memories] > 0} {
+    define_pdn_grid -name memories -voltage_domains CORE -macro -cells $other_memories \
+      -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+    add_pdn_connect -grid memories -layers {M4 M5}
+  }
+
+  # Register files
+  # A register file draws about 6 mW on an 8.4 um width, which the core grid reaches with a single
+  # M5 strap: the ingress dropped 1.6% there. Wide M5 straps at 1.8 um over them bring that to about
+  # 0.3%. They reach the north edge above the top row, so pins.tcl leaves their tracks out.
+  if {[llength $register_files] > 0} {
+    define_pdn_grid -name register_files -voltage_domains CORE -macro -cells $register_files \
+      -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+    add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.072 -pitch 1.8 -offset 0.3
+    add_pdn_connect -grid register_files -layers {M4 M5}
+    add_pdn_connect -grid register_files -layers {M5 M6}
+  }
 } else {
   # Channels of the top
   define_pdn_grid -name core -voltage_domains CORE
