@@ -438,12 +438,47 @@ the M5 straps, which needs 58.5 um, so it is 60.0 um wide (53.6% placed).
      - 60.0 x 139.86
      - 53.6%
    * - top
-     - 764.1 x 151.74
+     - 770 x 152
      - partitions and channels
 
-The top is 12 + 4 x 163 + 60 + 40 = 764 um wide and 562 rows (151.74 um) tall, which leaves an 11.88 um
-north channel, for a ratio of 5.0:1. The partitions stand flush with the south and east edges, so no
+The partitions and channels add up to 12 + 4 x 163 + 60 + 40 = 764 um. The die is 770 x 152 um (core
+562 rows, 151.74 um), which leaves an 11.88 um north channel and widens the west channel to about 18 um,
+for a ratio of 5.1:1. The partitions stand flush with the south and east edges, so no
 sliver of rows is left there.
+
+Outline at RTL freeze
+---------------------
+
+At the RTL freeze (commit f44a06b) we measured the routed partitions and derived the outline that 52%
+utilization gives each of them. The areas are those of the whole sign-off runs R2 (slice) and R3
+(ingress), after scan, the clock tree and the repairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 18 16 14
+
+   * - partition
+     - cell area (um2)
+     - macro area (um2)
+     - area at 52% (um2)
+     - width at 139.86 um
+     - as built
+   * - slice
+     - 6,393
+     - 5,618
+     - 23,098
+     - 165.2
+     - 163.0 (53.2%)
+   * - ingress
+     - 2,372
+     - 2,224
+     - 8,838
+     - 63.2
+     - 60.0 (55.9%)
+
+The die that these add up to is 12 + 4 x 165.2 + 63.2 + 4 x 10 = 776 um wide and 152 um tall, about
+118,000 um2, against the 770 x 152 um that is built. The partitions stay at their present widths for
+this pass, since both close timing and routing there; the next floorplan takes the 52% outlines.
 
 Inside the partitions
 ---------------------

@@ -105,3 +105,15 @@ the one whose RTL and scripts the run used.
      - 35,950
      - 6,393
      - :doc:`r2_slice_signoff`
+   * - I5 / R3
+     - ingress, routed, whole sign-off
+     - 9da237f, 751a177
+     - final, sign-off
+     - +129.7 (func and bist)
+     - 0
+     - +16.1
+     - 0 over the tracks
+     - 0
+     - 15,279
+     - 2,372
+     - :doc:`r3_ingress_signoff`

@@ -1,4 +1,23 @@
 name,figure,value
+bsar_ingress,bench_bist_cycles,2989
+bsar_ingress,bench_egress_gbps,400.08
+bsar_ingress,bench_map_load_cell_rate,1
+bsar_ingress,bench_map_write_cycles_idle,77
+bsar_ingress,bench_map_write_cycles_loaded,143
+bsar_ingress,bench_single_client_gbps,100.02
+bsar_ingress,bench_terminate_phase_cases_missing,0
+bsar_ingress,cell_area_um2,2371.54
+bsar_ingress,core_area_um2,8390.76
+bsar_ingress,die_area_um2,8390.76
+bsar_ingress,excepted_endpoints,0
+bsar_ingress,exceptions,8
+bsar_ingress,hold_slack_ns,0.016118
+bsar_ingress,period_ns,0.941
+bsar_ingress,power_mw,67.7182
+bsar_ingress,setup_slack_ns,0.129689
+bsar_ingress,synth_cells,10851
+bsar_ingress,timed_endpoints,30205
+bsar_ingress,wire_length_um,168763
 bsar_slice,bench_bist_cycles,3040
 bsar_slice,bench_egress_gbps,400.08
 bsar_slice,bench_map_load_cell_rate,1

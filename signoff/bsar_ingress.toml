@@ -148,3 +148,14 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Ports that the ingress does not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is in every partition's port list so that the levels keep one scan interface; the ingress has no logic that changes in test mode"
+
+[[allow]]
+what = "unread_input"
+names = ["cell_header[22]", "cell_header[23]", "cell_header[24]", "cell_header[25]", "cell_header[26]", "cell_header[27]", "cell_header[28]", "cell_header[29]", "cell_header[30]", "cell_header[31]"]
+reason = "header bits 31:22 are reserved; the interface specification has the NPU keep them at 0 and the bridge ignore them"

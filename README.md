@@ -9,6 +9,8 @@ slice (four instances, the east two mirrored), with 25 SRAM macros behind BIST c
 
 ![Top level, placed: west channel, slice 0, slice 1, ingress, slice 2 and slice 3 (mirrored)](doc/images/bsar_top_placed.png)
 
+![Slice, routed (layout B12)](doc/images/bsar_slice_final.png)
+
 The pictures in `doc/images/` are drawn by `flow/common/picture.tcl` during `make` and scaled down for the page.
 
 The specification is in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), the interface
@@ -17,25 +19,43 @@ The specification is in `doc/`: the plan with its floorplan and clocking (`doc/p
 
 ## Status
 
-This is a trial implementation: every level is synthesized and placed at full size on its planned
-floorplan. Nothing is routed or signed off yet. Figures below come from the runs named in `runs/runs.rst`;
-the commit of each run is given there.
+The slice and the ingress are routed to GDS and signed off in full; the top is placed with its clock
+tree but not routed. The RTL is frozen at commit f44a06b (see below). Figures come from the sign-off
+runs named in the table (records in `runs/`, sign-off figures in `runs/signoff.csv`): R2 is the whole
+sign-off of the slice's layout B12 at commit f44a06b, R3 that of the ingress's layout I5 at commit
+751a177, and P4 the placement of the top at commit 39253f4.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 0.941 ns, WNS >= 0 | slice +23.3 ps, ingress +99.0 ps, top -44.0 ps at placement | P2, P3, P4 | open: placed only, top misses on a static scan path |
-| setup slack into every macro input | >= 30 ps | slice +212 ps, ingress +253 ps at placement | P2, P3 | open: not yet routed |
-| utilization in each partition | 52% | slice 51.4%, ingress 53.6% (placed) | P2, P3 | open: outlines are set at RTL freeze |
-| SLVT share | <= 35% of cells | slice 2.5%, ingress 1.0%, top 4.4% (placed) | P2, P3, P4 | open: not yet routed |
-| cells (estimate until trial synthesis) | 117,000 placed | 148,854 placed at 6 clients | P2, P3, P4 | CLIENTS set to 6 from the count (run S1) |
-| egress throughput, four slices | >= 392 Gb/s | not yet measured | | open |
-| BIST, March C- over all macros from the ring | < 20,000 cycles | not yet measured on the top bench | | open |
-| grant to block | <= 6 cycles | 5, fixed by design | | open: the bench's assertion has not passed yet |
-| static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | not measured | | open |
-| scan chains | <= 300 flops, none across a partition | not stitched yet | | open |
-| sign-off at every level | SIGNOFF PASS | not run | | open |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 0.941 ns, WNS >= 0 in func, bist and shift | slice +20.6 ps, ingress +129.7 ps (routed, sign-off); top -44.0 ps (placed) | R2, R3, P4 | met in both partitions; top open (not routed) |
+| hold at FF | >= 0 | slice +14.8 ps, ingress +16.1 ps | R2, R3 | met in both partitions |
+| clock-pin slew at TT | <= 60 ps | slice 34.1 ps, ingress 33.9 ps | R2, R3 | met |
+| static IR drop | 0.5% a partition, 2.5% the top | slice 0.294%, ingress 0.800% | R2, R3 | slice met; ingress open (memory clock buffers) |
+| DRC and LVS | clean | clean in both partitions | R2, R3 | met in both partitions; top not routed |
+| utilization of each partition | 52% | slice 53.2%, ingress 55.9% (routed) | R2, R3 | recorded; outlines at 52% in the plan |
+| cells | 117,000 placed (plan) | slice 35,950, ingress 15,279, top 7,569: 166,648 with four slices | R2, R3, P4 | over the plan (see the plan's sizing) |
+| egress throughput, four slices | >= 392 Gb/s | 400.08 Gb/s | R3 bench | met |
+| BIST, March C- over all macros from the ring | < 20,000 cycles | 2,989 cycles | R3 bench | met |
+| grant to block | <= 6 cycles | 5, asserted every cycle by the bench | R3 bench | met |
+| coverage | 90% lines and branches | slice 98.8 / 96.8%, ingress 99.4 / 99.2% | R2, R3 | met |
+| mutants | 26 of 30, 14 of 20 control | ingress 26 of 30 and 17 of 20; slice 25 of 30 and 14 of 20 | R3, R2 | ingress met; slice open |
+| sign-off at every level | SIGNOFF PASS | slice and ingress: everything passes but the rows listed as open | R2, R3 | open |
 
-Every item that does not pass yet is listed with its reason in `signoff/pending`.
+Open items, each with its figure in `signoff/pending`:
+
+* Top: not routed and not signed off. Its global route stopped on pin access at the partitions' north
+  edge and its own south pins.
+* Ingress: IR drop 0.80% at the memory clock buffers beside the register files.
+* Slice: mutant score 25 of 30 with the bench of its sign-off run; the newer bench has not been run
+  against it in a whole sign-off.
+* The slice's signed-off layout B12 was made with the layout scripts of d0e3a02; the present scripts
+  (memory clock buffers under a strap) would give a slightly different slice.
+* Flat timing across the hierarchy and the scan shift simulation of the routed ingress and top have not
+  been run.
+
+RTL freeze: the RTL is frozen at commit f44a06b, the last change (assertions that start once a reset has
+acted). Any later RTL change needs a reason from a report, a review or a failing test. CI runs coverage
+at every level from then on.
 
 ## Building
 
@@ -46,6 +66,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` holds every result and is not co
 | command | result |
 |---|---|
 | `make` | every level synthesized, floorplanned and placed, with timing reports and pictures |
+| `make final` | every level routed to GDS, with final timing and the partitions' views |
+| `make images` | the routed pictures of `doc/images/` |
 | `make unit` | the unit benches of the shared modules, the ring crossing, the credit manager and both partitions |
 | `make model` | the Murphi models of the credit protocol (outside CI) |
-| `make ci` | the test command of CI: sources and bench at every level, the slice through placement, equivalence, early sign-off at every level and the floorplan check |
+| `make ci` | the test command of CI: sources, bench, coverage and mutants at every level, the slice through placement, equivalence, early sign-off at every level and the floorplan check |
