@@ -117,3 +117,21 @@ the one whose RTL and scripts the run used.
      - 15,279
      - 2,372
      - :doc:`r3_ingress_signoff`
+
+Runs of the bench checks alone
+------------------------------
+
+M4 ran the sign-off command's lock, design, bench and mutant checks at commit 751a177 with the ten-run
+bench, on the slice and on the top. The slice caught 29 of 30 mutants and 17 of 20 in control logic.
+The survivors are listed as weaknesses of the bench. Mutant 4 changes only the order in which clients'
+prefetches are served, which the specification leaves free. Mutant 90 lets the refill run during a
+re-initialization, where every request term is already cleared. Mutant 93 hides a BIST mismatch, which
+needs a faulty macro that the bench cannot make. Mutant 108 only matters with more than one message in
+the register chain, which the ring controller never sends. The bench took 20.7 s in that run.
+
+The top caught 29 of 30 and 15 of 20. Mutant 11 lets the ring half take a returning message whatever
+its sequence bit. Since the access-outstanding flag of review row R2-4, no old response can be in the
+chain when a new request goes out, so no run can show it. Mutants 92, 100 and 105 change the reset value
+of a channel pipeline stage whose value is held or replaced before any output reads it. Mutant 101
+changes only the order of prefetch lookups, and 107 writes one elastic-buffer bank during every BIST
+cycle, which the engine's own writes hide. These are weaknesses of the bench, kept in view.
