@@ -167,7 +167,8 @@ credit invariant.
      - Two plain flops follow the asynchronous stages of each reset synchronizer, so both edges of the
        distributed reset are clocked and timed.
      - unit bench ``common_cells_tb`` and the four-state reset check (passes on the RTL and the placed
-       netlists). Timing of the reset paths at sign-off has not been run yet.
+       netlists). The distributed resets are timed as ordinary paths in the sign-off runs of the slice
+       and the ingress (R2, R3); the top's sign-off has not run yet.
    * - B-01
      - Found by the bench's workload run, not by a review: the elastic buffer is served in order, and a
        slice takes at most four cells per write-buffer credit loop. When the NPU sends all the clients of
