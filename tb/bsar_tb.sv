@@ -1104,7 +1104,9 @@ module bsar_tb;
     calendar_all();
     drain("refused BIST");
 
-    // Accepted run from a ring write
+    // Accepted run from a ring write. The last map entry holds ones, which the run's first element must overwrite
+    // before any read.
+    map_write(QUEUES - 1, 32'hFFFF_FFFF);
     register_write(NODE_INGRESS, INGRESS_DROP_INIT, 0);
     register_write(NODE_INGRESS, INGRESS_DROP_MISMATCH, 0);
     model.drop_mismatch = 0;
@@ -1506,6 +1508,7 @@ module bsar_tb;
     logic [31:0] overflow;
     int refunds;
     int stored;
+    int client;
     int window;
     int rises;
     int top_offsets [6];
@@ -1640,10 +1643,11 @@ module bsar_tb;
                      npu.buffer_credits, overflow, EB_DEPTH - int'(overflow)));
     refunds = 0;
     for (int l = 0; l < CLIENTS; l++) begin
-      stored = npu.limit[l] - npu.credits[l];
+      client = flood_cell[l].client;
+      stored = npu.limit[client] - npu.credits[client];
       if (stored < 0 || stored > flood_sent[l])
-        fail($sformatf("flood: client %0d holds %0d of %0d credits after %0d cells", l, npu.credits[l], npu.limit[l],
-                       flood_sent[l]));
+        fail($sformatf("flood: client %0d holds %0d of %0d credits after %0d cells", client, npu.credits[client],
+                       npu.limit[client], flood_sent[l]));
       refunds += flood_sent[l] - stored;
       for (int k = 0; k < stored; k++)
         void'(model.take_cell(flood_cell[l], 0));
