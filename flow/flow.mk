@@ -60,7 +60,7 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   BSAR_CONSTRAINTS=$(BSAR_ROOT)/constraints/$(1) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(FLOW_TOOL_VARS)
 $(1)_HOOKS := $(BSAR_FLOW)/common/platform.mk $(BSAR_FLOW)/$(1)/config.mk \
-  $(addprefix $(BSAR_FLOW)/common/,floorplan.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl)
+  $(addprefix $(BSAR_FLOW)/common/,floorplan.tcl post_pdn.tcl rails.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl)
 $(1)_LAYOUT_ENV = BSAR_LEVEL=$(1) BSAR_BUILD=$(BSAR_BUILD) BSAR_FLOW=$(BSAR_FLOW) BSAR_RESULTS=$$($(1)_RESULTS) \
   BSAR_REPORTS=$$($(1)_DIR)/reports BSAR_FLOW_SDC=$$($(1)_FLOW_SDC) FLOW_HOME=$(FLOW_HOME)
 
@@ -187,7 +187,20 @@ $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/final.def $$($(1)_VIEW_SDC) $(BSAR_FLO
 endef
 
 # The top places its partitions from their abstracts and times them by their models
-FLOORPLAN_VIEWS_bsar_top = $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/views/$(part).lef)
+FLOORPLAN_VIEWS_bsar_top = $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/views/$(part).lef) $(TREE_VIEWS)
+
+# The top's layout reads the models with their clock tree paths 100 ps longer, so that the tree
+# builder brings every partition's clock early and the step after the tree can set it with buffers
+# (flow/common/cts_post.tcl). Timing and sign-off read the models as written.
+TREE_VIEWS_EXTRA_PS := 100
+TREE_VIEWS := $(foreach part,$(PARTITIONS),$(foreach corner,slow fast,$(BSAR_BUILD)/bsar_top/tree_views/$(part)_$(corner).lib))
+
+define tree_view_rule
+$(BSAR_BUILD)/bsar_top/tree_views/$(1)_$(2).lib: $(BSAR_BUILD)/$(1)/views/$(1)_$(2).lib $(BSAR_FLOW)/common/tree_insertion.py
+	mkdir -p $$(@D)
+	python3 $(BSAR_FLOW)/common/tree_insertion.py $$< $$@ $(TREE_VIEWS_EXTRA_PS)
+endef
+$(foreach part,$(PARTITIONS),$(foreach corner,slow fast,$(eval $(call tree_view_rule,$(part),$(corner)))))
 FLOORPLAN_MODELS_bsar_top = $(foreach part,$(PARTITIONS),$(foreach corner,slow typical fast,$(BSAR_BUILD)/$(part)/views/$(part)_$(corner).lib))
 
 # Timing of a stage in the functional and shift modes at both corners, one session each

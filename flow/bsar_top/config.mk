@@ -6,9 +6,10 @@ include $(BSAR_FLOW)/common/platform.mk
 # Partition views
 PARTITIONS = bsar_slice bsar_ingress
 export ADDITIONAL_LEFS += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/views/$(part).lef)
-export ADDITIONAL_LIBS += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/views/$(part)_slow.lib)
-export SLOW_LIB_FILES += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/views/$(part)_slow.lib)
-export FAST_LIB_FILES += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/views/$(part)_fast.lib)
+# Models with their clock tree paths lengthened for the tree builder (flow.mk, TREE_VIEWS)
+export ADDITIONAL_LIBS += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/bsar_top/tree_views/$(part)_slow.lib)
+export SLOW_LIB_FILES += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/bsar_top/tree_views/$(part)_slow.lib)
+export FAST_LIB_FILES += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/bsar_top/tree_views/$(part)_fast.lib)
 export ADDITIONAL_GDS += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/final.gds)
 
 # Floorplan

@@ -42,39 +42,34 @@ proc net_driver {net} {
   return ""
 }
 
-# Centres of the VDD straps on M5 that cross cell rows (dbu)
-# Straps over a memory and its halo reach no rails, so they are left out.
-proc row_straps {} {
+# Centre of the VDD strap on M5 nearest to x that crosses the cell row at y (dbu)
+# Straps over a memory and its halo reach no rails of that row, so they are left out.
+proc row_strap {x y} {
   set block [ord::get_db_block]
-  set centres {}
+  set rows {}
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {$y >= [$area yMin] && $y < [$area yMax]} {
+      lappend rows $area
+    }
+  }
+  set best ""
   foreach swire [[$block findNet VDD] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || $y < [$box yMin] || $y > [$box yMax]} {
         continue
       }
       set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-      foreach row [$block getRows] {
-        set area [$row getBBox]
+      foreach area $rows {
         if {$centre >= [$area xMin] && $centre <= [$area xMax]
-            && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
-          lappend centres $centre
-          break
+            && ($best eq "" || abs($centre - $x) < abs($best - $x))} {
+          set best $centre
         }
       }
     }
   }
-  return [lsort -integer -unique $centres]
-}
-
-proc nearest {values x} {
-  set best ""
-  foreach value $values {
-    if {$best eq "" || abs($value - $x) < abs($best - $x)} {
-      set best $value
-    }
-  }
   if {$best eq ""} {
-    utl::error FLW 552 "no VDD strap on M5 crosses the rows"
+    utl::error FLW 552 "no VDD strap on M5 crosses the row at [ord::dbu_to_microns $y] um"
   }
   return $best
 }
@@ -88,7 +83,6 @@ foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin_name net_name
   dict lappend memories $inst_name [list $pin_name $net_name]
 }
-set straps [row_straps]
 set index 0
 dict for {inst_name pins} $memories {
   set inst [$block findInst $inst_name]
@@ -121,7 +115,7 @@ dict for {inst_name pins} $memories {
   # The buffer switches the memory's clock load every cycle. At the row end beside the macro it
   # sat on the rails' unfed stub, 3.7 um from the first M5 strap, and dropped 0.8% there, so it
   # stands under the nearest strap instead.
-  set buffer_x [expr {[nearest $straps $pin_x] - [[$buffer getMaster] getWidth] / 2}]
+  set buffer_x [expr {[row_strap $pin_x $pin_y] - [[$buffer getMaster] getWidth] / 2}]
   $buffer setLocation [expr {int($buffer_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
   set clock_net [odb::dbNet_create $block clknet_memory_$index]
@@ -143,6 +137,214 @@ estimate_parasitics -placement
 
 source $::env(BSAR_FLOW)/common/scan_order.tcl
 estimate_parasitics -placement
+
+# Partition clocks against the top's registers
+# The tree builder balances a partition by its model's clock tree paths, and left the slices'
+# registers from 29 ps early to 78 ps late against the top's in different runs. Their outputs
+# then missed hold at the shim ports, whose nets no buffer can reach. The top's layout therefore
+# reads models whose tree paths are 100 ps longer (TREE_VIEWS in flow.mk), so that every partition
+# comes early, and here each partition's clock pin gets buffers until its port registers' mean
+# arrival (from the partition's own final clock report) lies nearest to the mean of the top's
+# registers at both corners. A partition that is late all the same moves up its branch first.
+proc scene_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {[scan [string range $text [string first "(core_clk ^) r " $text] end] "(core_clk ^) r %f:%f" early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc top_register_mean {scene} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set arrival [scene_arrival $pin $scene]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+proc partition_register_mean {part corner} {
+  set path $::env(BSAR_BUILD)/$part/reports/final_func_${corner}_clock.rpt
+  set report [open $path]
+  set text [read $report]
+  close $report
+  if {![regexp -line {^core_clk\s+registers on port paths\s+\d+\s+\S+\s+(\S+)} $text -> mean]} {
+    utl::error FLW 553 "no register mean for core_clk in $path"
+  }
+  return $mean
+}
+
+proc partition_errors {inst corners top_mean {aim {}}} {
+  set part [[$inst getMaster] getName]
+  set pin_name "[$inst getName]/core_clk"
+  return [lmap corner $corners {
+    set offset [expr {[dict exists $aim $corner] ? [dict get $aim $corner] : 0.0}]
+    expr {[scene_arrival $pin_name $corner] + [partition_register_mean $part $corner] - [dict get $top_mean $corner]
+          - $offset}
+  }]
+}
+
+# Worst hold slack of a partition's inputs and of its outputs on the port nets that no repair may
+# touch; "" for a side without such nets
+proc port_hold {inst} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isDoNotTouch] || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach bterm [$net getBTerms] {
+        lappend outputs [get_property [get_ports [regsub -all {([][])} [$bterm getName] {\\\1}]] slack_min]
+      }
+    } else {
+      lappend inputs [get_property [get_pins [regsub -all {([][])} "[$inst getName]/[[$iterm getMTerm] getName]" {\\\1}]] slack_min]
+    }
+  }
+  return [list [expr {[llength $inputs] ? [tcl::mathfunc::min {*}$inputs] : ""}] \
+               [expr {[llength $outputs] ? [tcl::mathfunc::min {*}$outputs] : ""}]]
+}
+
+proc worst_error {errors} {
+  return [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+}
+
+proc add_clock_buffer {inst cell} {
+  set pin [$inst findITerm core_clk]
+  lassign [$pin getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [list "[$inst getName]/core_clk"] \
+    -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 2.5}]] \
+    -buffer_name clkbuf_partition -net_name clknet_partition]
+  set buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+  return $buffer
+}
+
+proc remove_clock_buffer {inst buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  [$inst findITerm core_clk] connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
+
+# Takes a partition's clock pin one buffer up its branch, onto the net that feeds its driver, and
+# returns what undo_advance needs; "" where the driver is no buffer.
+proc advance_clock {inst} {
+  set pin [$inst findITerm core_clk]
+  set net [$pin getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  $pin disconnect
+  $pin connect [[$driver findITerm A] getNet]
+  estimate_parasitics -placement
+  return [list $driver $net]
+}
+
+proc undo_advance {inst step} {
+  set pin [$inst findITerm core_clk]
+  $pin disconnect
+  $pin connect [lindex $step 1]
+  estimate_parasitics -placement
+}
+
+set partitions [lmap inst [$block getInsts] {
+  expr {[string match bsar_* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+if {[llength $partitions] > 0} {
+  set corners {slow fast}
+  set top_mean [dict create]
+  foreach corner $corners {
+    dict set top_mean $corner [top_register_mean $corner]
+  }
+  foreach inst $partitions {
+    set errors [partition_errors $inst $corners $top_mean]
+
+    # Aim: the registers' mean, moved so that the hold slacks of the untouchable port paths come out
+    # even (inputs lose what outputs gain), or at least 10 ps where only one side has such paths.
+    # The derate on the two long clock paths takes some 25 ps from each side at the fast corner.
+    lassign [port_hold $inst] input_slack output_slack
+    set shift 0.0
+    if {$input_slack ne "" && $output_slack ne ""} {
+      set shift [expr {($input_slack - $output_slack) / 2.0}]
+    } elseif {$input_slack ne ""} {
+      set shift [expr {min(0.0, $input_slack - 10.0)}]
+    } elseif {$output_slack ne ""} {
+      set shift [expr {max(0.0, 10.0 - $output_slack)}]
+    }
+    set ratio [expr {[dict get $top_mean slow] / [dict get $top_mean fast]}]
+    set aim [dict create fast [expr {[lindex $errors 1] + $shift}] slow [expr {[lindex $errors 0] + $shift * $ratio}]]
+    puts [format "Partition clock: %s port hold in %s, out %s ps; aim %+.1f ps (slow) %+.1f ps (fast) from the registers' mean" \
+      [$inst getName] $input_slack $output_slack [dict get $aim slow] [dict get $aim fast]]
+    set errors [partition_errors $inst $corners $top_mean $aim]
+
+    # A partition that is late at both corners moves up its branch while that helps
+    set advanced 0
+    while {[tcl::mathfunc::min {*}$errors] > 0} {
+      set step [advance_clock $inst]
+      if {$step eq ""} {
+        break
+      }
+      set trial [partition_errors $inst $corners $top_mean $aim]
+      if {[worst_error $trial] >= [worst_error $errors]} {
+        undo_advance $inst $step
+        break
+      }
+      set errors $trial
+      incr advanced
+      # The driver that fed only this pin goes
+      lassign $step driver old_net
+      if {[llength [$old_net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+      }
+    }
+
+    set added {}
+    # Buffers go in one stage at a time, the size that leaves the smaller worst corner, while the
+    # partition is early at some corner and a stage still helps.
+    while {[tcl::mathfunc::min {*}$errors] < 0 && [llength $added] < 6} {
+      set best ""
+      foreach cell {BUFx16f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R} {
+        set buffer [add_clock_buffer $inst $cell]
+        set trial [partition_errors $inst $corners $top_mean $aim]
+        remove_clock_buffer $inst $buffer
+        if {$best eq "" || [worst_error $trial] < [worst_error $best_errors]} {
+          set best $cell
+          set best_errors $trial
+        }
+      }
+      if {[worst_error $best_errors] >= [worst_error $errors]} {
+        break
+      }
+      lappend added [[[add_clock_buffer $inst $best] getMaster] getName]
+      set errors [partition_errors $inst $corners $top_mean $aim]
+    }
+    puts [format "Partition clock: %s %d stages up, behind %s, registers %s ps from the aim" [$inst getName] \
+      $advanced [expr {[llength $added] ? [join $added " and "] : "no buffer"}] \
+      [join [lmap corner $corners error $errors {format "%s %+.1f" $corner $error}] ", "]]
+  }
+}
 
 repair_timing_helper
 detailed_placement

@@ -43,7 +43,8 @@ proc strap_stretches {edge layer} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set reach [ord::microns_to_dbu 1.0]
-  set clearance [ord::microns_to_dbu 0.08]
+  # A pin next to a strap needs the spacing to wide metal (0.072 um) beside its half width
+  set clearance [ord::microns_to_dbu 0.084]
   set stretches {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -107,8 +108,12 @@ proc place_edge {ports edge layer_name low high} {
 
   set count [llength $ports]
   set span [expr {[llength $usable] - 1}]
-  if {$count > 1 && $span / ($count - 1) < 2} {
-    utl::error FLW 512 "$count pins do not fit on $layer_name of the $edge edge between $low and $high um"
+  # Pins stand two tracks apart where the edge allows. The ingress's north edge, with 546 cell-bus
+  # pins between the register files' straps, has 1.98 tracks a pin, so a few neighbours there
+  # stand one track apart, which the spacing rules allow.
+  if {$count > 1 && double($span) / ($count - 1) < 1.8} {
+    utl::error FLW 512 "$count pins do not fit on $layer_name of the $edge edge between $low and $high um\
+      ([llength $usable] free tracks)"
   }
 
   set position 0
@@ -178,12 +183,31 @@ switch $design {
     place_edge $west_ports west M4 2.0 [expr {$die_height - 2.0}]
 
     # North centre, over the ingress: cells in, credits out
+    # Each cell pin stands straight above the ingress pin of its net, so that the wire crosses the
+    # north channel on its own track. Spread evenly over the ingress instead, 11 of the ingress's
+    # cell pins had no access point at global route (DRT-0073). The credits go beside the ingress.
     set ingress [$block findInst u_ingress]
     set ingress_box [$ingress getBBox]
     set ingress_low [ord::dbu_to_microns [$ingress_box xMin]]
     set ingress_high [ord::dbu_to_microns [$ingress_box xMax]]
-    place_edge [buses cell_valid cell_header cell_data credit_valid credit_client credit_count credit_buf credit_init] \
-      north M5 [expr {$ingress_low - 6.0}] [expr {$ingress_high + 6.0}]
+    foreach port [buses cell_valid cell_header cell_data] {
+      set below ""
+      foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$iterm getInst] eq $ingress} {
+          set below $iterm
+        }
+      }
+      if {$below eq ""} {
+        utl::error FLW 513 "$port does not lead straight to an ingress pin"
+      }
+      set box [$below getBBox]
+      place_pin -pin_name $port -layer M5 -force_to_die_boundary \
+        -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $die_height]
+    }
+    set credits [buses credit_valid credit_client credit_count credit_buf credit_init]
+    set half [expr {[llength $credits] / 2}]
+    place_edge [lrange $credits 0 [expr {$half - 1}]] north M5 [expr {$ingress_low - 6.0}] [expr {$ingress_low - 0.5}]
+    place_edge [lrange $credits $half end] north M5 [expr {$ingress_high + 0.5}] [expr {$ingress_high + 6.0}]
 
     # South edge: each slice's shim port under its own quarter
     foreach slice {0 1 2 3} {
@@ -196,5 +220,29 @@ switch $design {
       }
       place_edge $ports south M5 [expr {$low + 0.10 * ($high - $low)}] [expr {$high - 0.10 * ($high - $low)}]
     }
+
+    # Ports wired straight to partition pins and nothing else
+    # A shim pin lies on the slice's own pin at the slice's south edge, so a repair buffer on its
+    # net could never be reached (DRT-0073 on 224 pins after hold repair at the tree). These nets
+    # stay as they are, and their hold is the partitions' and the tree's to meet.
+    set untouched 0
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+        continue
+      }
+      set partitions_only 1
+      foreach iterm [$net getITerms] {
+        if {![string match bsar_* [[[$iterm getInst] getMaster] getName]]} {
+          set partitions_only 0
+          break
+        }
+      }
+      if {$partitions_only} {
+        $net setDoNotTouch 1
+        incr untouched
+      }
+    }
+    puts "Pins: $untouched port nets joined straight to partitions kept from repair"
   }
 }

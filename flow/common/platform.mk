@@ -37,12 +37,15 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 2 2
 
+# Farthest a row end may lie from the M5 straps that feed its rails (um): one strap pitch
+export BSAR_RAIL_REACH ?= 5.4
+
 # Hooks
 export FOOTPRINT_TCL = $(BSAR_FLOW)/common/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(BSAR_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(BSAR_FLOW)/common/macros.tcl
 export PDN_TCL = $(BSAR_FLOW)/common/pdn.tcl
-export POST_PDN_TCL = $(BSAR_FLOW)/common/pins.tcl
+export POST_PDN_TCL = $(BSAR_FLOW)/common/post_pdn.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1

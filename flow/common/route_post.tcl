@@ -7,7 +7,17 @@ set rules $::env(BSAR_RCX_RULES)
 
 source $::env(BSAR_FLOW)/common/modes.tcl
 
-repair_clock_tree -max_skew 30 -extract_args [list -for_timing -ext_model_file $rules]
+# A level with partitions keeps its tree: the partition clocks were set against the top's registers
+# after the tree, by the partitions' own register arrivals, which this repair does not know.
+set partitions 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match bsar_* [[$inst getMaster] getName]]} {
+    incr partitions
+  }
+}
+if {$partitions == 0} {
+  repair_clock_tree -max_skew 30 -extract_args [list -for_timing -ext_model_file $rules]
+}
 repair_routed_timing -setup_margin $::env(BSAR_SETUP_MARGIN) -hold_margin $::env(BSAR_HOLD_MARGIN) \
   -extract_args [list -for_timing -ext_model_file $rules]
 

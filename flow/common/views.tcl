@@ -22,9 +22,11 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
 read_db $::env(BSAR_RESULTS)/6_final.odb
 # The routed partition fills every layer up to M6, so a layer blocked whole would cover its pins
 # too (no access point for 2,489 pins at the top). The abstract keeps the real shapes within 1 um of
-# the edge, where the top's wires reach the pins, and closes the rest.
+# the edge, where the top's wires reach the pins, and closes the rest. The shapes there are not
+# grown: grown by the default factor they merged into one obstruction over the ingress's north pins,
+# and the top found no access point for 11 of them (DRT-0073).
 if {$corner eq "slow"} {
-  write_abstract_lef -edge_detail 1.0 $views/$part.lef
+  write_abstract_lef -edge_detail 1.0 -bloat_factor 0 $views/$part.lef
 }
 
 set platform $::env(FLOW_HOME)/platforms/asap7
