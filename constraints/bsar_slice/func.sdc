@@ -40,7 +40,12 @@ set_output_delay {*}$outside -min 0 [get_ports fwdo_*]
 
 # Grants and blocks at the shim pins on the south edge
 set_input_delay {*}$outside -max 510 [get_ports grant_*]
-set_input_delay {*}$outside -min 0 [get_ports grant_*]
+# The grants come straight from the top's ports, timed there against the top's registers over
+# some 300 ps of the top's clock tree (at FF) with 5% derates on each side, which this level does
+# not see. With a hold budget of 0 here, the top missed hold by up to 24 ps at FF on these pins,
+# with 7 ps left to share between them and the blocks (layout run T2). The grants therefore keep
+# 30 ps of hold in hand, which 5% of 300 ps on both clock paths takes.
+set_input_delay {*}$outside -min -30 [get_ports grant_*]
 set_output_delay {*}$outside -max 460 [get_ports block_*]
 set_output_delay {*}$outside -min 0 [get_ports block_*]
 

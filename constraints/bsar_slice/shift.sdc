@@ -36,6 +36,8 @@ set_input_delay {*}$outside -max $shift_budget $shift_inputs
 set_input_delay {*}$outside -min 0 $shift_inputs
 set_output_delay {*}$outside -max $shift_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+# The grants keep 30 ps of hold in hand for the top's clock tree, as in the other modes
+set_input_delay {*}$outside -min -30 [get_ports grant_*]
 
 # Slice number
 # The top ties slice_id to each instance's number, so it never changes while the slice runs. It
