@@ -150,10 +150,19 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt.sha
 route-$(1): $$($(1)_RESULTS)/5_route.odb
 
 $$($(1)_DIR)/stamps/route.sha: $$($(1)_RESULTS)/5_1_grt.odb FORCE
-	$$(call write_stamp,$$($(1)_DIR)/stamps/grt.sha $(BSAR_FLOW)/common/route_post.tcl $(BSAR_FLOW)/common/modes.tcl,route)
+	$$(call write_stamp,$$($(1)_DIR)/stamps/grt.sha $(BSAR_FLOW)/common/route_post.tcl $(BSAR_FLOW)/common/modes.tcl \
+	  $(if $(filter $(1),$(PARTITIONS)),,$(BSAR_FLOW)/common/route_repair.tcl),route)
 
+# A level with partitions gets its timing repair after the routing stage, in a session of its own
+# (flow/common/route_repair.tcl), before the fillers go in.
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/route.sha
-	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$($(1)_ORFS) do-5_2_route
+	$(if $(filter $(1),$(PARTITIONS)),,env $$($(1)_LAYOUT_ENV) BSAR_DB=$$($(1)_RESULTS)/5_2_route.odb \
+	  BSAR_CONSTRAINTS=$(BSAR_ROOT)/constraints/$(1) BSAR_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_PS) \
+	  BSAR_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_PS) $(PNR_RUN) $(BSAR_FLOW)/common/route_repair.tcl \
+	  > $$($(1)_DIR)/route_repair.log 2>&1 || { tail -20 $$($(1)_DIR)/route_repair.log; exit 1; }; \
+	  grep -E '^(Repaired slack|Wiring faults)' $$($(1)_DIR)/route_repair.log)
+	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final layout: database, DEF and GDS for sign-off, timing at each corner, a picture, and the
 # views of a partition
@@ -212,6 +221,10 @@ define time_layout
 	    || { rm -f $@; tail -20 $($(1)_DIR)/time_$(2)_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 endef
+
+# Repair margins of the routed top's own repair session (ps), as the flow's (flow/common/cts.mk)
+ROUTE_SETUP_MARGIN_PS := 0
+ROUTE_HOLD_MARGIN_PS := 10
 
 # Largest setup miss at global route that detailed routing may start from (ps)
 GRT_SETUP_LIMIT_PS ?= -20

@@ -209,17 +209,26 @@ switch $design {
     place_edge [lrange $credits 0 [expr {$half - 1}]] north M5 [expr {$ingress_low - 6.0}] [expr {$ingress_low - 0.5}]
     place_edge [lrange $credits $half end] north M5 [expr {$ingress_high + 0.5}] [expr {$ingress_high + 6.0}]
 
-    # South edge: each slice's shim port under its own quarter
+    # South edge: the slices' shim ports
+    # The slices stand on the die's south edge with their shim pins on it. A port pin placed
+    # beside a slice pin there had to be wired to it inside the slice's edge: global route found
+    # no access point for the pins that landed on a slice pin's own track (DRT-0073, 36 pins), and
+    # where it did, detailed routing left 128 shorts and spacing faults along the edge. Each shim
+    # port takes the metal of its slice's pin instead, and its net needs no wire.
+    promote_pins
+    set shim 0
     foreach slice {0 1 2 3} {
-      set box [[$block findInst u_slice$slice] getBBox]
-      set low [ord::dbu_to_microns [$box xMin]]
-      set high [ord::dbu_to_microns [$box xMax]]
-      set ports [buses grant${slice}_valid grant${slice}_client block${slice}_valid block${slice}_data]
-      if {$slice >= 2} {
-        set ports [lreverse $ports]
+      foreach port [buses grant${slice}_valid grant${slice}_client block${slice}_valid block${slice}_data] {
+        set bterm [$block findBTerm $port]
+        if {[llength [$bterm getBPins]] == 0} {
+          utl::error FLW 514 "$port took no pin from u_slice$slice at the south edge"
+        }
+        # Special, so that the routers leave the net alone: bterm and slice pin are one shape
+        [$bterm getNet] setSpecial
+        incr shim
       }
-      place_edge $ports south M5 [expr {$low + 0.10 * ($high - $low)}] [expr {$high - 0.10 * ($high - $low)}]
     }
+    puts "Pins: $shim shim ports take their slice's pins at the south edge"
 
     # Ports wired straight to partition pins and nothing else
     # A shim pin lies on the slice's own pin at the slice's south edge, so a repair buffer on its

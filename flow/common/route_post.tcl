@@ -15,11 +15,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr partitions
   }
 }
+# Such a level is repaired in a session of its own after this stage (route_repair.tcl).
 if {$partitions == 0} {
   repair_clock_tree -max_skew 30 -extract_args [list -for_timing -ext_model_file $rules]
+  repair_routed_timing -setup_margin $::env(BSAR_SETUP_MARGIN) -hold_margin $::env(BSAR_HOLD_MARGIN) \
+    -extract_args [list -for_timing -ext_model_file $rules]
+} else {
+  extract_parasitics -for_timing -ext_model_file $rules
 }
-repair_routed_timing -setup_margin $::env(BSAR_SETUP_MARGIN) -hold_margin $::env(BSAR_HOLD_MARGIN) \
-  -extract_args [list -for_timing -ext_model_file $rules]
 
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
   puts [format "Routed slack in %s: setup %.1f ps, hold %.1f ps" $scene \
