@@ -20,6 +20,11 @@ export MACRO_ROWS_HALO_X = 3
 # The banks stand this far (um) above mid height, which gives the south band 8 more rows.
 export BSAR_BANK_LIFT = 4.32
 
+# No cell farther than this (um) from the nearest strap of either supply on its row
+# (flow/common/rails.tcl): with the rows alone within the platform's 5.4 um reach, a leaf clock
+# buffer at a row end dropped 0.82% on VSS (run R5), over the 0.5% that a partition may drop.
+export BSAR_RAIL_CELL_REACH = 2.5
+
 include $(BSAR_FLOW)/common/place.mk
 include $(BSAR_FLOW)/common/cts.mk
 include $(BSAR_FLOW)/common/route.mk
