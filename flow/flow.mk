@@ -137,31 +137,42 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/stamps/cts.sha
 grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
 
 $$($(1)_DIR)/stamps/grt.sha: $$($(1)_RESULTS)/4_cts.odb FORCE
-	$$(call write_stamp,$$($(1)_DIR)/stamps/cts.sha $(BSAR_FLOW)/common/route.mk $(BSAR_FLOW)/common/grt_post.tcl,grt $$(GRT_SETUP_LIMIT_PS))
+	$$(call write_stamp,$$($(1)_DIR)/stamps/cts.sha $(BSAR_FLOW)/common/route.mk $(BSAR_FLOW)/common/grt_post.tcl \
+	  $(BSAR_FLOW)/common/time_layout.tcl,grt $$(GRT_SETUP_LIMIT_PS) $$(GRT_SETUP_LIMIT_PS_$(1)))
 
+# The top's flow reads the partitions' models lengthened for the tree builder, so its setup is
+# taken from a session of its own with the models as written (func, slow corner).
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt.sha
 	$$($(1)_ORFS) do-5_1_grt
-	@cat $$($(1)_DIR)/reports/grt_summary.txt
+	$(if $(filter $(1),$(PARTITIONS)),,env $$($(1)_LAYOUT_ENV) BSAR_STAGE=grt BSAR_MODE=func BSAR_CORNER=slow \
+	  BSAR_MODE_SDC=$(BSAR_ROOT)/constraints/$(1)/func.sdc $(PNR_RUN) $(BSAR_FLOW)/common/time_layout.tcl \
+	  > $$($(1)_DIR)/time_grt_func_slow.log 2>&1 || { rm -f $$@; tail -20 $$($(1)_DIR)/time_grt_func_slow.log; exit 1; })
+	@cat $$($(1)_DIR)/reports/grt_summary.txt $(if $(filter $(1),$(PARTITIONS)),,$$($(1)_DIR)/reports/grt_func_slow_summary.txt)
 	@awk -v limit=$$(GRT_SETUP_LIMIT_PS) '$$$$1 == "overflow" && $$$$2 > 0 {bad = 1; print "global route overflows"} \
-	  $$$$1 == "setup_wns_ps" && $$$$2 < limit {bad = 1; print "setup misses by more than " (-limit) " ps"} \
 	  END {exit bad}' $$($(1)_DIR)/reports/grt_summary.txt || { rm -f $$@; exit 1; }
+	@awk -v limit=$$(or $$(GRT_SETUP_LIMIT_PS_$(1)),$$(GRT_SETUP_LIMIT_PS)) '$$$$1 == "setup_wns_ps" && $$$$2 < limit {bad = 1; print "setup misses by more than " (-limit) " ps"} \
+	  END {exit bad}' $$($(1)_DIR)/reports/$(if $(filter $(1),$(PARTITIONS)),grt_summary.txt,grt_func_slow_summary.txt) || { rm -f $$@; exit 1; }
 
 # Detailed route and fillers
 route-$(1): $$($(1)_RESULTS)/5_route.odb
 
 $$($(1)_DIR)/stamps/route.sha: $$($(1)_RESULTS)/5_1_grt.odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/stamps/grt.sha $(BSAR_FLOW)/common/route_post.tcl $(BSAR_FLOW)/common/modes.tcl \
-	  $(if $(filter $(1),$(PARTITIONS)),,$(BSAR_FLOW)/common/route_repair.tcl),route)
+	  $(if $(filter $(1),$(PARTITIONS)),,$(BSAR_FLOW)/common/route_repair.tcl),route $(ROUTE_SETUP_MARGIN_PS) $(ROUTE_HOLD_MARGIN_PS) $(ROUTE_REPAIR_PASSES))
 
-# A level with partitions gets its timing repair after the routing stage, in a session of its own
-# (flow/common/route_repair.tcl), before the fillers go in.
+# A level with partitions gets its timing repair after the routing stage, one corner a session
+# (flow/common/route_repair.tcl): setup at the slow corner, hold at the fast one, and setup again,
+# before the fillers go in (ROUTE_REPAIR_PASSES).
+
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/route.sha
 	$$($(1)_ORFS) do-5_2_route
-	$(if $(filter $(1),$(PARTITIONS)),,env $$($(1)_LAYOUT_ENV) BSAR_DB=$$($(1)_RESULTS)/5_2_route.odb \
-	  BSAR_CONSTRAINTS=$(BSAR_ROOT)/constraints/$(1) BSAR_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_PS) \
-	  BSAR_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_PS) $(PNR_RUN) $(BSAR_FLOW)/common/route_repair.tcl \
-	  > $$($(1)_DIR)/route_repair.log 2>&1 || { tail -20 $$($(1)_DIR)/route_repair.log; exit 1; }; \
-	  grep -E '^(Repaired slack|Wiring faults)' $$($(1)_DIR)/route_repair.log)
+	$(if $(filter $(1),$(PARTITIONS)),,pass=0; for step in $(ROUTE_REPAIR_PASSES); do pass=$$$$((pass + 1)); \
+	  log=$$($(1)_DIR)/route_repair_$$$$pass.log; \
+	  env $$($(1)_LAYOUT_ENV) BSAR_DB=$$($(1)_RESULTS)/5_2_route.odb BSAR_CORNER=$$$${step%:*} \
+	    BSAR_SKIP_HOLD=$$$${step#*:} BSAR_CONSTRAINTS=$(BSAR_ROOT)/constraints/$(1) \
+	    BSAR_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_PS) BSAR_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_PS) \
+	    $(PNR_RUN) $(BSAR_FLOW)/common/route_repair.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
+	  grep -E '^(Repaired slack|Wiring faults)' $$$$log; done)
 	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final layout: database, DEF and GDS for sign-off, timing at each corner, a picture, and the
@@ -222,12 +233,20 @@ define time_layout
 	done; done
 endef
 
-# Repair margins of the routed top's own repair session (ps), as the flow's (flow/common/cts.mk)
-ROUTE_SETUP_MARGIN_PS := 0
+# Repair margins of the routed top's own repair session (ps)
+# The top's output ports to the NPU (credit_*) ended 2.9 ps above their budget with no setup margin
+# (run T3), which sign-off's own extraction could take. Hold keeps the flow's 10 ps (cts.mk).
+ROUTE_SETUP_MARGIN_PS := 15
 ROUTE_HOLD_MARGIN_PS := 10
+# Sessions of that repair, each a corner and whether hold is left alone (1)
+ROUTE_REPAIR_PASSES := slow:1 fast:0 slow:1
 
 # Largest setup miss at global route that detailed routing may start from (ps)
 GRT_SETUP_LIMIT_PS ?= -20
+# The top's global-route timing reads worse than its routed timing: -4.2 ps and -14.8 ps there came
+# out +17.9 ps and +17.1 ps after the routed repair (runs T6 and T4), and the repair is made after
+# detailed routing only. The partitions keep the limit above.
+GRT_SETUP_LIMIT_PS_bsar_top := -30
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

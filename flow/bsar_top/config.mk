@@ -30,3 +30,9 @@ export DONT_BUFFER_PORTS = 1
 include $(BSAR_FLOW)/common/place.mk
 include $(BSAR_FLOW)/common/cts.mk
 include $(BSAR_FLOW)/common/route.mk
+
+# Global route: no repair inside the stage. Its session reads the partition models lengthened for
+# the tree builder and both corners at once; in run T5 its hold repair put 721 buffers in, five of
+# them on the credit outputs, whose hold has 130 ps to spare in the models as written, and those
+# cost their setup. The routed top is repaired one corner a session instead (flow.mk).
+export SKIP_INCREMENTAL_REPAIR = 1

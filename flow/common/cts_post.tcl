@@ -337,8 +337,35 @@ if {[llength $partitions] > 0} {
       if {[worst_error $best_errors] >= [worst_error $errors]} {
         break
       }
-      lappend added [[[add_clock_buffer $inst $best] getMaster] getName]
+      set last [add_clock_buffer $inst $best]
+      lappend added [[$last getMaster] getName]
       set errors [partition_errors $inst $corners $top_mean $aim]
+    }
+
+    # The stage next to the pin then takes the size, among finer steps, that leaves the registers
+    # nearest the aim. With the four sizes above alone, slices 2 and 3 of run T3 ended 8.4 ps early
+    # at FF, which left their block outputs 3.5 ps of hold against 19.6 at their grants.
+    if {[llength $added] > 0} {
+      set db [ord::get_db]
+      set best_cell [[$last getMaster] getName]
+      foreach cell {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R
+                    BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} {
+        set master [$db findMaster $cell]
+        if {$master eq "NULL"} {
+          continue
+        }
+        $last swapMaster $master
+        estimate_parasitics -placement
+        set trial [partition_errors $inst $corners $top_mean $aim]
+        if {[worst_error $trial] < [worst_error $errors]} {
+          set best_cell $cell
+          set errors $trial
+        }
+      }
+      $last swapMaster [$db findMaster $best_cell]
+      estimate_parasitics -placement
+      set errors [partition_errors $inst $corners $top_mean $aim]
+      lset added end $best_cell
     }
     puts [format "Partition clock: %s %d stages up, behind %s, registers %s ps from the aim" [$inst getName] \
       $advanced [expr {[llength $added] ? [join $added " and "] : "no buffer"}] \

@@ -230,6 +230,25 @@ switch $design {
     }
     puts "Pins: $shim shim ports take their slice's pins at the south edge"
 
+    # Partition outputs that lead nowhere
+    # The forward-bus feedthrough of the outer slices (fwdo_* of slices 0 and 3) has no far slice.
+    # Each such output had a net of its own pin alone, and detailed routing shorted the pin patches
+    # of three of them against slice 3's edge (run T4). They are left unconnected.
+    set dangling 0
+    foreach net [$block getNets] {
+      set iterms [$net getITerms]
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [llength $iterms] != 1} {
+        continue
+      }
+      set iterm [lindex $iterms 0]
+      if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
+        $iterm disconnect
+        odb::dbNet_destroy $net
+        incr dangling
+      }
+    }
+    puts "Pins: $dangling partition outputs that lead nowhere left unconnected"
+
     # Ports wired straight to partition pins and nothing else
     # A shim pin lies on the slice's own pin at the slice's south edge, so a repair buffer on its
     # net could never be reached (DRT-0073 on 224 pins after hold repair at the tree). These nets

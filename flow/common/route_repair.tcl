@@ -1,42 +1,56 @@
-# Timing repair of a routed level with partitions, in a session of its own (BSAR_DB in and out)
-# In the detailed-route stage's own session the router's repair stopped with an internal error
-# (LPN-0009, an index out of bounds in its parasitic estimate) at the top in three runs alike, while
-# the same repair on the same database in a fresh session ran through. This session also reads
-# the partitions' timing models as written, where the stage before read the copies whose clock
-# tree paths were lengthened for the tree builder, so that the repair sees the partitions' ports
-# as sign-off does.
+# Timing repair of a routed level with partitions, one corner a session (BSAR_CORNER), on the
+# database BSAR_DB, which it writes back; BSAR_SKIP_HOLD=1 repairs setup alone.
+# Inside the detailed-route stage the router's repair stopped with an internal error (LPN-0009, an
+# index out of bounds in its parasitic estimate) in three runs of the top, while the same repair
+# on the same database in a fresh session ran through. Here the session also reads the
+# partitions' timing models as written (the flow's stages read copies whose clock tree paths were
+# lengthened for the tree builder), and one corner only, as sign-off does: port budgets count from
+# the registers' mean clock arrival, and with both corners loaded the reference register of that
+# mean was another one, so that a repair that ended 16 ps above the budget of the credit outputs
+# left them 7 ps below it in the one-corner timing (run T5).
 
-set level $::env(BSAR_LEVEL)
+set corner $::env(BSAR_CORNER)
+set kit_corner [dict get {slow SS fast FF} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-define_corners slow fast
-foreach corner {slow fast} kit_corner {SS FF} {
-  set files {}
-  foreach vt {R L SL} {
-    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
-    foreach group {INVBUF_ SIMPLE_ AO_ OA_} date {220122 211120 211120 211120} {
-      lappend files $lib_dir/asap7sc7p5t_${group}${vt}VT_${kit_corner}_nldm_${date}.lib.gz
-    }
+set files {}
+foreach vt {R L SL} {
+  lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
+  foreach group {INVBUF_ SIMPLE_ AO_ OA_} date {220122 211120 211120 211120} {
+    lappend files $lib_dir/asap7sc7p5t_${group}${vt}VT_${kit_corner}_nldm_${date}.lib.gz
   }
-  foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
-    lappend files $lib_dir/$macro.lib
-  }
-  foreach part {bsar_slice bsar_ingress} {
-    lappend files $::env(BSAR_BUILD)/$part/views/${part}_${corner}.lib
-  }
-  foreach file $files {
-    read_liberty -corner $corner $file
-  }
-  # modes.tcl defines each mode's scenes from these lists
-  set ::env([string toupper $corner]_LIB_FILES) $files
+}
+foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
+  lappend files $lib_dir/$macro.lib
+}
+foreach part {bsar_slice bsar_ingress} {
+  lappend files $::env(BSAR_BUILD)/$part/views/${part}_${corner}.lib
+}
+define_corners $corner
+foreach file $files {
+  read_liberty -corner $corner $file
 }
 
 read_db $::env(BSAR_DB)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/setRC.tcl
-source $::env(BSAR_FLOW)/common/modes.tcl
 
-repair_routed_timing -setup_margin $::env(BSAR_SETUP_MARGIN) -hold_margin $::env(BSAR_HOLD_MARGIN) \
-  -extract_args [list -for_timing -ext_model_file $platform/rcx_patterns.rules]
+# The modes of the layout's timing (as in modes.tcl), at this corner
+set ::clock_tree_built 1
+set_mode func
+source $::env(BSAR_FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach mode {bist shift} {
+  read_sdc -mode $mode $::env(BSAR_CONSTRAINTS)/$mode.sdc
+  define_scene ${mode}_$corner -mode $mode -liberty $files
+}
+set_mode func
+
+set options [list -setup_margin $::env(BSAR_SETUP_MARGIN) -hold_margin $::env(BSAR_HOLD_MARGIN) \
+  -extract_args [list -for_timing -ext_model_file $platform/rcx_patterns.rules]]
+if {[info exists ::env(BSAR_SKIP_HOLD)] && $::env(BSAR_SKIP_HOLD)} {
+  lappend options -skip_hold
+}
+repair_routed_timing {*}$options
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
@@ -45,4 +59,7 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
 }
 set faults [check_wiring]
 puts "Wiring faults after the repair: $faults"
+if {$faults > 0} {
+  utl::error FLW 561 "$faults wiring faults after the repair"
+}
 write_db $::env(BSAR_DB)

@@ -25,15 +25,18 @@ if {$level eq "bsar_top"} {
   }
 }
 
-set database [dict get {cts 4_cts.odb final 6_final.odb} $stage]
+set database [dict get {cts 4_cts.odb grt 5_1_grt.odb final 6_final.odb} $stage]
 read_db $::env(BSAR_RESULTS)/$database
 
 # Parasitics
-# After the tree the wires are estimated, with clock wires on M5. The final layout is extracted.
+# After the tree the wires are estimated, with clock wires on M5, after global route from the
+# routes. The final layout is extracted.
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/setRC.tcl
 if {$stage eq "final"} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} elseif {$stage eq "grt"} {
+  estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
