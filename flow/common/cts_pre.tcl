@@ -21,3 +21,45 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock tree: [llength $::memory_clock_pins] memory clock pins taken off the tree"
+
+# A buffer at every port
+# The flow's buffer_ports leaves out constant ports, and inputs held by case analysis count as
+# such: bist_mode of the slice met logic directly, which sign-off's electrical check fails (run R6).
+# Every signal port that is not a clock, whose net does not lead to exactly one buffer (inputs) or
+# come from one (outputs), gets one here; the tree's detailed placement legalizes it.
+set block [ord::get_db_block]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    set driver ""
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]
+        || ([string match BUF* [[[$driver getInst] getMaster] getName]] && [llength $iterms] == 1)} {
+      continue
+    }
+  } else {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location $location -buffer_name port_buffer
+  incr added
+}
+puts "Ports: $added buffers added where the flow left a port without one"
