@@ -197,13 +197,15 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def
 # Views of a routed partition, one corner a session, from constraints without input drivers
 views-$(1): $$($(1)_DIR)/views/$(1).lef
 
-$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/final.def $$($(1)_VIEW_SDC) $(BSAR_FLOW)/common/views.tcl
+$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/final.def $$($(1)_VIEW_SDC) $(BSAR_FLOW)/common/views.tcl \
+  $(BSAR_FLOW)/common/abstract_pins.py
 	for corner in slow typical fast; do \
 	  env BSAR_LEVEL=$(1) BSAR_CORNER=$$$$corner BSAR_RESULTS=$$($(1)_RESULTS) BSAR_VIEWS=$$(@D) \
 	    BSAR_SDC=$$($(1)_VIEW_SDC) FLOW_HOME=$(FLOW_HOME) \
 	    $(PNR_RUN) $(BSAR_FLOW)/common/views.tcl > $$($(1)_DIR)/views_$$$$corner.log 2>&1 \
 	    || { tail -20 $$($(1)_DIR)/views_$$$$corner.log; exit 1; }; \
 	done
+	python3 $(BSAR_FLOW)/common/abstract_pins.py $$@
 endef
 
 # The top places its partitions from their abstracts and times them by their models
@@ -243,10 +245,11 @@ ROUTE_REPAIR_PASSES := slow:1 fast:0 slow:1
 
 # Largest setup miss at global route that detailed routing may start from (ps)
 GRT_SETUP_LIMIT_PS ?= -20
-# The top's global-route timing reads worse than its routed timing: -4.2 ps and -14.8 ps there came
-# out +17.9 ps and +17.1 ps after the routed repair (runs T6 and T4), and the repair is made after
-# detailed routing only. The partitions keep the limit above.
-GRT_SETUP_LIMIT_PS_bsar_top := -30
+# The top's global-route timing reads worse than its routed timing: -4.2 ps, -14.8 ps and -49.1 ps
+# there came out +17.9 ps, +17.1 ps and +16.3 ps after the routed repair (runs T6, T4 and T11),
+# which is made after detailed routing only; the misses at global route are on the shim inputs,
+# whose port buffers the routed repair sizes. The partitions keep the limit above.
+GRT_SETUP_LIMIT_PS_bsar_top := -60
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

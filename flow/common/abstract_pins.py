@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""Give a partition abstract's pins the metal of their own nets at the edge.
+
+The abstract keeps the real shapes within its edge detail as obstructions, and among them the wire
+of each pin's own net, which overlaps the pin. The top's wires end on the pins, and the line-end
+keep-out of M4 and M5 (LEF58_EOLKEEPOUT) then reached into that obstruction: sign-off's routing
+check counted 5,022 such faults at the top (run T7), on metal that is one net in the layout. Each
+obstruction rectangle that overlaps a pin rectangle on the same layer becomes part of that pin.
+Usage: abstract_pins.py LEF (rewritten in place)
+"""
+import re
+import sys
+
+RECT = re.compile(r"^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$")
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    path = sys.argv[1]
+    lines = open(path).read().split("\n")
+
+    # Pin rectangles by layer, with the line index of each pin's END of PORT
+    pins = []          # (layer, rect, pin name)
+    pin_port_end = {}  # pin name -> index of the first 'END' closing its PORT
+    obs = []           # (index, layer, rect)
+    section = None
+    layer = None
+    pin = None
+    for index, line in enumerate(lines):
+        stripped = line.strip()
+        if stripped.startswith("PIN "):
+            section, pin = "pin", stripped.split()[1]
+        elif stripped == "OBS":
+            section = "obs"
+        elif section == "pin" and stripped == "END" and pin not in pin_port_end:
+            pin_port_end[pin] = index
+        elif stripped.startswith("END ") and section == "pin" and stripped.split()[1] == pin:
+            section = None
+        elif section == "obs" and stripped == "END":
+            section = None
+        if stripped.startswith("LAYER "):
+            layer = stripped.split()[1]
+        match = RECT.match(line)
+        if match and section in ("pin", "obs"):
+            rect = tuple(float(value) for value in match.groups()[1:])
+            if section == "pin":
+                pins.append((layer, rect, pin))
+            else:
+                obs.append((index, layer, rect))
+    if not pins or not obs:
+        sys.exit(f"{path}: no pins or no obstructions found")
+
+    # Obstruction rectangles that overlap a pin of the same layer
+    by_layer = {}
+    for layer_name, rect, name in pins:
+        by_layer.setdefault(layer_name, []).append((rect, name))
+    moved = {}
+    remove = set()
+    for index, layer_name, rect in obs:
+        for pin_rect, name in by_layer.get(layer_name, []):
+            if overlaps(rect, pin_rect):
+                moved.setdefault(name, []).append((layer_name, rect))
+                remove.add(index)
+                break
+    if not moved:
+        sys.exit(f"{path}: no obstruction overlaps a pin; nothing to do is unexpected")
+
+    out = []
+    for index, line in enumerate(lines):
+        if index in remove:
+            continue
+        for name, end_index in pin_port_end.items():
+            if index == end_index and name in moved:
+                for layer_name, rect in moved[name]:
+                    out.append(f"      LAYER {layer_name} ;")
+                    out.append("        RECT  " + " ".join(f"{value:g}" for value in rect) + " ;")
+        out.append(line)
+    open(path, "w").write("\n".join(out))
+    print(f"abstract_pins: {len(remove)} obstruction rectangles joined to {len(moved)} pins in {path}")
+
+
+if __name__ == "__main__":
+    main()
