@@ -357,7 +357,7 @@ verdict macro_orientation [expr {[llength $wrong] == 0}] "[join [lrange $wrong 0
 
 # Channels at the top
 # The west and north channels and those between partitions are at most 12 um wide, and the
-# partitions reach the south edge, where the shim pins are.
+# partitions stand at most 6 um above the south edge, where the shim pins and their buffers are.
 if {$level eq "bsar_top"} {
   set order [by_x [lmap name {u_slice0 u_slice1 u_ingress u_slice2 u_slice3} {$block findInst $name}]]
   set widths {}
@@ -381,7 +381,8 @@ if {$level eq "bsar_top"} {
     }
   }
   verdict channels [expr {[llength $wide] == 0}] "[join [lmap {c w} $widths {format "%s %.2f" $c $w}] {, }]; too wide: [join $wide {, }]"
-  verdict south_edge [expr {$bottom_edge == [$die yMin]}] "partitions start [micron [expr {$bottom_edge - [$die yMin]}]] um above the south edge"
+  verdict south_edge [expr {$bottom_edge - [$die yMin] <= [ord::microns_to_dbu 6.0]}] \
+    "partitions start [micron [expr {$bottom_edge - [$die yMin]}]] um above the south edge (at most 6)"
 }
 
 # Routing layers

@@ -71,15 +71,15 @@ set_input_delay {*}$ring_outside -max $scan_budget -add_delay [get_ports scan_in
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_in_top*]
 set_output_delay {*}$ring_outside -max $scan_budget -add_delay [get_ports scan_out_top*]
 set_output_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_out_top*]
-# Each of the top's chains holds flops of one clock, and each scan_in_top or scan_out_top pin
-# carries a delay for both clocks, one for each kind of chain. Between a pin's core_clk delay and a
-# ring_clk flop (and from a ring_clk flop to a pin's core_clk delay) nothing is transferred in any
-# mode: the ring_clk chains are timed against the pins' ring_clk delays above. Left in, the
-# core_clk delay taken at the core registers' mean arrival (784 ps) failed setup into the ring_clk
-# chain heads by 33 ps and kept their hold from being repaired (layout run T1). Both ends of these
-# paths are clocked pins, so the cut is between two clocks and needs no proof inside one clock.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_in_top*] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_out_top*] -to [get_clocks core_clk]
+# Each of the top's chains holds flops of one clock, and each scan_in_top pin carries a delay for
+# both clocks, one for each kind of chain. From a pin's core_clk delay into a ring_clk chain head
+# nothing is captured in this mode (scan_en is held 0) or any other: the ring_clk chains are timed
+# against the pins' ring_clk delays above. The core_clk delay counts from the core registers' mean
+# arrival (784 ps at SS), which the crossing bound below does not take off, and that failed setup
+# into the ring_clk chain heads by 33 ps (run T1). These paths keep a bound of two core periods;
+# their hold is cut with the rest of the crossing.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_in_top*] \
+  -to [get_clocks ring_clk] [expr {2 * $core_period}]
 
 # Asynchronous inputs
 # The resets assert asynchronously and are released through a synchronizer in each clock

@@ -14,18 +14,22 @@ export ADDITIONAL_GDS += $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/fina
 
 # Floorplan
 # The outline follows from the partitions and the channels (um). The partitions stand flush with
-# the south and east edges, so that no sliver of rows is left there.
+# the east edge, and 5.4 um (20 rows, one pitch of the M5 and M6 straps) above the south edge:
+# the shim ports need buffers of the top's own between their pins and the slices' (sign-off's
+# electrical check asks for a buffer at each port that switches, and 1,233 ports met partition pins
+# or logic directly in run T7). With 8 rows the global route of the south margin overflowed, up to
+# 164% under slice 3 (run T8); with 16 the partitions' M6 straps fell between the top's, and their
+# M6-M7 vias left 40 cut-spacing and 5 metal-spacing faults at the partitions' edges (run T11).
 export BSAR_WEST_CHANNEL = 12
 export BSAR_NORTH_CHANNEL = 12
 export BSAR_VERTICAL_CHANNEL = 10
-export BSAR_SOUTH_MARGIN = 0
+export BSAR_SOUTH_MARGIN = 5.4
 export BSAR_EAST_MARGIN = 0
-export DIE_AREA = 0 0 770 152
+export DIE_AREA = 0 0 770 157.4
 export CORE_AREA = $(DIE_AREA)
 export MAX_ROUTING_LAYER = M7
 
-# The shim and NPU ports join partition pins or channel flops directly
-export DONT_BUFFER_PORTS = 1
+# Every port gets a buffer of its own (the flow's buffer_ports)
 
 include $(BSAR_FLOW)/common/place.mk
 include $(BSAR_FLOW)/common/cts.mk

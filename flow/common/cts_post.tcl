@@ -192,6 +192,47 @@ proc partition_errors {inst corners top_mean {aim {}}} {
   }]
 }
 
+# Whether a net reaches a port of the level directly or through one buffer
+proc port_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      foreach other [[$iterm getInst] getITerms] {
+        set other_net [$other getNet]
+        if {$other_net ne "NULL" && $other_net ne $net && [$other_net getSigType] eq "SIGNAL" && [llength [$other_net getBTerms]] > 0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Worst setup slack (SS) of a partition's inputs fed from the level's ports and of the ports that
+# its outputs drive; "" for a side without such paths
+proc port_setup {inst} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![port_net $net]} {
+      continue
+    }
+    set name [regsub -all {([][])} "[$inst getName]/[[$iterm getMTerm] getName]" {\\\1}]
+    set slack [get_property [get_pins $name] slack_max]
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $slack
+    } else {
+      lappend inputs $slack
+    }
+  }
+  return [list [expr {[llength $inputs] ? [tcl::mathfunc::min {*}$inputs] : ""}] \
+               [expr {[llength $outputs] ? [tcl::mathfunc::min {*}$outputs] : ""}]]
+}
+
 # Worst hold slack of a partition's inputs and of its outputs on the port nets that no repair may
 # touch; "" for a side without such nets
 proc port_hold {inst} {
@@ -293,7 +334,24 @@ if {[llength $partitions] > 0} {
       set shift [expr {max(0.0, 10.0 - $output_slack)}]
     }
     set ratio [expr {[dict get $top_mean slow] / [dict get $top_mean fast]}]
-    set aim [dict create fast [expr {[lindex $errors 1] + $shift}] slow [expr {[lindex $errors 0] + $shift * $ratio}]]
+    if {$input_slack eq "" && $output_slack eq ""} {
+      # No untouchable port paths: hold at the ports can be repaired on the top's side, so the aim
+      # evens out the setup slack of the paths from the top's input ports into the partition and
+      # from it to the output ports (SS), as far as both exist, else it is the top's mean. Kept
+      # where the tree left them, the slices stood 59 to 88 ps early and their grants missed setup
+      # by 147 ps at global route (run T9); at the top's mean they missed by 66 ps, the blocks
+      # leaving more than 150 ps (run T10).
+      lassign [port_setup $inst] setup_in setup_out
+      if {$setup_in ne "" && $setup_out ne ""} {
+        set later [expr {($setup_out - $setup_in) / 2.0}]
+        set aim [dict create slow [expr {[lindex $errors 0] + $later}] fast [expr {[lindex $errors 1] + $later / $ratio}]]
+        puts [format "Partition clock: %s port setup in %.1f, out %.1f ps at SS" [$inst getName] $setup_in $setup_out]
+      } else {
+        set aim [dict create fast 0.0 slow 0.0]
+      }
+    } else {
+      set aim [dict create fast [expr {[lindex $errors 1] + $shift}] slow [expr {[lindex $errors 0] + $shift * $ratio}]]
+    }
     puts [format "Partition clock: %s port hold in %s, out %s ps; aim %+.1f ps (slow) %+.1f ps (fast) from the registers' mean" \
       [$inst getName] $input_slack $output_slack [dict get $aim slow] [dict get $aim fast]]
     set errors [partition_errors $inst $corners $top_mean $aim]

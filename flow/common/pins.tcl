@@ -209,26 +209,18 @@ switch $design {
     place_edge [lrange $credits 0 [expr {$half - 1}]] north M5 [expr {$ingress_low - 6.0}] [expr {$ingress_low - 0.5}]
     place_edge [lrange $credits $half end] north M5 [expr {$ingress_high + 0.5}] [expr {$ingress_high + 6.0}]
 
-    # South edge: the slices' shim ports
-    # The slices stand on the die's south edge with their shim pins on it. A port pin placed
-    # beside a slice pin there had to be wired to it inside the slice's edge: global route found
-    # no access point for the pins that landed on a slice pin's own track (DRT-0073, 36 pins), and
-    # where it did, detailed routing left 128 shorts and spacing faults along the edge. Each shim
-    # port takes the metal of its slice's pin instead, and its net needs no wire.
-    promote_pins
-    set shim 0
+    # South edge: each slice's shim port under its own quarter
+    # The slices stand 5.4 um above the south edge, which leaves the ports' buffers room.
     foreach slice {0 1 2 3} {
-      foreach port [buses grant${slice}_valid grant${slice}_client block${slice}_valid block${slice}_data] {
-        set bterm [$block findBTerm $port]
-        if {[llength [$bterm getBPins]] == 0} {
-          utl::error FLW 514 "$port took no pin from u_slice$slice at the south edge"
-        }
-        # Special, so that the routers leave the net alone: bterm and slice pin are one shape
-        [$bterm getNet] setSpecial
-        incr shim
+      set box [[$block findInst u_slice$slice] getBBox]
+      set low [ord::dbu_to_microns [$box xMin]]
+      set high [ord::dbu_to_microns [$box xMax]]
+      set ports [buses grant${slice}_valid grant${slice}_client block${slice}_valid block${slice}_data]
+      if {$slice >= 2} {
+        set ports [lreverse $ports]
       }
+      place_edge $ports south M5 [expr {$low + 0.10 * ($high - $low)}] [expr {$high - 0.10 * ($high - $low)}]
     }
-    puts "Pins: $shim shim ports take their slice's pins at the south edge"
 
     # Partition outputs that lead nowhere
     # The forward-bus feedthrough of the outer slices (fwdo_* of slices 0 and 3) has no far slice.
@@ -248,29 +240,5 @@ switch $design {
       }
     }
     puts "Pins: $dangling partition outputs that lead nowhere left unconnected"
-
-    # Ports wired straight to partition pins and nothing else
-    # A shim pin lies on the slice's own pin at the slice's south edge, so a repair buffer on its
-    # net could never be reached (DRT-0073 on 224 pins after hold repair at the tree). These nets
-    # stay as they are, and their hold is the partitions' and the tree's to meet.
-    set untouched 0
-    foreach bterm [$block getBTerms] {
-      set net [$bterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
-        continue
-      }
-      set partitions_only 1
-      foreach iterm [$net getITerms] {
-        if {![string match bsar_* [[[$iterm getInst] getMaster] getName]]} {
-          set partitions_only 0
-          break
-        }
-      }
-      if {$partitions_only} {
-        $net setDoNotTouch 1
-        incr untouched
-      }
-    }
-    puts "Pins: $untouched port nets joined straight to partitions kept from repair"
   }
 }
