@@ -168,9 +168,10 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/route.sha
 	$$($(1)_ORFS) do-5_2_route
 	$(if $(filter $(1),$(PARTITIONS)),,pass=0; for step in $(ROUTE_REPAIR_PASSES); do pass=$$$$((pass + 1)); \
 	  log=$$($(1)_DIR)/route_repair_$$$$pass.log; \
-	  env $$($(1)_LAYOUT_ENV) BSAR_DB=$$($(1)_RESULTS)/5_2_route.odb BSAR_CORNER=$$$${step%:*} \
-	    BSAR_SKIP_HOLD=$$$${step#*:} BSAR_CONSTRAINTS=$(BSAR_ROOT)/constraints/$(1) \
-	    BSAR_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_PS) BSAR_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_PS) \
+	  set -- $$$$(echo $$$$step | tr : ' '); \
+	  env $$($(1)_LAYOUT_ENV) BSAR_DB=$$($(1)_RESULTS)/5_2_route.odb BSAR_CORNER=$$$$1 \
+	    BSAR_SKIP_HOLD=$$$$2 BSAR_CONSTRAINTS=$(BSAR_ROOT)/constraints/$(1) \
+	    BSAR_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_PS) BSAR_HOLD_MARGIN=$$$${3:-$(ROUTE_HOLD_MARGIN_PS)} \
 	    $(PNR_RUN) $(BSAR_FLOW)/common/route_repair.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
 	  grep -E '^(Repaired slack|Wiring faults)' $$$$log; done)
 	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -240,16 +241,21 @@ endef
 # (run T3), which sign-off's own extraction could take. Hold keeps the flow's 10 ps (cts.mk).
 ROUTE_SETUP_MARGIN_PS := 15
 ROUTE_HOLD_MARGIN_PS := 10
-# Sessions of that repair, each a corner and whether hold is left alone (1)
-ROUTE_REPAIR_PASSES := slow:1 fast:0 slow:1
+# Sessions of that repair: corner (slow, fast or both), whether hold is left alone (1), and the
+# hold margin (ps, default ROUTE_HOLD_MARGIN_PS). A last setup pass at SS sized the shim input
+# buffers up and left hold -2.5 ps at FF (run T12); a hold pass at FF after it, which cannot see SS,
+# put delay cells on inputs of the ingress and left setup -49.4 ps (10 ps margin, T13) and -13.6 ps
+# (no margin, T14). The last pass therefore loads both corners and mends hold at no margin where
+# setup allows.
+ROUTE_REPAIR_PASSES := slow:1 fast:0 slow:1 both:0:0
 
 # Largest setup miss at global route that detailed routing may start from (ps)
 GRT_SETUP_LIMIT_PS ?= -20
-# The top's global-route timing reads worse than its routed timing: -4.2 ps, -14.8 ps and -49.1 ps
-# there came out +17.9 ps, +17.1 ps and +16.3 ps after the routed repair (runs T6, T4 and T11),
-# which is made after detailed routing only; the misses at global route are on the shim inputs,
-# whose port buffers the routed repair sizes. The partitions keep the limit above.
-GRT_SETUP_LIMIT_PS_bsar_top := -60
+# The top's global-route timing reads worse than its routed timing: -4.2, -14.8, -49.1 and -72.3 ps
+# there came out +17.9, +17.1, +16.3 and +52.5 ps after the routed repair (runs T6, T4, T11 and
+# T12), which is made after detailed routing only; the misses at global route are on the shim
+# inputs, whose port buffers the routed repair sizes. The partitions keep the limit above.
+GRT_SETUP_LIMIT_PS_bsar_top := -80
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

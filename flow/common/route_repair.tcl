@@ -1,5 +1,6 @@
-# Timing repair of a routed level with partitions, one corner a session (BSAR_CORNER), on the
-# database BSAR_DB, which it writes back; BSAR_SKIP_HOLD=1 repairs setup alone.
+# Timing repair of a routed level with partitions, one corner a session (BSAR_CORNER slow or fast),
+# or both corners at once (both), on the database BSAR_DB, which it writes back; BSAR_SKIP_HOLD=1
+# repairs setup alone.
 # Inside the detailed-route stage the router's repair stopped with an internal error (LPN-0009, an
 # index out of bounds in its parasitic estimate) in three runs of the top, while the same repair
 # on the same database in a fresh session ran through. Here the session also reads the
@@ -10,38 +11,44 @@
 # left them 7 ps below it in the one-corner timing (run T5).
 
 set corner $::env(BSAR_CORNER)
-set kit_corner [dict get {slow SS fast FF} $corner]
+set corners [expr {$corner eq "both" ? {slow fast} : [list $corner]}]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set files {}
-foreach vt {R L SL} {
-  lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
-  foreach group {INVBUF_ SIMPLE_ AO_ OA_} date {220122 211120 211120 211120} {
-    lappend files $lib_dir/asap7sc7p5t_${group}${vt}VT_${kit_corner}_nldm_${date}.lib.gz
+define_corners {*}$corners
+foreach one $corners {
+  set kit_corner [dict get {slow SS fast FF} $one]
+  set files {}
+  foreach vt {R L SL} {
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
+    foreach group {INVBUF_ SIMPLE_ AO_ OA_} date {220122 211120 211120 211120} {
+      lappend files $lib_dir/asap7sc7p5t_${group}${vt}VT_${kit_corner}_nldm_${date}.lib.gz
+    }
   }
-}
-foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
-  lappend files $lib_dir/$macro.lib
-}
-foreach part {bsar_slice bsar_ingress} {
-  lappend files $::env(BSAR_BUILD)/$part/views/${part}_${corner}.lib
-}
-define_corners $corner
-foreach file $files {
-  read_liberty -corner $corner $file
+  foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
+    lappend files $lib_dir/$macro.lib
+  }
+  foreach part {bsar_slice bsar_ingress} {
+    lappend files $::env(BSAR_BUILD)/$part/views/${part}_${one}.lib
+  }
+  foreach file $files {
+    read_liberty -corner $one $file
+  }
+  dict set lib_files $one $files
 }
 
 read_db $::env(BSAR_DB)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/setRC.tcl
 
-# The modes of the layout's timing (as in modes.tcl), at this corner
+# The modes of the layout's timing (as in modes.tcl), at these corners
 set ::clock_tree_built 1
 set_mode func
 source $::env(BSAR_FLOW_SDC)
 set_propagated_clock [all_clocks]
 foreach mode {bist shift} {
   read_sdc -mode $mode $::env(BSAR_CONSTRAINTS)/$mode.sdc
-  define_scene ${mode}_$corner -mode $mode -liberty $files
+  foreach one $corners {
+    define_scene ${mode}_$one -mode $mode -liberty [dict get $lib_files $one]
+  }
 }
 set_mode func
 
