@@ -6,35 +6,35 @@ bsar_ingress,bench_map_write_cycles_idle,77
 bsar_ingress,bench_map_write_cycles_loaded,143
 bsar_ingress,bench_single_client_gbps,100.02
 bsar_ingress,bench_terminate_phase_cases_missing,0
-bsar_ingress,cell_area_um2,2371.54
+bsar_ingress,cell_area_um2,2385.32
 bsar_ingress,core_area_um2,8390.76
 bsar_ingress,die_area_um2,8390.76
 bsar_ingress,excepted_endpoints,0
 bsar_ingress,exceptions,8
-bsar_ingress,hold_slack_ns,0.016118
+bsar_ingress,hold_slack_ns,0.012191
 bsar_ingress,period_ns,0.941
-bsar_ingress,power_mw,67.7182
-bsar_ingress,setup_slack_ns,0.129689
+bsar_ingress,power_mw,67.8337
+bsar_ingress,setup_slack_ns,0.116358
 bsar_ingress,synth_cells,10851
 bsar_ingress,timed_endpoints,30205
-bsar_ingress,wire_length_um,168763
-bsar_slice,bench_bist_cycles,3040
+bsar_ingress,wire_length_um,172205
+bsar_slice,bench_bist_cycles,2989
 bsar_slice,bench_egress_gbps,400.08
 bsar_slice,bench_map_load_cell_rate,1
 bsar_slice,bench_map_write_cycles_idle,77
 bsar_slice,bench_map_write_cycles_loaded,143
 bsar_slice,bench_single_client_gbps,100.02
 bsar_slice,bench_terminate_phase_cases_missing,0
-bsar_slice,cell_area_um2,6392.7
+bsar_slice,cell_area_um2,6431.43
 bsar_slice,core_area_um2,22800.8
 bsar_slice,die_area_um2,22800.8
 bsar_slice,excepted_endpoints,24
 bsar_slice,exceptions,14
-bsar_slice,hold_slack_ns,0.014818
+bsar_slice,hold_slack_ns,0.006789
 bsar_slice,max_delays_ns,21.882
 bsar_slice,period_ns,0.941
-bsar_slice,power_mw,35.3371
-bsar_slice,setup_slack_ns,0.02063
+bsar_slice,power_mw,35.5379
+bsar_slice,setup_slack_ns,0.082691
 bsar_slice,synth_cells,27888
 bsar_slice,timed_endpoints,66145
-bsar_slice,wire_length_um,410103
+bsar_slice,wire_length_um,413529

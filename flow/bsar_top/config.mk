@@ -29,7 +29,9 @@ export DIE_AREA = 0 0 764.1 157.14
 export CORE_AREA = $(DIE_AREA)
 export MAX_ROUTING_LAYER = M7
 
-# Every port gets a buffer of its own (the flow's buffer_ports)
+# Every port gets a buffer of its own (the flow's buffer_ports, and flow/common/cts_pre.tcl for the
+# ports that it leaves out), which no repair may take out again
+export BSAR_KEEP_PORT_BUFFERS = 1
 
 include $(BSAR_FLOW)/common/place.mk
 include $(BSAR_FLOW)/common/cts.mk

@@ -29,10 +29,13 @@ def main():
     section = None
     layer = None
     pin = None
+    supplies = set()
     for index, line in enumerate(lines):
         stripped = line.strip()
         if stripped.startswith("PIN "):
             section, pin = "pin", stripped.split()[1]
+        elif section == "pin" and stripped.startswith("USE ") and stripped.split()[1] in ("POWER", "GROUND"):
+            supplies.add(pin)
         elif stripped == "OBS":
             section = "obs"
         elif section == "pin" and stripped == "END" and pin not in pin_port_end:
@@ -54,14 +57,19 @@ def main():
         sys.exit(f"{path}: no pins or no obstructions found")
 
     # Obstruction rectangles that overlap a pin of the same layer
+    # Signal pins only, and only obstructions that continue a pin along its own width: the
+    # abstract's closed interior is one obstruction too, and joined to the supply pins it gave VDD
+    # an M6 pin over a whole partition, which the top then tied its grid to (run T15).
     by_layer = {}
     for layer_name, rect, name in pins:
-        by_layer.setdefault(layer_name, []).append((rect, name))
+        if name not in supplies:
+            by_layer.setdefault(layer_name, []).append((rect, name))
     moved = {}
     remove = set()
     for index, layer_name, rect in obs:
         for pin_rect, name in by_layer.get(layer_name, []):
-            if overlaps(rect, pin_rect):
+            across = (1, 3) if pin_rect[2] - pin_rect[0] >= pin_rect[3] - pin_rect[1] else (0, 2)
+            if overlaps(rect, pin_rect) and all(abs(rect[i] - pin_rect[i]) < 1e-6 for i in across):
                 moved.setdefault(name, []).append((layer_name, rect))
                 remove.add(index)
                 break

@@ -59,7 +59,12 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location $location -buffer_name port_buffer
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location $location -buffer_name port_buffer]
+  # Where BSAR_KEEP_PORT_BUFFERS is 1 they are kept from the repairs, which took out the 16 on the
+  # top's scan_in_ingress as needless (run T15).
+  if {[info exists ::env(BSAR_KEEP_PORT_BUFFERS)] && $::env(BSAR_KEEP_PORT_BUFFERS)} {
+    set_dont_touch $buffer
+  }
   incr added
 }
 puts "Ports: $added buffers added where the flow left a port without one"
