@@ -441,10 +441,13 @@ the M5 straps, which needs 58.5 um, so it is 60.0 um wide (53.6% placed).
      - 770 x 152
      - partitions and channels
 
-The partitions and channels add up to 12 + 4 x 163 + 60 + 40 = 764 um. The die is 770 x 152 um (core
-562 rows, 151.74 um), which leaves an 11.88 um north channel and widens the west channel to about 18 um,
-for a ratio of 5.1:1. The partitions stand flush with the south and east edges, so no
-sliver of rows is left there.
+The partitions and channels add up to 12 + 4 x 163 + 60 + 40 = 764 um. The first floorplan had a
+770 x 152 um die with the partitions flush with the south and east edges. The routed top (layout run
+T16, commit 6698d1e) is 764.1 x 157.14 um (582 rows): a 12 um west channel, 10 um channels between the
+partitions, an 11.88 um north channel, and the partitions 5.4 um (20 rows, one pitch of the M5 and M6
+straps) above the south edge, where the shim ports' buffers stand. Sign-off asks for a buffer at every
+port that switches, and with the partitions on the edge the shim ports met the slices' pins directly.
+The ratio is 4.9:1.
 
 Outline at RTL freeze
 ---------------------
@@ -476,8 +479,8 @@ utilization gives each of them. The areas are those of the whole sign-off runs R
      - 63.2
      - 60.0 (55.9%)
 
-The die that these add up to is 12 + 4 x 165.2 + 63.2 + 4 x 10 = 776 um wide and 152 um tall, about
-118,000 um2, against the 770 x 152 um that is built. The partitions stay at their present widths for
+The die that these add up to is 12 + 4 x 165.2 + 63.2 + 4 x 10 = 776 um wide and 157.1 um tall with the
+south margin, about 122,000 um2, against the 764.1 x 157.14 um that is built. The partitions stay at their present widths for
 this pass, since both close timing and routing there; the next floorplan takes the 52% outlines.
 
 Inside the partitions

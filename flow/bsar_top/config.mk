@@ -33,6 +33,9 @@ export MAX_ROUTING_LAYER = M7
 # ports that it leaves out), which no repair may take out again
 export BSAR_KEEP_PORT_BUFFERS = 1
 
+# Slices' registers this much (ps, SS) after the top's mean (flow/common/cts_post.tcl)
+export BSAR_PARTITION_LATE_PS = 20
+
 include $(BSAR_FLOW)/common/place.mk
 include $(BSAR_FLOW)/common/cts.mk
 include $(BSAR_FLOW)/common/route.mk

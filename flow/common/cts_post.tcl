@@ -138,6 +138,12 @@ estimate_parasitics -placement
 source $::env(BSAR_FLOW)/common/scan_order.tcl
 estimate_parasitics -placement
 
+# Port buffers that no repair may take out (flow/common/cts_pre.tcl)
+foreach name $::kept_port_buffers {
+  set_dont_touch [get_cells [regsub -all {([][])} $name {\\\1}]]
+}
+puts "Ports: [llength $::kept_port_buffers] port buffers kept from the repairs"
+
 # Partition clocks against the top's registers
 # The tree builder balances a partition by its model's clock tree paths, and left the slices'
 # registers from 29 ps early to 78 ps late against the top's in different runs. Their outputs
@@ -335,19 +341,21 @@ if {[llength $partitions] > 0} {
     }
     set ratio [expr {[dict get $top_mean slow] / [dict get $top_mean fast]}]
     if {$input_slack eq "" && $output_slack eq ""} {
-      # No untouchable port paths: hold at the ports can be repaired on the top's side, so the aim
-      # evens out the setup slack of the paths from the top's input ports into the partition and
-      # from it to the output ports (SS), as far as both exist, else it is the top's mean. Kept
-      # where the tree left them, the slices stood 59 to 88 ps early and their grants missed setup
-      # by 147 ps at global route (run T9); at the top's mean they missed by 66 ps, the blocks
-      # leaving more than 150 ps (run T10).
+      # No untouchable port paths: the registers' mean goes to the top's. Kept where the tree left
+      # them, the slices stood 59 to 88 ps early and their grants missed setup by 147 ps at global
+      # route (run T9). Aimed to even out the setup of their port paths instead, they stood some
+      # 100 ps late at SS; the top's own timing met (+18.3 ps, run T16), but flat timing, whose
+      # port budgets count from the mean of all registers and so mostly from the slices' own,
+      # missed setup by 54.9 ps and hold by 36.7 ps. At the top's mean the grants missed setup by
+      # 6.0 ps (run T17), with hold repairable and the blocks far ahead, so a partition with paths
+      # from and to the top's ports stands BSAR_PARTITION_LATE_PS later at SS (in proportion at FF),
+      # which moves flat timing's mean by about as much.
+      set aim [dict create fast 0.0 slow 0.0]
       lassign [port_setup $inst] setup_in setup_out
-      if {$setup_in ne "" && $setup_out ne ""} {
-        set later [expr {($setup_out - $setup_in) / 2.0}]
-        set aim [dict create slow [expr {[lindex $errors 0] + $later}] fast [expr {[lindex $errors 1] + $later / $ratio}]]
-        puts [format "Partition clock: %s port setup in %.1f, out %.1f ps at SS" [$inst getName] $setup_in $setup_out]
-      } else {
-        set aim [dict create fast 0.0 slow 0.0]
+      puts [format "Partition clock: %s port setup in %s, out %s ps at SS before the aim" [$inst getName] $setup_in $setup_out]
+      if {$setup_in ne "" && $setup_out ne "" && $setup_in < $setup_out} {
+        set late $::env(BSAR_PARTITION_LATE_PS)
+        set aim [dict create slow $late fast [expr {$late / $ratio}]]
       }
     } else {
       set aim [dict create fast [expr {[lindex $errors 1] + $shift}] slow [expr {[lindex $errors 0] + $shift * $ratio}]]
