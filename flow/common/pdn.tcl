@@ -61,7 +61,10 @@ if {$design ne "bsar_top"} {
   # Straps over the whole die, and the bump mesh
   # M9 straps pass under the bump rows of the 35 um checkerboard, one rail every 17.5 um.
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 15.9 -pitch 35.0 -offset 1.0
+  # M8 straps stand four times as dense as M9's: with one rail every 17.5 um, the current of each
+  # partition ran along the M7 straps to the next M8 strap of its net, and the top dropped 5.93%
+  # (VSS) and 2.67% (VDD) at the ingress in sign-off's IR check (run R10, layout T16).
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.775 -pitch 8.75 -offset 1.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 15.9 -pitch 35.0 -offset 1.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
