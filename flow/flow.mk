@@ -253,10 +253,11 @@ ROUTE_REPAIR_PASSES := slow:1 fast:0 slow:1 both:0:0
 GRT_SETUP_LIMIT_PS ?= -20
 # The top's global-route timing reads worse than its routed timing: -4.2, -14.8, -49.1, -72.3 and
 # -86.1 ps there came out +17.9, +17.1, +16.3, +52.5 and +18.3 ps after the routed repair (runs T6,
-# T4, T11, T12 and T16), which is made after detailed routing only; the misses at global route are
-# on the shim inputs, whose port buffers the routed repair sizes, and on channel paths into the
-# slices. The partitions keep the limit above.
-GRT_SETUP_LIMIT_PS_bsar_top := -100
+# T4, T11, T12 and T16), and -115.8 ps came out +19.1 ps (T19, with the denser M8 straps taking M7
+# tracks at global route). The repair is made after detailed routing only; the misses at global
+# route are on the shim inputs, whose port buffers the routed repair sizes, and on channel paths
+# into the slices. The partitions keep the limit above.
+GRT_SETUP_LIMIT_PS_bsar_top := -140
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
