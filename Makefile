@@ -23,13 +23,14 @@ final: final-bsar_slice final-bsar_ingress final-bsar_top
 # Scan shift simulation of every routed level
 scan: scan-bsar_slice scan-bsar_ingress scan-bsar_top
 
-# Sign-off of every level, partitions first, each into its own folder
+# Sign-off of every level, partitions first, each into its own folder, then the project's own checks
 SIGNOFF_JOBS ?= 4
 
 signoff: final
 	signoff run signoff/bsar_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/bsar_slice
 	signoff run signoff/bsar_ingress.toml -j $(SIGNOFF_JOBS) --out build/signoff/bsar_ingress
 	signoff run signoff/bsar_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/bsar_top
+	$(MAKE) scan checks
 
 # Unit benches of the shared modules and the partitions
 unit:
