@@ -117,6 +117,78 @@ the one whose RTL and scripts the run used.
      - 15,279
      - 2,372
      - :doc:`r3_ingress_signoff`
+   * - I6 / R4
+     - ingress, rebuilt, whole sign-off
+     - 3301d9d
+     - final, sign-off (PASS)
+     - +136.8 (func and bist)
+     - 0
+     - +16.0
+     - 0 over the tracks
+     - 0
+     - 15,217
+     - 2,375
+     - :doc:`r4_ingress_signoff`
+   * - B13 / R5, B14 / R6
+     - slice, rebuilt, whole sign-off
+     - c7952dd, 9434a60
+     - final, sign-off (IR drop, then electrical)
+     - n/a
+     - n/a
+     - n/a
+     - 0 over the tracks
+     - 0
+     - n/a
+     - n/a
+     - :doc:`r5_r7_slice_signoff`
+   * - B15 / R7
+     - slice, with port buffers and rail reach, whole sign-off
+     - 1bef3b3
+     - final, sign-off (PASS)
+     - +82.7 (func and bist)
+     - 0
+     - +6.8
+     - 0 over the tracks
+     - 0
+     - 36,246
+     - 6,431
+     - :doc:`r5_r7_slice_signoff`
+   * - I7 / R8
+     - ingress, with port buffers, whole sign-off
+     - 1bef3b3
+     - final, sign-off (PASS)
+     - +116.4 (func and bist)
+     - 0
+     - +12.2
+     - 0 over the tracks
+     - 0
+     - 15,380
+     - 2,385
+     - :doc:`r8_ingress_signoff`
+   * - T1 to T18
+     - top, routing series
+     - 3301d9d to 14ef0dc
+     - clock tree to GDS
+     - see the record
+     - n/a
+     - n/a
+     - 0 from T2 on
+     - 0 from T6 on (T4: 3, T11: 45)
+     - n/a
+     - n/a
+     - :doc:`t_top_routing`
+   * - T19 / R12
+     - top, routed, whole sign-off
+     - 5540e06
+     - final, sign-off (drc fails)
+     - +10.6 (sign-off), +7.4 (flat)
+     - 0
+     - +11.0
+     - 0
+     - 0 router, 694 sign-off drc
+     - 11,214
+     - 1,277
+     - :doc:`r12_top_signoff`
 
 Runs of the bench checks alone
 ------------------------------

@@ -38,3 +38,23 @@ bsar_slice,setup_slack_ns,0.082691
 bsar_slice,synth_cells,27888
 bsar_slice,timed_endpoints,66145
 bsar_slice,wire_length_um,413529
+bsar_top,bench_bist_cycles,2989
+bsar_top,bench_egress_gbps,400.08
+bsar_top,bench_map_load_cell_rate,1
+bsar_top,bench_map_write_cycles_idle,77
+bsar_top,bench_map_write_cycles_loaded,143
+bsar_top,bench_single_client_gbps,100.02
+bsar_top,bench_terminate_phase_cases_missing,0
+bsar_top,cell_area_um2,1277.35
+bsar_top,core_area_um2,120071
+bsar_top,die_area_um2,120071
+bsar_top,excepted_endpoints,682
+bsar_top,exceptions,30
+bsar_top,hold_slack_ns,0.011014
+bsar_top,max_delays_ns,12.823
+bsar_top,period_ns,0.941
+bsar_top,power_mw,214.361
+bsar_top,setup_slack_ns,0.010593
+bsar_top,synth_cells,4484
+bsar_top,timed_endpoints,17859
+bsar_top,wire_length_um,226347
