@@ -39,12 +39,21 @@ Report lines::
 The drc markers
 ---------------
 
-The M4.W.3 markers lie at x 368 to 375 um and 401 to 408 um, y 82 to 145 um: inside the ingress's
-outline, over its two register-file columns, whose own M5 grid connects to their M4 bars. The V4
-markers lie along the partitions' south and north edges (y about 5 and 145 um), the first at slice 1's
-east edge. The ingress's own drc (R8) ran on 48 of its 238 windows and found none there; the top's
-run checks the merged GDS in windows of its own. Which level draws the shapes has not been traced,
-so the item stays open in the pending list with these figures.
+The markers were traced in the merged GDS after the run (KLayout, by the cell that draws each shape
+under a marker):
+
+* M4.W.3 (556): the M4 landings of the ingress's own 2x1 via4_5 arrays, which join the register
+  files' M5 straps to their M4 bars (x 368 to 375 and 401 to 408 um, y 82 to 145 um). They are the
+  ingress's, not the top's; the ingress's own drc (R8) ran on 48 of its 238 windows and did not
+  sample them.
+* V4.S.1-2-3 (138): a VIA45 of the top on a partition pin at the partition's edge, 24 nm from the
+  partition's own VIA45 just behind the pin (first at x 348.04 um, slice 1's east edge). Since the
+  abstract's pins take their own wire (flow/common/abstract_pins.py), the router may put a via
+  anywhere on that wire, and the abstract does not show the partition's via.
+
+Both need a layout change (the register-file grid's via arrays, and pins that end before the
+partition's own vias) and new runs of the ingress and the top; the item stays open in the pending
+list with these figures.
 
 The top's own checks on the same layouts (F1)
 ---------------------------------------------

@@ -59,10 +59,13 @@ less hold than the top's own timing at SS (13.2 ps less setup at FF).
 
 Open items and limits:
 
-* Top DRC (pending row bsar_top:drc): 556 markers of M4.W.3 over the ingress's two register-file
-  columns (x 368 to 375 and 401 to 408 um) and 138 of V4.S.1-2-3 along the partitions' south and
-  north edges. The ingress's own run sampled 48 of its 238 drc windows and found none; which level
-  draws these shapes has not been traced. Everything else of the top passes (R12).
+* Top DRC (pending row bsar_top:drc), traced in the merged GDS after run R12: the 556 M4.W.3 markers
+  are the M4 landings of the ingress's own via arrays in its register-file grid, which the ingress's
+  run R8 did not sample (48 of 238 drc windows); the 138 V4.S.1-2-3 markers are top-level vias on
+  partition pins 24 nm from the partition's own via behind the pin, which the abstract allows since
+  its pins take their own wire. Both need a layout change and new runs of the ingress and the top.
+  Everything else of the top passes (R12). The ingress's SIGNOFF PASS stands as the command gave
+  it, but its layout has these faults.
 * The locked cell limits are twice the requirement's planned sizes (38,000, 44,000 and 20,000 against
   19,000, 22,000 and 10,000). The lock is kept as it stands; this is listed here as pending.
 * The built outline keeps the widths of the first floorplan (slice 163 um, ingress 60 um); the 52%
