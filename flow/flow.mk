@@ -198,7 +198,8 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def
 # Views of a routed partition, one corner a session, from constraints without input drivers
 views-$(1): $$($(1)_DIR)/views/$(1).lef
 
-$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/final.def $$($(1)_VIEW_SDC) $(BSAR_FLOW)/common/views.tcl \
+$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/final.def $$($(1)_DIR)/final.gds $$($(1)_VIEW_SDC) \
+  $(BSAR_FLOW)/common/views.tcl \
   $(BSAR_FLOW)/common/abstract_pins.py
 	for corner in slow typical fast; do \
 	  env BSAR_LEVEL=$(1) BSAR_CORNER=$$$$corner BSAR_RESULTS=$$($(1)_RESULTS) BSAR_VIEWS=$$(@D) \
@@ -206,7 +207,7 @@ $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/final.def $$($(1)_VIEW_SDC) $(BSAR_FLO
 	    $(PNR_RUN) $(BSAR_FLOW)/common/views.tcl > $$($(1)_DIR)/views_$$$$corner.log 2>&1 \
 	    || { tail -20 $$($(1)_DIR)/views_$$$$corner.log; exit 1; }; \
 	done
-	python3 $(BSAR_FLOW)/common/abstract_pins.py $$@
+	python3 $(BSAR_FLOW)/common/abstract_pins.py $$@ $$($(1)_DIR)/final.gds
 endef
 
 # The top places its partitions from their abstracts and times them by their models

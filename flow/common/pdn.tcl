@@ -43,11 +43,15 @@ if {$design ne "bsar_top"} {
   # A register file draws about 6 mW on an 8.4 um width, which the core grid reaches with a single
   # M5 strap: the ingress dropped 1.6% there. Wide M5 straps at 1.8 um over them bring that to about
   # 0.3%. They reach the north edge above the top row, so pins.tcl leaves their tracks out.
+  # The register files have no layout, so the M4 of each M4-M5 via stands alone in the GDS, and the
+  # grid stretches it over the whole 96 nm bar: an even multiple of M4's minimum width, which the
+  # deck forbids (M4.W.3: 556 markers at the top in run R12). These vias take one row of cuts here,
+  # and flow/common/post_pdn.tcl trims their M4 to 11 nm around it.
   if {[llength $register_files] > 0} {
     define_pdn_grid -name register_files -voltage_domains CORE -macro -cells $register_files \
       -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
     add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.072 -pitch 1.8 -offset 0.3
-    add_pdn_connect -grid register_files -layers {M4 M5}
+    add_pdn_connect -grid register_files -layers {M4 M5} -max_rows 1
     add_pdn_connect -grid register_files -layers {M5 M6}
   }
 } else {
