@@ -23,14 +23,20 @@ final: final-bsar_slice final-bsar_ingress final-bsar_top
 # Scan shift simulation of every routed level
 scan: scan-bsar_slice scan-bsar_ingress scan-bsar_top
 
-# Sign-off of every level, partitions first, each into its own folder, then the project's own checks
+# Sign-off of every level, partitions first, each into its own folder and with its figures written
+# to runs/signoff.csv, then the project's own checks. Every step runs even after a failure, and the
+# target fails if any did.
 SIGNOFF_JOBS ?= 4
 
 signoff: final
-	signoff run signoff/bsar_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/bsar_slice
-	signoff run signoff/bsar_ingress.toml -j $(SIGNOFF_JOBS) --out build/signoff/bsar_ingress
-	signoff run signoff/bsar_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/bsar_top
-	$(MAKE) scan checks
+	@failed=""; \
+	for level in bsar_slice bsar_ingress bsar_top; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$$level \
+	    || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) scan checks || failed="$$failed scan-or-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and every check passed"
 
 # Unit benches of the shared modules and the partitions
 unit:
