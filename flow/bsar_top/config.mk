@@ -33,8 +33,12 @@ export MAX_ROUTING_LAYER = M7
 # ports that it leaves out), which no repair may take out again
 export BSAR_KEEP_PORT_BUFFERS = 1
 
-# Slices' registers this much (ps, SS) after the top's mean (flow/common/cts_post.tcl)
-export BSAR_PARTITION_LATE_PS = 20
+# Slices' registers this much (ps, SS) after the top's mean (flow/common/cts_post.tcl). At 20 ps
+# the slices stood 25 to 37 ps after the top's registers in flat timing (layout T21), whose port
+# budgets count from the mean of all registers and so stood 30 ps later than the top's own: the
+# grants missed setup there by 22.7 ps and the credit outputs hold by 5.5 ps, while the top's own
+# timing met both. At 0 the two references stand closer, and the grants need less hold padding.
+export BSAR_PARTITION_LATE_PS = 0
 
 include $(BSAR_FLOW)/common/place.mk
 include $(BSAR_FLOW)/common/cts.mk

@@ -439,7 +439,17 @@ if {[llength $partitions] > 0} {
   }
 }
 
-repair_timing_helper
+# At the top, the models read here are the tree views, whose clock paths are 100 ps long, so that a
+# hold repair here pads every path into a partition for a clock that comes 100 ps later than it
+# does. Layout T20 kept such buffers: 42 ps of them at FF on cell_data[244], which the final views
+# left with 59.2 ps of hold slack, cost 109 ps of setup at SS, and flat timing missed by 21.8 ps
+# there. The top repairs setup here and hold after routing, on the real views
+# (flow/common/route_repair.tcl).
+if {[llength $partitions] > 0} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
