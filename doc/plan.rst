@@ -452,8 +452,8 @@ The ratio is 4.9:1.
 Outline at RTL freeze
 ---------------------
 
-At the RTL freeze (commit f44a06b) we measured the routed partitions and derived the outline that 52%
-utilization gives each of them. The areas are those of the whole sign-off runs R2 (slice) and R3
+At the RTL freeze (commit f44a06b) the routed partitions were measured, and the outline that 52%
+utilization gives each of them was derived from them. The areas are those of the whole sign-off runs R2 (slice) and R3
 (ingress), after scan, the clock tree and the repairs.
 
 .. list-table::

@@ -189,6 +189,54 @@ the one whose RTL and scripts the run used.
      - 11,214
      - 1,277
      - :doc:`r12_top_signoff`
+   * - I8 / R13
+     - ingress, register-file vias trimmed, whole sign-off
+     - d5bb335
+     - final, sign-off (PASS)
+     - +131.5 (func and bist)
+     - 0
+     - +13.8
+     - 0 over the tracks
+     - 0
+     - 15,599
+     - 2,401
+     - :doc:`r13_r18_top_closure`
+   * - T20 / R14, R15
+     - top on I8, abstracts with edge cuts; drc alone (R14), release run (R15)
+     - d5bb335, 588bd06
+     - final, sign-off (drc clean; flat timing fails)
+     - +12.4 (own), -21.8 (flat)
+     - 0 (own), -445.5 (flat)
+     - +12.2 (own), -12.2 (flat)
+     - 0
+     - 0 router, 0 sign-off drc
+     - n/a
+     - n/a
+     - :doc:`r13_r18_top_closure`
+   * - T21
+     - top, hold repaired after routing only
+     - working tree before 375036e
+     - final
+     - +15.5 (own), -22.7 (flat)
+     - 0 (own), -275.7 (flat)
+     - +5.7 (own), -5.5 (flat)
+     - 0
+     - 0 router
+     - n/a
+     - n/a
+     - :doc:`r13_r18_top_closure`
+   * - T22 / R17, R18
+     - top, slices aimed at the top's mean; whole sign-off (R17) and release run (R18)
+     - 375036e
+     - final, sign-off
+     - +7.4 (sign-off), +12.9 (own), +3.1 (flat)
+     - 0
+     - +10.8 (sign-off), +5.3 (own), +1.1 (flat)
+     - 0
+     - 0 router, 0 sign-off drc
+     - 12,406
+     - 1,349
+     - :doc:`r13_r18_top_closure`
 
 Runs of the bench checks alone
 ------------------------------

@@ -6,18 +6,18 @@ bsar_ingress,bench_map_write_cycles_idle,77
 bsar_ingress,bench_map_write_cycles_loaded,143
 bsar_ingress,bench_single_client_gbps,100.02
 bsar_ingress,bench_terminate_phase_cases_missing,0
-bsar_ingress,cell_area_um2,2385.32
+bsar_ingress,cell_area_um2,2401.41
 bsar_ingress,core_area_um2,8390.76
 bsar_ingress,die_area_um2,8390.76
 bsar_ingress,excepted_endpoints,0
 bsar_ingress,exceptions,8
-bsar_ingress,hold_slack_ns,0.012191
+bsar_ingress,hold_slack_ns,0.013802
 bsar_ingress,period_ns,0.941
-bsar_ingress,power_mw,67.8337
-bsar_ingress,setup_slack_ns,0.116358
+bsar_ingress,power_mw,67.8956
+bsar_ingress,setup_slack_ns,0.131452
 bsar_ingress,synth_cells,10851
 bsar_ingress,timed_endpoints,30205
-bsar_ingress,wire_length_um,172205
+bsar_ingress,wire_length_um,172666
 bsar_slice,bench_bist_cycles,2989
 bsar_slice,bench_egress_gbps,400.08
 bsar_slice,bench_map_load_cell_rate,1
@@ -45,16 +45,16 @@ bsar_top,bench_map_write_cycles_idle,77
 bsar_top,bench_map_write_cycles_loaded,143
 bsar_top,bench_single_client_gbps,100.02
 bsar_top,bench_terminate_phase_cases_missing,0
-bsar_top,cell_area_um2,1277.35
+bsar_top,cell_area_um2,1349.41
 bsar_top,core_area_um2,120071
 bsar_top,die_area_um2,120071
 bsar_top,excepted_endpoints,682
 bsar_top,exceptions,30
-bsar_top,hold_slack_ns,0.011014
+bsar_top,hold_slack_ns,0.010784
 bsar_top,max_delays_ns,12.823
 bsar_top,period_ns,0.941
-bsar_top,power_mw,214.361
-bsar_top,setup_slack_ns,0.010593
+bsar_top,power_mw,214.464
+bsar_top,setup_slack_ns,0.007374
 bsar_top,synth_cells,4484
 bsar_top,timed_endpoints,17859
-bsar_top,wire_length_um,226347
+bsar_top,wire_length_um,222263
