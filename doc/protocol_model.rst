@@ -170,8 +170,8 @@ terminate block. By then the packet's last slot is free, a new packet can take i
 a slot overflows. The encoder takes the cell count and error flag of a packet when it starts it.
 
 Each bank of the write buffer takes the oldest entry that still needs it, so entries retire in order and
-a slot that an oversize discard rolled back is written last by the cell that takes it again. We tried the
-model with a free choice of entry, and it found no error within 300 s. At this size the cells of one
+a slot that an oversize discard rolled back is written last by the cell that takes it again. The model was also run
+with a free choice of entry, and it found no error within 300 s. At this size the cells of one
 client are spaced by the credit round trip, so two entries for one slot hardly ever meet. The rule stays
 in the specification, and a directed test covers it.
 

@@ -2,7 +2,7 @@ S1: slice size against the number of clients
 ============================================
 
 The requirements give the cell counts as estimates until trial synthesis and let ``CLIENTS`` move
-between 6 and 12 to bring the design near them. We synthesized the slice of commit 68c8b28 with the
+between 6 and 12 to bring the design near them. The slice of commit 68c8b28 was synthesized with the
 team's synthesis script and the ``func`` constraints at the slow corner, changing only ``CLIENTS``.
 
 =========  ======  =========  ==============  =================
