@@ -479,9 +479,28 @@ utilization gives each of them was derived from them. The areas are those of the
      - 63.2
      - 60.0 (55.9%)
 
-The die that these add up to is 12 + 4 x 165.2 + 63.2 + 4 x 10 = 776 um wide and 157.1 um tall with the
-south margin, about 122,000 um2, against the 764.1 x 157.14 um that is built. The partitions stay at their present widths for
-this pass, since both close timing and routing there; the next floorplan takes the 52% outlines.
+The floorplan takes these outlines from the next layouts on (slice B16, ingress I9, top T23). Each
+partition's settings hold its frozen area, the 52% and the 518-row height, and its width is the area
+over the height rounded to whole 0.054 um sites: 165.132 um for the slice (3,058 sites, 23,095 um2) and
+63.180 um for the ingress (1,170 sites, 8,836 um2). The top is 12 + 4 x 165.132 + 63.18 + 4 x 10 =
+775.71 um wide and 157.14 um tall (121,895 um2), with the same channels and south margin as before.
+The floorplan check holds each partition to its frozen area within half a percent, which rows and sites
+allow, and reports the placed utilization beside it.
+
+What moved with the wider outlines:
+
+* Slice: the banks keep their shares of the free width (west margin 14%, each logic column 25%), so
+  each column is 0.55 um wider. The pin stretches are fractions of the edges and grow with them. The M5
+  strap pitch (5.4 um) and its offset stay, which leaves the east row ends 2.6 to 2.8 um from their
+  last strap pair, inside the 2.5 um cell reach that the rail blockages keep.
+* Ingress: the width over whole strap pitches is 3.78 um, and at the old 0.3 um offset the rows at the
+  east edge ended 3.3 um from their nearest VSS strap, over the 3.0 um reach. The M5 straps now start
+  1.74 um in, which centres them. The west column stands 11.05 um in and the east column six pitches
+  (32.4 um) further on, so both see the straps at the same offsets as in the 60 um outline. The
+  3.18 um gained go to the two outer margins beside the forward-bus edges, and the space between the
+  columns stays 20 um. Every row end then lies within 2.1 um of both supplies.
+* Top: the partitions, pins and straps are found by query as before. The bump map was generated
+  again for the 775.71 um die.
 
 Inside the partitions
 ---------------------

@@ -89,10 +89,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Utilization
-# The outline is sized at 52% from the synthesized area. Scan flops, taps and placement buffers
-# come on top by the time of placement, so we accept 4 points below and 8 above.
+# Outline at RTL freeze
+# Each partition's outline comes from its frozen cell and macro area at 52% utilization, 518 rows
+# tall (sign-off runs R2 and R3). Rows and sites may move the area by half a percent, so an outline
+# drawn denser or looser than that fails. The placed utilization is reported beside it.
+set frozen_areas {bsar_slice {6393 5618} bsar_ingress {2372 2224}}
 if {$level ne "bsar_top"} {
+  lassign [dict get $frozen_areas $level] frozen_cells frozen_macros
+  set frozen_area [expr {($frozen_cells + $frozen_macros) / 0.52}]
+  set die_width [micron [$die dx]]
+  set die_height [micron [$die dy]]
+  set die_area [expr {$die_width * $die_height}]
   set cell_area 0.0
   foreach inst [concat $cells $macros] {
     set master [$inst getMaster]
@@ -100,8 +107,10 @@ if {$level ne "bsar_top"} {
   }
   set core_area [expr {[micron [$core dx]] * [micron [$core dy]]}]
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  verdict utilization [expr {$utilization >= 48.0 && $utilization <= 60.0}] \
-    [format "%.1f%% of %.0f um2 (52%%, accepted 48 to 60)" $utilization $core_area]
+  set deviation [expr {100.0 * ($die_area - $frozen_area) / $frozen_area}]
+  verdict outline [expr {abs($deviation) <= 0.5 && abs($die_height - 139.86) < 0.001}] \
+    [format "%.3f x %.3f um, %.0f um2 against %.0f um2 at RTL freeze (%+.2f%%, accepted 0.5%%, 139.86 um tall); placed utilization %.1f%%" \
+      $die_width $die_height $die_area $frozen_area $deviation $utilization]
 }
 
 # Macros inside the core and apart

@@ -85,15 +85,56 @@ if {$cell_count > 0} {
   target slvt_share_$level "" <=35 0
 }
 
-# Utilization of a partition
-# The outline is sized at 52% from the synthesized area with scan flops. Taps and repair buffers
-# come on top in layout, so we accept 4 points below and 8 above.
+# Outline of a partition
+# The outline is frozen at 52% of the partition's cell and macro area at RTL freeze (sign-off runs
+# R2 and R3), 518 rows tall, and rows and sites may move it by half a percent. The utilization that
+# the layout reaches with taps, the tree and the repairs is reported beside it.
+set frozen_areas {bsar_slice {6393 5618} bsar_ingress {2372 2224}}
 if {$level in $partitions} {
+  lassign [dict get $frozen_areas $level] frozen_cells frozen_macros
+  set frozen_area [expr {($frozen_cells + $frozen_macros) / 0.52}]
+  set die [$block getDieArea]
+  set die_area [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]
+  set deviation [expr {100.0 * ($die_area - $frozen_area) / $frozen_area}]
+  target outline_$level [format %.0f $die_area] [format %.0f(0.5%%) $frozen_area] [expr {abs($deviation) <= 0.5}]
   set core [$block getCoreArea]
   set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-  set utilization [expr {100.0 * $used_area / $core_area}]
-  target utilization_$level [format %.1f $utilization] 52(48..60) [expr {$utilization >= 48.0 && $utilization <= 60.0}]
+  puts [format "utilization %s %.1f%% of %.0f um2" $level [expr {100.0 * $used_area / $core_area}] $core_area]
 }
+
+# Cells by kind
+# Logic cells are every standard cell but buffers, delay cells, ties, taps, end caps, fillers and
+# decaps, as the sign-off command counts them after synthesis. Buffers and inverters of the clock
+# nets are counted apart from the other buffers (port, repair and hold buffers).
+set kinds [dict create logic 0 clock_buffers 0 buffers 0 ties 0 taps 0 fillers 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set name [$master getName]
+  set type [$master getType]
+  if {[string match ENDCAP* $type] || $type eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
+    dict incr kinds taps
+  } elseif {$type eq "CORE_SPACER" || [string match FILLER* $name] || [string match DECAP* $name]} {
+    dict incr kinds fillers
+  } elseif {[string match TIE* $name]} {
+    dict incr kinds ties
+  } elseif {[regexp {^(BUF|INV|HB|CKINV)} $name]} {
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      dict incr kinds clock_buffers
+    } elseif {[string match INV* $name]} {
+      dict incr kinds logic
+    } else {
+      dict incr kinds buffers
+    }
+  } else {
+    dict incr kinds logic
+  }
+}
+set placed [expr {[tcl::mathop::+ {*}[dict values $kinds]] - [dict get $kinds fillers]}]
+puts "cells $level placed $placed (fillers and decaps aside) [join [lmap {kind count} $kinds {list $kind $count}] {, }]"
 
 # Channels of the top
 # The partitions stand in one row. The gaps between them, west and east of the row, and between

@@ -4,8 +4,13 @@ export DESIGN_NAME = bsar_slice
 include $(BSAR_FLOW)/common/platform.mk
 
 # Floorplan
-# Width and height in um, set at RTL freeze from the synthesized area at 52% utilization.
-export BSAR_OUTLINE = 163 139.86
+# Outline at RTL freeze: the frozen slice's cells and macros (6,393 + 5,618 um2, sign-off run
+# R2) at 52% utilization, 518 rows tall, its width rounded to whole sites
+export BSAR_FROZEN_AREA = 12011
+export BSAR_UTILIZATION = 0.52
+export BSAR_HEIGHT = 139.86
+export BSAR_OUTLINE := $(shell awk 'BEGIN { site = 0.054; \
+  printf "%.3f %s", int($(BSAR_FROZEN_AREA) / $(BSAR_UTILIZATION) / $(BSAR_HEIGHT) / site + 0.5) * site, $(BSAR_HEIGHT) }')
 export DIE_AREA = 0 0 $(BSAR_OUTLINE)
 export CORE_AREA = $(DIE_AREA)
 export MAX_ROUTING_LAYER = M6

@@ -25,7 +25,9 @@ export BSAR_NORTH_CHANNEL = 12
 export BSAR_VERTICAL_CHANNEL = 10
 export BSAR_SOUTH_MARGIN = 5.4
 export BSAR_EAST_MARGIN = 0
-export DIE_AREA = 0 0 764.1 157.14
+# The flow's first outline only: flow/common/floorplan.tcl draws the real one from the partitions'
+# abstracts and the channels above.
+export DIE_AREA = 0 0 775.71 157.14
 export CORE_AREA = $(DIE_AREA)
 export MAX_ROUTING_LAYER = M7
 

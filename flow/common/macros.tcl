@@ -82,7 +82,7 @@ switch $design {
     # that the grid or the taps could not reach.
     set gap [expr {($die_height - 4 * $bank_height) / 3}]
     set west_x $outer_margin
-    set east_x [expr {$die_width - $outer_margin - $bank_width}]
+    set east_x [expr {$west_x + $::env(BSAR_INGRESS_COLUMN_PITCHES) * 5.4}]
     foreach level {0 1 2 3} {
       set y [expr {$level * ($bank_height + $gap)}]
       place [lindex $banks $level] $west_x $y MY

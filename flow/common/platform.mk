@@ -39,6 +39,7 @@ export MACRO_PLACE_HALO = 2 2
 
 # Farthest a row end may lie from the M5 straps that feed its rails (um): one strap pitch
 export BSAR_RAIL_REACH ?= 5.4
+export BSAR_M5_OFFSET ?= 0.3
 
 # Hooks
 export FOOTPRINT_TCL = $(BSAR_FLOW)/common/floorplan.tcl
