@@ -10,6 +10,10 @@ FLOW_HOME ?= /opt/orfs/flow
 include $(BSAR_ROOT)/tools/tools.mk
 
 LEVELS := bsar_slice bsar_ingress bsar_top
+
+# Estimate of the global routes' parasitics by the extraction rules, a hook of the router's own
+# (tools/); without it the estimate takes the platform's layer values
+PNR_ESTIMATE_HOOK ?= $(BSAR_ROOT)/tools/estimate_rules.tcl
 PARTITIONS := bsar_slice bsar_ingress
 
 # Sources
@@ -62,7 +66,8 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(1)_HOOKS := $(BSAR_FLOW)/common/platform.mk $(BSAR_FLOW)/$(1)/config.mk \
   $(addprefix $(BSAR_FLOW)/common/,floorplan.tcl post_pdn.tcl rails.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl)
 $(1)_LAYOUT_ENV = BSAR_LEVEL=$(1) BSAR_BUILD=$(BSAR_BUILD) BSAR_FLOW=$(BSAR_FLOW) BSAR_RESULTS=$$($(1)_RESULTS) \
-  BSAR_REPORTS=$$($(1)_DIR)/reports BSAR_FLOW_SDC=$$($(1)_FLOW_SDC) FLOW_HOME=$(FLOW_HOME)
+  BSAR_REPORTS=$$($(1)_DIR)/reports BSAR_FLOW_SDC=$$($(1)_FLOW_SDC) FLOW_HOME=$(FLOW_HOME) \
+  BSAR_ESTIMATE_HOOK=$(PNR_ESTIMATE_HOOK)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1)
 
@@ -85,15 +90,18 @@ floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 
 # Layout constraints
 # The layout reads the functional constraints with scan_en left free, so that the shift paths
-# between the scan flops get their hold repair too. The partition views are written without the
+# between the scan flops get their hold repair too, and a level's layout-only margins
+# (constraints/LEVEL/layout.sdc) after them. The partition views are written without the
 # input driving cells, since the top drives those pins with its own cells.
-$$($(1)_FLOW_SDC): $$(SDC_$(1))
+$$($(1)_FLOW_SDC): $$(SDC_$(1)) $$(wildcard $(BSAR_ROOT)/constraints/$(1)/layout.sdc)
 	mkdir -p $$(@D)
 	sed '/^set_case_analysis 0 \[get_ports scan_en\]$$$$/d' $$< > $$@
 	test $$$$(($$$$(wc -l < $$<) - $$$$(wc -l < $$@))) -eq 1 || { echo "$$<: no single scan_en case to free"; rm -f $$@; exit 1; }
+	$$(if $$(wildcard $(BSAR_ROOT)/constraints/$(1)/layout.sdc),cat $(BSAR_ROOT)/constraints/$(1)/layout.sdc >> $$@)
 
-$$($(1)_VIEW_SDC): $$($(1)_FLOW_SDC)
-	grep -v '^set_driving_cell ' $$< > $$@
+$$($(1)_VIEW_SDC): $$(SDC_$(1))
+	mkdir -p $$(@D)
+	sed '/^set_case_analysis 0 \[get_ports scan_en\]$$$$/d' $$< | grep -v '^set_driving_cell ' > $$@
 
 $$($(1)_DIR)/stamps/floorplan.sha: $$($(1)_NETLIST) $$($(1)_FLOW_SDC) $$(FLOORPLAN_VIEWS_$(1)) FORCE
 	$$(call write_stamp,$$($(1)_NETLIST) $$($(1)_FLOW_SDC) $$($(1)_HOOKS) $$(FLOORPLAN_VIEWS_$(1)) $$(FLOORPLAN_MODELS_$(1)) $(BSAR_ROOT)/tools/tools.mk,floorplan $$(LAYOUT_DONT_USE))
@@ -138,7 +146,7 @@ grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
 
 $$($(1)_DIR)/stamps/grt.sha: $$($(1)_RESULTS)/4_cts.odb FORCE
 	$$(call write_stamp,$$($(1)_DIR)/stamps/cts.sha $(BSAR_FLOW)/common/route.mk $(BSAR_FLOW)/common/grt_post.tcl \
-	  $(BSAR_FLOW)/common/time_layout.tcl,grt $$(GRT_SETUP_LIMIT_PS) $$(GRT_SETUP_LIMIT_PS_$(1)))
+	  $(BSAR_FLOW)/common/time_layout.tcl $(PNR_ESTIMATE_HOOK),grt $$(GRT_SETUP_LIMIT_PS) $$(GRT_SETUP_LIMIT_PS_$(1)))
 
 # The top's flow reads the partitions' models lengthened for the tree builder, so its setup is
 # taken from a session of its own with the models as written (func, slow corner).
@@ -225,7 +233,8 @@ $(BSAR_BUILD)/bsar_top/tree_views/$(1)_$(2).lib: $(BSAR_BUILD)/$(1)/views/$(1)_$
 	python3 $(BSAR_FLOW)/common/tree_insertion.py $$< $$@ $(TREE_VIEWS_EXTRA_PS)
 endef
 $(foreach part,$(PARTITIONS),$(foreach corner,slow fast,$(eval $(call tree_view_rule,$(part),$(corner)))))
-FLOORPLAN_MODELS_bsar_top = $(foreach part,$(PARTITIONS),$(foreach corner,slow typical fast,$(BSAR_BUILD)/$(part)/views/$(part)_$(corner).lib))
+FLOORPLAN_MODELS_bsar_top = $(foreach part,$(PARTITIONS),$(foreach corner,slow typical fast,$(BSAR_BUILD)/$(part)/views/$(part)_$(corner).lib)) \
+  $(foreach part,$(PARTITIONS),$(foreach corner,slow fast,$(BSAR_BUILD)/$(part)/views/$(part)_$(corner)_clock.txt))
 
 # Timing of a stage in the functional and shift modes at both corners, one session each
 define time_layout
@@ -247,18 +256,18 @@ ROUTE_HOLD_MARGIN_PS := 10
 # buffers up and left hold -2.5 ps at FF (run T12); a hold pass at FF after it, which cannot see SS,
 # put delay cells on inputs of the ingress and left setup -49.4 ps (10 ps margin, T13) and -13.6 ps
 # (no margin, T14). The last pass therefore loads both corners and mends hold at no margin where
-# setup allows.
-ROUTE_REPAIR_PASSES := slow:1 fast:0 slow:1 both:0:0
+# setup allows. At a margin of 0 it also pads hold that meets narrowly, against coupling and
+# variation that no limit asks for (309 buffers on layout T25, whose block outputs then ended
+# 3.3 ps above their setup budget); a margin just under 0 leaves that out.
+ROUTE_REPAIR_PASSES := slow:1 fast:0 slow:1 both:0:-0.01
 
 # Largest setup miss at global route that detailed routing may start from (ps)
 GRT_SETUP_LIMIT_PS ?= -20
-# The top's global-route timing reads worse than its routed timing: -4.2, -14.8, -49.1, -72.3 and
-# -86.1 ps there came out +17.9, +17.1, +16.3, +52.5 and +18.3 ps after the routed repair (runs T6,
-# T4, T11, T12 and T16), and -115.8 ps came out +19.1 ps (T19, with the denser M8 straps taking M7
-# tracks at global route). The repair is made after detailed routing only; the misses at global
-# route are on the shim inputs, whose port buffers the routed repair sizes, and on channel paths
-# into the slices. The partitions keep the limit above.
-GRT_SETUP_LIMIT_PS_bsar_top := -140
+# The top had a limit of its own (-140 ps) while its global-route timing took the wires by the
+# platform's layer values and read 22 to 135 ps below the routed repair's result (runs T4 to T19).
+# Priced by the extraction rules it read +31.3 against +32.7 ps routed before any repair on layout
+# T22, and +8.8 against +33.5 ps on the first top at the frozen outline (run G1), so the top keeps
+# the limit above.
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

@@ -90,6 +90,35 @@ foreach mode $modes {
     set_propagated_clock [all_clocks]
   }
 
+  # Clock arrival of each level's registers
+  # The mean arrival (midway between early and late) of the rising-edge registers of core_clk in
+  # each partition instance and in the top. A partition's lateness is its mean less the top's, which
+  # the top's layout takes into each partition's aim (BSAR_PARTITION_LATENESS_PS).
+  if {$view eq "flat" && $mode eq "func"} {
+    set sums [dict create]
+    foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+      set cell [$pin instance]
+      if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+        continue
+      }
+      set owner top
+      regexp {^(u_slice[0-9]|u_ingress)/} [get_full_name $cell] -> owner
+      with_output_to_variable text {report_arrival -digits 3 $pin}
+      set at [string first "(core_clk ^) r " $text]
+      if {$at < 0 || [scan [string range $text [expr {$at + 15}] end] %f:%f early late] != 2} {
+        fail "no clock arrival at [get_full_name $pin]"
+      }
+      dict incr counts $owner
+      dict set sums $owner [expr {[expr {[dict exists $sums $owner] ? [dict get $sums $owner] : 0.0}] + ($early + $late) / 2.0}]
+    }
+    set top_mean [expr {[dict get $sums top] / [dict get $counts top]}]
+    foreach owner [lsort [dict keys $sums]] {
+      set mean [expr {[dict get $sums $owner] / [dict get $counts $owner]}]
+      puts [format "CLOCK %s %s registers %d mean %.1f ps lateness %+.1f ps" $owner $corner \
+        [dict get $counts $owner] $mean [expr {$mean - $top_mean}]]
+    }
+  }
+
   # The worst slack comes in ps, path slacks in seconds
   set figures {}
   foreach {side kind} {max setup min hold} {

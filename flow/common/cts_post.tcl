@@ -177,15 +177,43 @@ proc top_register_mean {scene} {
   return [expr {$sum / $count}]
 }
 
-proc partition_register_mean {part corner} {
-  set path $::env(BSAR_BUILD)/$part/reports/final_func_${corner}_clock.rpt
-  set report [open $path]
-  set text [read $report]
-  close $report
-  if {![regexp -line {^core_clk\s+registers on port paths\s+\d+\s+\S+\s+(\S+)} $text -> mean]} {
-    utl::error FLW 553 "no register mean for core_clk in $path"
+# Mean insertion from a partition's clock pin to its registers, at the slew that the pin sees
+# (the partition's views hold the table, flow/common/views.tcl)
+proc partition_register_mean {inst corner} {
+  set part [[$inst getMaster] getName]
+  set path $::env(BSAR_BUILD)/$part/views/${part}_${corner}_clock.txt
+  set points {}
+  set stream [open $path]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*([0-9.]+)\s+([0-9.]+)\s*$} $line -> slew mean]} {
+      lappend points [list $slew $mean]
+    }
   }
-  return $mean
+  close $stream
+  if {[llength $points] < 2} {
+    utl::error FLW 553 "no clock insertion table in $path"
+  }
+  with_output_to_variable text {report_slews -scene $corner [get_pins "[$inst getName]/core_clk"]}
+  if {![regexp {\^ [0-9.]+:([0-9.]+)} $text -> slew]} {
+    utl::error FLW 554 "no slew at [$inst getName]/core_clk: $text"
+  }
+  set points [lsort -real -index 0 $points]
+  lassign [lindex $points 0] low_slew low_mean
+  if {$slew <= $low_slew} {
+    return $low_mean
+  }
+  # Linear between the points, and from the last two beyond the last
+  foreach point [lrange $points 1 end] {
+    lassign $point high_slew high_mean
+    if {$slew <= $high_slew} {
+      break
+    }
+    lassign $point low_slew low_mean
+  }
+  if {$slew > $high_slew} {
+    lassign [lindex $points end-1] low_slew low_mean
+  }
+  return [expr {$low_mean + ($high_mean - $low_mean) * ($slew - $low_slew) / ($high_slew - $low_slew)}]
 }
 
 proc partition_errors {inst corners top_mean {aim {}}} {
@@ -193,7 +221,7 @@ proc partition_errors {inst corners top_mean {aim {}}} {
   set pin_name "[$inst getName]/core_clk"
   return [lmap corner $corners {
     set offset [expr {[dict exists $aim $corner] ? [dict get $aim $corner] : 0.0}]
-    expr {[scene_arrival $pin_name $corner] + [partition_register_mean $part $corner] - [dict get $top_mean $corner]
+    expr {[scene_arrival $pin_name $corner] + [partition_register_mean $inst $corner] - [dict get $top_mean $corner]
           - $offset}
   }]
 }

@@ -36,6 +36,13 @@ source $platform/setRC.tcl
 if {$stage eq "final"} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } elseif {$stage eq "grt"} {
+  # By the platform's layer values the top's clock wires, mostly on M6 at double spacing, read 27%
+  # above their extracted capacitance, so its registers came 170 ps late and the partitions' clock
+  # pins 110 ps, and the port paths into the partitions lost 60 to 80 ps (layout T22). The router's
+  # hook prices the routes by the extraction rules instead, after the layer values above.
+  if {[info exists ::env(BSAR_ESTIMATE_HOOK)] && $::env(BSAR_ESTIMATE_HOOK) ne ""} {
+    source $::env(BSAR_ESTIMATE_HOOK)
+  }
   estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer M5

@@ -39,3 +39,36 @@ set ::clock_tree_built 1
 read_sdc $::env(BSAR_SDC)
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${part}_${corner} $views/${part}_${corner}.lib
+
+# Clock insertion against the slew at the clock pin
+# The top aims each partition's registers at its own by the pin's arrival and the partition's mean
+# insertion from the pin (flow/common/cts_post.tcl). That insertion grows with the pin's slew: the
+# slice's registers came 35 ps later at SS with a BUFx4 driving its pin than from an ideal source,
+# 15 ps of it in its first clock buffer. The table gives the mean for a range of slews.
+proc register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    set at [string first "(core_clk ^) r " $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + 15}] end] %f:%f early late] != 2} {
+      utl::error FLW 561 "no clock arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+set table [open $views/${part}_${corner}_clock.txt w]
+puts $table "# mean clock arrival of the registers (ps) against the rising slew at core_clk (ps), $corner corner"
+foreach slew {5 20 40 60 90 130} {
+  set_input_transition $slew [get_ports core_clk]
+  puts $table [format "%d %.2f" $slew [register_mean]]
+}
+close $table
+
