@@ -6,55 +6,94 @@ Bhaktapur-SAR is delivered as one hard block (``bsar_top``) that contains two ha
 ingress (``u_ingress``) and four instances of the slice (``u_slice0`` to ``u_slice3``). It is a 5:1 strip
 placed between the NPU's packet memory to the north and the FlexE shim to the south, and the NPU carries
 four of them, one for each 400G FlexE group. The ports, formats and registers are specified in the
-Bhaktapur-SAR interface specification, and the structure and budgets are derived in the Bhaktapur-SAR
-plan.
+Bhaktapur-SAR interface specification, the structure is derived in the Bhaktapur-SAR plan, and the
+budgets of each partition's ports are listed in the Bhaktapur-SAR partition budgets.
+
+The figures below come from the release run R18 (commit 375036e: slice layout B15, ingress I8, top
+T22), which signed off every level at the first outline. The frozen outline of the next layout is
+given beside them. Where a figure is marked "(R18)", the hand-off release of the new layout replaces
+it.
 
 Views
 =====
 
-Every level is handed over with the views below. Figures that rest on the kit's typical-only SRAM models
-are estimates.
+``make handoff`` (after ``make final``) reads the routed levels and writes every view into
+``build/handoff/``, one folder for each level, and then reads every file back with the open OpenROAD,
+as a neighbour's tools will: the abstracts and models, each netlist linked with its SPEF at each
+corner and each mode's constraints, and the pin orders placed by a stand-in neighbour. Nothing is
+rebuilt on the way. ``HANDOFF_RUN`` names the layout run, which the manifest records.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 30 48
 
    * - view
-     - levels
-     - state
+     - files
+     - made from
    * - GDS
-     - top (merged), ingress, slice
-     - not yet built
+     - ``bsar_top.gds``, ``bsar_slice.gds``, ``bsar_ingress.gds``
+     - the top's final GDS with the partitions' layouts merged into it, and each partition's own final
+       GDS
    * - LEF abstract
-     - top, ingress, slice
-     - early partition abstracts from the placed partitions; routed abstracts and the top's not yet built
-   * - Liberty, slow corner (SS, 0.63 V, 100 C)
-     - top, ingress, slice
-     - early partition models from the placed partitions; top not yet built
-   * - Liberty, typical and fast corners
-     - top, ingress, slice
-     - not yet built
+     - ``bsar_top.lef``, ``bsar_slice.lef``, ``bsar_ingress.lef``
+     - the routed top, its pin shapes completed from its GDS, and each partition's views from
+       ``make final``
+   * - Liberty SS, TT and FF
+     - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+     - the routed top, one corner a session with the partitions timed by their own models of that
+       corner, from the functional constraints without the input driving cells; each partition's
+       from ``make final``
    * - Verilog netlist
-     - top, ingress, slice
-     - synthesized netlists built; routed netlists not yet built
+     - ``<level>.v``
+     - each level's routed netlist
    * - SPEF
-     - top, ingress, slice
-     - not yet built
+     - ``<level>_slow.spef``, ``<level>_typical.spef``, ``<level>_fast.spef``
+     - each level's extraction of its routed layout
    * - SDC
-     - top, ingress, slice
-     - one set for each mode (``func``, ``bist``, ``shift``) under ``constraints/<level>/``
+     - ``<level>_func.sdc``, ``<level>_bist.sdc``, ``<level>_shift.sdc``
+     - ``constraints/<level>/``, one file for each mode of each level
+   * - pin orders
+     - ``pins/npu_north_pins.csv`` and ``.tcl``, ``pins/shim_south_pins.csv`` and ``.tcl``
+     - the routed top's DEF. They must equal the committed ones in ``handoff/``, which the NPU and the
+       shim place their own pins from
+   * - manifest
+     - ``MANIFEST.csv``
+     - every file with its level, view, corner or mode, source, layout run, commit and checksum, and
+       whether its figures are estimates
 
-The views are built from a clean checkout by the repository's make targets into ``build/<level>/``. The
-flow currently runs through placement and writes the early partition views, and the later stages are
-still to come.
+The pin orders give each pin's name, direction, layer, centre and size in the block's own frame. The
+``.tcl`` form places the partner pins on the neighbour's facing edge, on the same track, layer and
+width, once the neighbour sets the x of the block's west edge in its own frame.
 
 Outline and pins
 ================
 
-The outline derived from the first synthesis is about 764 x 152 um for the top, 163.0 x 139.86 um for the
-slice and 60.0 x 139.86 um for the ingress. It will be fixed at RTL freeze, so integration should plan for
-small changes until then. The partitions stand flush with the top's south and east edges. Slices 2 and 3
-are placed mirrored (MY), so their west edge faces the ingress.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - level
+     - R18 (um)
+     - frozen outline (um)
+     - rows
+   * - top
+     - 764.1 x 157.14
+     - about 775.71 x 157.14
+     - 582
+   * - slice
+     - 163.026 x 139.86
+     - 165.132 x 139.86
+     - 518
+   * - ingress
+     - 59.994 x 139.86
+     - 63.18 x 139.86
+     - 518
+
+The partitions stand in one row, west to east slice 0, slice 1, the ingress, slice 2 and slice 3,
+5.4 um above the south edge (one pitch of the M5 and M6 straps), where the shim ports' buffers stand,
+and the east slice flush with the east edge. The west channel is 12 um wide, the channels between the
+partitions about 10 um and the north channel 11.86 um (R18). Slices 2 and 3 are placed mirrored (MY),
+so their west edge faces the ingress.
 
 Every bus is placed bit by bit, lowest bit first, spread evenly over a stretch of one edge, and tracks
 beside supply straps that run to the edge are skipped. Buses that meet across a channel use the same
@@ -65,28 +104,35 @@ Top
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 46 30
+   :widths: 12 8 48 32
 
    * - edge
      - layer
      - ports, in order
-     - stretch
-   * - west
+     - stretch (R18)
+   * - west, south to north
      - M4
-     - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``scan_en``,
-       ``test_mode``, ``scan_sel``, ``scan_in_slice``, ``scan_out_slice``, ``scan_in_ingress``,
-       ``scan_out_ingress``, ``scan_in_top``, ``scan_out_top``, ``bist_start``, ``bist_done``, ``bist_fail``
-     - 2 um from either corner
+     - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, ``ring_clk``, ``scan_in_top``, ``scan_out_top``,
+       ``bist_start``, ``bist_done``, ``bist_fail``, ``scan_in_ingress``, ``scan_out_ingress``,
+       ``scan_in_slice``, ``scan_out_slice``, ``scan_sel``, ``test_mode``, ``scan_en``, ``core_rst_n``,
+       ``core_clk``
+     - 2 um from either corner. The ring stays at the south end beside its controller, and the core
+       clock, reset, scan and BIST pins at the north end, where the north channel carries them
    * - north
      - M5
-     - ``cell_valid``, ``cell_header``, ``cell_data``, ``credit_valid``, ``credit_client``, ``credit_count``,
-       ``credit_buf``, ``credit_init``
-     - over the ingress, 6 um beyond either side
+     - ``cell_valid``, ``cell_header``, ``cell_data``
+     - each pin straight above the ingress pin of its net, x = 358.81 to 417.52
+   * - north
+     - M5
+     - ``credit_valid``, ``credit_client[4:0]`` west of the ingress, ``credit_client[5]``,
+       ``credit_count``, ``credit_buf``, ``credit_init`` east of it
+     - within 6 um of the ingress's edges, x = 352.14 to 357.61 and 418.67 to 424.09
    * - south
      - M5
-     - ``grant<s>_valid``, ``grant<s>_client``, ``block<s>_valid``, ``block<s>_data`` (reversed for slices 2
-       and 3)
-     - under slice s, leaving 10% of its width at either end
+     - ``grant<s>_valid``, ``grant<s>_client``, ``block<s>_valid``, ``block<s>_data``, reversed for
+       slices 2 and 3
+     - under slice s, leaving 10% of its width at either end: x = 28.33 to 158.70, 201.37 to 331.74,
+       444.40 to 574.76 and 617.39 to 747.76
 
 Slice (as placed in R0)
 -----------------------
@@ -161,13 +207,16 @@ Ingress
      - last 12% of the width
 
 The strip signals of the ingress use M3 because M5 on its north edge is full with the 546 pins of the cell
-bus and the clock.
+bus and the clock. The forward-bus feedthrough outputs of slices 0 and 3 lead nowhere and are left
+unconnected in the top.
 
-Budgets
-=======
+Timing at the pins
+==================
 
 The top's port budgets are the specification's and count from the mean clock arrival at the block's
-pins, with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load on every port.
+registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load on every port. The partitions' own
+budgets are listed in the Bhaktapur-SAR partition budgets, and they matter to integration only if a
+partition is reused on its own.
 
 .. list-table::
    :header-rows: 1
@@ -197,76 +246,197 @@ pins, with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load on every port.
    * - ``scan_*``
      - func, bist
      - 94 ps (the tester moves them only in shift)
+   * - ``core_rst_n``, ``ring_rst_n``, ``bist_start``
+     - func, bist
+     - asynchronous, bounded at one core period, no hold
    * - every port
      - shift
      - 40% of 10 ns (4,000 ps)
 
-The partition budgets used inside the block are derived in the Bhaktapur-SAR plan (section "Port
-budgets"). They matter to integration only if a partition is reused on its own.
+In R18 the top met these with +7.4 ps of setup at SS (``cell_data`` into the ingress) and +10.8 ps of
+hold at FF, the partitions timed by their models. Flat timing across the levels, every level's routed
+netlist with its own parasitics, gave +3.1 ps of setup at SS and +1.1 ps of hold at FF, both on the cell
+bus into the ingress (R18). The NPU's side of the cell bus therefore has no margin beyond its 400 ps.
 
 Clocks and resets
 =================
 
-``core_clk`` (1.0625 GHz) and ``ring_clk`` (125 MHz) enter on the west edge and are asynchronous to each
-other. In scan shift both run at 100 MHz. The block has its own clock trees, so integration delivers each
-clock to its pin only. Both resets are active low and may be asserted asynchronously, and each is
-synchronized inside. ``core_rst_n`` must stay low for at least 16 core cycles and ``ring_rst_n`` for at
-least 4 ring cycles, and at power-up both must be asserted together for at least 8 ring cycles with both
-clocks running. Either reset can be asserted alone, at any time, also in mid-traffic. The
-interface specification says what each does. ``credit_init`` is 1 from the first core edge of a core
-reset and tells the NPU to stop sending and void its credits.
+``core_clk`` (1.0625 GHz, 0.941 ns) and ``ring_clk`` (125 MHz) enter on the west edge and are
+asynchronous to each other. In scan shift both run at 100 MHz. The block has its own clock trees, so
+integration delivers each clock to its pin only. The worst clock-pin slew at TT was 25.0 ps in the top,
+31.7 ps in the slice and 31.4 ps in the ingress (R18).
 
-``bist_start`` is synchronized inside and acts on a rising edge. It is a static pin, and its path is
-bounded at one core period.
-``bist_done`` and ``bist_fail`` are levels.
-
-Scan and BIST
-=============
-
-The block has full scan with clock gating. In shift mode ``scan_en`` and ``test_mode`` are 1, and both
-clocks run at 100 MHz. Each level has its own chains of at most 300 flops, and no chain mixes the two
-clock domains.
+Both resets are active low and may be asserted asynchronously, and each is synchronized inside into
+both clock domains. ``core_rst_n`` must stay low for at least 16 core cycles and ``ring_rst_n`` for at
+least 4 ring cycles. At power-up both must be asserted together for at least 8 ring cycles with both
+clocks running. Either reset can be asserted alone, at any time, also in mid-traffic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 20 80
 
-   * - pins
+   * - reset alone
+     - what it does
+   * - ``core_rst_n``
+     - ``credit_init`` rises at the first core edge, and the NPU must stop sending within 32 cycles and
+       void its credits. The partitions see the reset seven core cycles after the pin falls, so grants in
+       the first eight cycles still get blocks from the state before it. Every core flop returns to its
+       reset value (registers, counters, datapath, credit manager and the core half of the ring
+       controller), and a BIST run is aborted. The queue map is swept to invalid after the release, and
+       ``credit_init`` falls 328 core cycles after ``core_rst_n`` rises. The ring domain runs on:
+       ``ring_in_ready`` stays 1, and every request from two ring edges after the fall until four after
+       the rise is answered at once with an error
+   * - ``ring_rst_n``
+     - the ring half of the controller is cleared. ``ring_in_ready`` and ``ring_out_valid`` are 0 from
+       the assertion until four ring edges after the release, and a response that was offered is lost.
+       An access already in the core chain completes there and its response is dropped. Traffic,
+       credits and every register of the core domain are not affected
+
+``bist_start`` is synchronized inside and acts on a rising edge, so a pin held high through a core
+reset starts nothing. It is a static pin, and its path is bounded at one core period. ``bist_done``
+and ``bist_fail`` are levels.
+
+Modes and test access
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - mode
+     - pins
+   * - ``func``
+     - ``scan_en``, ``test_mode`` and ``scan_sel`` at 0, scan inputs at 0, ``bist_start`` at 0 or
+       static
+   * - ``bist``
+     - as func. A run is started from the ring (CONTROL bit 0 of the top node) or by a rising edge on
+       ``bist_start``, and the block switches the collars itself
+   * - ``shift``
+     - ``scan_en`` and ``test_mode`` at 1, both clocks at 100 MHz from the tester
+
+The block has full scan with clock gating, and ``scan_en`` is also the test enable of every clock gate.
+Outside test mode the top holds the partitions' scan inputs and the ``scan_out_slice`` and
+``scan_out_ingress`` pins at 0. Each level
+has its own chains, stitched by location after placement, and no chain mixes the two clocks. The chain
+figures below come from the stitch logs of R18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 18 48
+
+   * - level
      - chains
+     - flops a chain
      - connection
-   * - ``scan_in_slice``, ``scan_out_slice``
+   * - slice
      - 40
-     - ``scan_in_slice`` feeds all four slices, so one pattern set serves them; ``scan_sel`` (0 to 3) picks the
-       slice that drives ``scan_out_slice``
-   * - ``scan_in_ingress``, ``scan_out_ingress``
+     - 255 or 256 (10,223 flops)
+     - ``scan_in_slice`` feeds all four slices, so one pattern set serves them; ``scan_sel`` (0 to 3)
+       picks the slice that drives ``scan_out_slice``
+   * - ingress
      - 16
-     - ingress chains
-   * - ``scan_in_top``, ``scan_out_top``
+     - 256 or 257 (4,111)
+     - ``scan_in_ingress``, ``scan_out_ingress``
+   * - top
      - 16
-     - chains of the top's own flops, including the ``ring_clk`` flops on chains of their own
+     - 77 or 78 on the 14 ``core_clk`` chains, 49 and 50 on the 2 ``ring_clk`` chains (1,184)
+     - ``scan_in_top``, ``scan_out_top``
 
-The same patterns shift into all four slices, and the tester observes one slice at a time through
-``scan_sel``. Chain stitching is done in the layout, and
-the chain lists are handed over with the netlists (not yet built).
+The tester sees 72 chains at the block's pins, the longest of 257 flops, so a load takes 257 shift
+cycles. It observes one slice at a time through ``scan_sel``, which selects along a mux chain beside
+the slices in the north channel. The asynchronous stages of the reset synchronizers are not on any
+chain, because the kit's flop with an asynchronous clear has no scan twin. Each level's chain list,
+in stitch order, is in ``scan_chains.txt`` of its build folder, which the hand-off folder does not
+yet carry.
 
-Memory BIST needs only the ring or the BIST pins. A run is requested by a write of 1 to CONTROL bit 0 of the
-top node or by a rising edge on ``bist_start``, and only while traffic is stopped and the bridge is empty.
-It tests all 25 macros with March C- in about 2,565 core cycles, then runs the same initialization as a
-reset (about 3,000 cycles in all), and leaves the result on ``bist_done`` and ``bist_fail`` and in the STATUS register. After a run the
-queue map is invalid and must be written again.
+Memory BIST needs only the ring or the BIST pins, and runs only while traffic is stopped and the bridge
+is empty: a start that finds a partition busy is refused and sets STATUS bit 3. An accepted run goes
+through these steps:
+
+#. ``credit_init`` rises and stays 1 for the whole run. Cells that arrive are dropped, and every grant
+   gets an idle block.
+#. Every partition switches its collars to its BIST engine, and five cycles later the engines start
+   together.
+#. Every engine runs March C- over all its macros in parallel, 10N + 4 cycles for N words: 2,564 cycles
+   for the slices' 256-word banks and the queue map, 644 for the ingress's 64-word register files,
+   which run beside the map.
+#. When every partition is done, the collars switch back, the fail results are latched by partition,
+   and the initialization window closes 320 cycles later as after a reset. The queue map is swept again.
+#. ``bist_done``, ``bist_fail`` and the top's STATUS show the result until the next accepted run or
+   core reset. After a run the queue map is invalid and must be written again.
+
+A run takes about 3,000 core cycles from the CONTROL write on the ring to the STATUS read that shows
+done (2,989 in the R18 bench).
 
 Power
 =====
 
-The partitions route M1 to M6, and their power grid ends in M6 straps, which are their power pins (VDD and
-VSS). The top routes signals up to M7, joins the partitions' M6 straps through M7, and carries its power
-mesh on M8 and M9 (1.6 um straps at a 35 um pitch, VDD and VSS 17.5 um apart). The block is fed from
-flip-chip bumps on M9 in a 35 um checkerboard, so each rail's bumps are about 50 um apart, and the bumps
-land on the M9 straps under their pads. The bump map used for sign-off assumes a 770 x 152 um die, with 22
-bump columns at x = 10.55 + 35i um and 4 rows at y = 23.5 + 35j um, VDD where i + j is even, and each bump
-given as three points 6 um apart on its own rail's strap. The points move with the outline when it is
-fixed at RTL freeze.
+The partitions route M1 to M6, and their power grid ends in M6 straps at a 5.4 um pitch, which are their
+power pins (VDD and VSS, 78 pin shapes each in R18). The top routes signals up to M7, joins the
+partitions' M6 straps through M7 straps at a 5.4 um pitch, and carries its mesh on M8 (1.6 um straps at
+8.75 um) and M9 (1.6 um straps at 35 um, one rail every 17.5 um). The block is fed from flip-chip bumps
+on M9: 20 um pads on a 35 um checkerboard in four rows at y = 23.5 + 35j um, each bump halfway between a
+VDD and a VSS strap of M9 and fed at up to three points, 6 um apart, on its own rail's strap under its
+pad. In R18 this gave 84 bumps, 42 on each rail, and 115 VDD and 126 VSS feed points (R18).
+``scripts/bump_map.py`` writes the points from the routed top's DEF into the ``[power]`` sources of
+``signoff/bsar_top.toml``, and must run again whenever the outline or the M9 straps move.
 
-The static IR-drop limit is 3% per rail, shared as 0.5% inside each partition and 2.5% for the top. The
-sign-off assumes 3 mW for each 256x128 macro and 1 mW for each 64x64 and 256x32 macro. The IR drop has not
-been checked yet.
+The static IR-drop limit is 3% per rail, and the drops of the levels add, so each partition gets 0.5%
+inside and the top 2.5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 30
+
+   * - level
+     - share
+     - VDD (R18)
+     - VSS (R18)
+     - worst point (R18)
+   * - slice
+     - 0.5%
+     - 0.288%
+     - 0.243%
+     - a clock buffer at (50.5, 65.6)
+   * - ingress
+     - 0.5%
+     - 0.279%
+     - 0.321%
+     - a hold buffer at (23.4, 137.2)
+   * - top
+     - 2.5%
+     - 1.518%
+     - 1.496%
+     - VDD at a clock buffer at (361.5, 147.7), VSS at the ingress
+   * - top and ingress, summed
+     - 3%
+     - 1.80%
+     - 1.82%
+     -
+   * - top and slice, summed
+     - 3%
+     - 1.81%
+     - 1.74%
+     -
+
+The block drew 214.5 mW at TT on the bench's workload in R18: 35.5 mW for each slice, 67.9 mW for the
+ingress and 4.4 mW for the top's own cells (R18).
+
+Estimates
+=========
+
+The following figures rest on assumptions and are estimates:
+
+* The kit gives the three SRAM macros a typical view only. Their delays carry 10% each way in the
+  constraints, and the SS and FF Liberty models of the partitions and of the top time them from that
+  view. The manifest marks these models.
+* Memory power is assumed at 3 mW for each 256x128 macro and 1 mW for each 64x64 and 256x32 macro
+  wherever the Liberty views give none, so the power figures and every IR-drop figure above are
+  estimates. Switching activity comes from a simulation without cell delays, which leaves out glitch
+  power.
+* Each level is extracted once, and the same SPEF is handed over under the names of all three corners.
+* The top's IR drop counts each partition by the power of its own run, and the partitions' drops come
+  from their own runs with ideal supplies at their M6 pins.
+* The drc check ran on a sample of each die's windows (48 of 238 in the slice, 36 of 84 in the
+  ingress, 247 of 1,232 in the top in R18), and the kit has no LVS deck, so lvs traced the metal to the
+  cells' pins and extracted no devices.

@@ -772,10 +772,13 @@ ones. A clearing write keeps the events of its own cycle, so the counter reads t
 
 BASE and SIZE are the software copies. The slice works from a working copy that is loaded while it
 sees the initialization window, so a new region takes effect only after the next re-initialization,
-BIST run or core reset (a core reset also restores the reset values). Software must keep the regions
-from overlapping, and overlapping regions are unspecified. To give one client the whole buffer,
-write its BASE to 0 and SIZE to 256, set the other sizes to fit (or leave those clients without
-traffic in regions of their own), and write CONTROL bit 1.
+BIST run or core reset (a core reset also restores the reset values). Software must write BASE and
+SIZE only while the window is closed (STATUS bit 4 of the top reads 0), because a write that lands in
+the last cycles of a window can leave a client's working region and its credits apart (see `Requests
+that meet`_). Software must keep the regions from overlapping, and overlapping regions are
+unspecified. To give one client the whole buffer, write its BASE to 0 and SIZE to 256, set the other
+sizes to fit (or leave those clients without traffic in regions of their own), and write CONTROL
+bit 1.
 
 Register access
 ---------------
@@ -856,7 +859,8 @@ Re-initialization
 
 A write of 1 to CONTROL bit 1 opens the initialization window without a reset. Configuration is kept:
 the queue map is not swept, BASE and SIZE are loaded into the working copies, and the counters keep
-counting. The write itself completes normally.
+counting. The write itself completes normally. A write while the window is already open starts its
+320 cycles again.
 
 BIST
 ----
@@ -930,12 +934,21 @@ First cycle after each reset
 Requests that meet
 ==================
 
+This section gives the outcome wherever two requests can meet on one address, register, counter or
+resource, or states that their order is free. Cycles are counted at the ports of the level named in
+the row. The last column names the test that shows the outcome: a test of the full-chip bench (run
+with ``+test=NAME``) or a unit bench of ``tb/unit`` (``make unit``).
+
+Registers and the ring
+----------------------
+
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 26 50 24
 
    * - requests
      - outcome
+     - shown by
    * - queue map write or read against cell lookups
      - the access is issued in the first cycle w in which no cell is in the ingress input register, no
        sweep is pending and no BIST runs. Cells at the cell port before cycle w see the old entry and
@@ -943,48 +956,190 @@ Requests that meet
        access, and a read returns the whole 32-bit word. While the access waits the ingress holds back
        ``rel_buf``, so an NPU that obeys its credits must leave a free cycle within 64 cells and the
        credit loop.
+     - ``ingress_tb`` (a write under traffic on every credit; cells from the write's SRAM cycle on
+       see the new entry), full bench ``map_load``
    * - queue map access against the sweep or a BIST run
-     - the access waits until both have ended and is then performed, so a write persists
-   * - two grant lanes for one client in one cycle
-     - lane 0 first, lane 1 continues from lane 0's result (see `Grants and blocks`_)
-   * - two grant lanes for different clients
-     - independent, the order is free
+     - the access waits until the run and the sweep after it have ended and is then performed, so a
+       write persists
+     - ``ingress_tb`` (a read during the sweep, a write during BIST), full bench ``core_reset`` (the
+       map written right after the reset)
+   * - BASE or SIZE written while traffic flows
+     - the working copy is unchanged until the next window, so traffic, releases and grants of that
+       client go on with the old region
+     - ``slice_tb`` (a SIZE write under traffic)
+   * - BASE or SIZE written while the slice sees the window (``cfg_clear``), with ``cfg_clear`` falling
+       at the slice port in cycle f (the first cycle at 0) and the write's header at ``cfg_in`` in
+       cycle c
+     - for c <= f-5 the new value is taken into the working copy when the window closes. For c >= f-3
+       it waits for the next window. For c = f-4 the working copy takes the new value while the write
+       pointer, read pointer and release counter of the client keep the old one, so its region and
+       its credits disagree until the next window. Software must therefore write BASE and SIZE only
+       while STATUS bit 4 of the top reads 0 (see `Slice s, node 2+s`_).
+     - ``slice_tb`` (SIZE written five, four and three cycles before the fall)
+   * - clearing write to a counter and an event in one cycle
+     - the slice keeps every event counted from the cycle after the clear acts (events of grants from
+       the header's cycle c+2 on). The ingress counters and CREDIT_DROP lose an event counted in the
+       clear's own cycle: for DROP_MISMATCH a drop of a cell at the cell port in cycle c-1
+     - ``slice_tb`` (GRANT_BAD), ``ingress_tb`` (DROP_MISMATCH), ``top_control_tb`` (CREDIT_DROP)
+   * - CONTROL written with bits 0 and 1 both set
+     - with every partition empty, one BIST run and its window. Otherwise the start is refused (STATUS
+       bit 3) and the re-initialization opens the window as usual
+     - ``top_control_tb``
+   * - ring access during a core reset
+     - error response, read data 0
+     - ``ring_ctrl_tb``, full bench ``core_reset``
+   * - core reset while an access is in the chain
+     - error response at once. The access may or may not have taken effect
+     - ``ring_ctrl_tb``, full bench ``core_reset``
+   * - ring access during a ring reset
+     - not taken (``ring_in_ready`` is 0)
+     - ``ring_ctrl_tb``
+   * - ring reset while an access is in the chain
+     - the access completes in the chain (a write takes effect) and its response is dropped. The next
+       request enters the chain after the old message has come back
+     - ``ring_ctrl_tb``, full bench ``ring_reset`` (during a map write)
+
+Credits
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - requests
+     - outcome
+     - shown by
+   * - a release or refund that arrives while ``credit_init`` is 1
+     - discarded and counted in CREDIT_DROP, and the full credits follow the window
+     - ``credit_mgr_tb`` (windows in mid-traffic)
+   * - a write-buffer credit (``fwd_credit``) against a window
+     - the ingress holds ``WB_CELLS`` credits of each slice while it sees ``cfg_clear`` and ignores
+       every pulse that arrives then, and a slice sends none while it sees ``cfg_clear``, so each slice
+       starts the next traffic with exactly ``WB_CELLS`` credits
+     - ``ingress_tb`` (pulses inside the window)
    * - releases of up to three cells of one slice in one cycle (two lanes and a drop, orphan or
        discard)
      - all are added to the client's release counter, none is lost. The counters drain one client a
        cycle in round-robin order, at most 15 credits a message
+     - ``slice_tb`` (every credit back after random traffic)
    * - a drop and a freed entry in the ingress in one cycle
-     - both are added to the pending elastic-buffer credits and sent as ``credit_buf`` pulses on
-       later cycles
+     - both are added to the pending elastic-buffer credits and sent as ``rel_buf`` pulses on later
+       cycles
+     - ``ingress_tb`` (random traffic with drops)
    * - releases of one client from its slice and an ingress refund in one cycle
      - the credit manager adds both
+     - ``credit_mgr_tb``
    * - a credit message and an elastic-buffer credit
      - independent, both can come in one cycle
-   * - a release that arrives while ``credit_init`` is 1
-     - discarded and counted in CREDIT_DROP, and the full credits follow the window
+     - ``credit_mgr_tb``
+   * - a refund for a client that does not exist
+     - discarded and counted in CREDIT_DROP
+     - ``credit_mgr_tb``
+
+Cells and grants
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - requests
+     - outcome
+     - shown by
+   * - two grant lanes for one client in one cycle
+     - lane 0 first, lane 1 continues from lane 0's result (see `Grants and blocks`_)
+     - ``slice_tb``, full bench ``single`` and ``burst``
+   * - two grant lanes for different clients
+     - independent, the order is free
+     - ``slice_tb``
+   * - cell of a client and a grant of the same client
+     - independent, and a packet is sent only after the write-buffer entry of its closing cell has
+       retired
+     - ``slice_tb``, full bench ``workload``
+   * - grant for a client whose BASE or SIZE is being written
+     - served from the working copy, so unaffected until the next window
+     - ``slice_tb`` (a SIZE write under traffic)
+   * - grant during ``cfg_clear`` or ``bist_mode``
+     - idle block, the client state is not touched. A grant at the slice port in the cycle that
+       ``cfg_clear`` or ``bist_mode`` rises there, or later, gets an idle block, and one a cycle earlier
+       still gets its block. A packet being sent is cut off there and gets neither a terminate nor an
+       E block
+     - ``slice_tb`` (a window in mid-packet), full bench ``bist``
+   * - cell for a full region and a grant that frees a slot of the same client
+     - a cell at ``fwd_valid`` in cycle n finds the slot free only if the grant was at the grant port in
+       cycle n-3 or earlier. A cell in cycle n-2 or later of the grant is dropped (DROP_FULL). Only a
+       cell sent without a credit can meet this
+     - ``slice_tb`` (cells two and three cycles after the grant)
+   * - cell for a full elastic buffer and a freed entry
+     - a cell at the cell port in cycle n is taken only if the read that frees the entry was issued in
+       cycle n+2 or earlier, that is, for a ``fwd_credit`` pulse at the ingress port in cycle n or
+       earlier. Otherwise it is dropped (DROP_OVERFLOW). Only a cell sent without a buffer credit can
+       meet this
+     - ``ingress_tb`` (cells one cycle before and in the cycle of the pulse)
+
+BIST, windows and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - requests
+     - outcome
+     - shown by
    * - BIST start with cells stored
      - refused, STATUS bit 3 set, traffic unaffected
+     - full bench ``bist``
+   * - BIST start just after traffic has started again
+     - the controller reads each partition's empty flag two to six cycles after the partition set it
+       (four for the ingress), so a cell at the cell pins in the four cycles before the controller
+       takes the start is not seen. The run is then accepted and that cell is lost in its window like
+       any other, without count or credit. The NPU must therefore stop traffic and let the bridge
+       drain before it starts a run
+     - none at this level (needs the full-chip bench)
    * - BIST start from the register and from the pin in one cycle
      - one run
-   * - BIST start during a run
-     - ignored
+     - ``top_control_tb``
+   * - BIST start during a run or its closing window
+     - ignored, not refused
+     - ``top_control_tb``
    * - re-initialization during a BIST run
-     - the window restarts, so done comes up to 320 cycles later
-   * - write of BASE or SIZE while traffic flows
-     - the working copy is unchanged until the next window, so traffic is unaffected
-   * - ring access during a core reset
-     - error response, read data 0
-   * - ring access during a ring reset
-     - not taken (``ring_in_ready`` is 0)
-   * - clearing write to a counter and an event in one cycle
-     - the slice counts the event after the clear, and the ingress and CREDIT_DROP lose it
-   * - cell of a client and a grant of the same client
-     - independent, and a packet is sent only after the write-buffer entry of its closing cell has retired
-   * - cell for a full region in the cycle that frees a slot of the same client
-     - the cell is dropped, because the slice sees the free one cycle later. Only a cell sent without a
-       credit can meet this
-   * - grant during ``cfg_clear`` or ``bist_mode``
-     - idle block, the client state is not touched
+     - while the engines run (STATUS busy, ``bist_mode`` 1) it changes nothing, because the run holds the
+       window open anyway. In the closing window it restarts the 320-cycle count, so done and the fall
+       of ``credit_init`` come up to 320 cycles later
+     - ``top_control_tb``
+   * - re-initialization while the window is already open (after a reset or another
+       re-initialization)
+     - the count restarts, so the window closes 320 cycles after the last request
+     - ``top_control_tb``
+   * - core reset during a BIST run
+     - the run is aborted. STATUS shows neither busy nor done nor fail, and the map is swept as after
+       any reset
+     - ``top_control_tb``
+   * - ``bist_start`` held at 1 through a core reset
+     - no run until the pin falls and rises again
+     - ``top_control_tb``
+   * - ring access during a BIST run
+     - queue map accesses wait for the run and the sweep after it. Other registers are read and
+       written as usual
+     - ``ingress_tb`` (a map write), full bench ``bist`` (slice STATUS read during the run)
+   * - cell during a BIST run
+     - dropped and counted in DROP_INIT
+     - ``ingress_tb``, full bench ``bist``
+   * - re-initialization with cells stored
+     - the cells are lost without count or credit, and the full credits follow the window
+     - ``slice_tb`` (a window in mid-traffic), full bench ``full``
+   * - core reset while the ring runs
+     - the ring half answers every request with an error until four ring edges after the reset ends,
+       and ``ring_in_ready`` stays 1 (see `Core reset alone`_)
+     - ``ring_ctrl_tb``, full bench ``core_reset``
+   * - ring reset while the core runs
+     - traffic, credits and the registers go on unaffected (see `Ring reset alone`_)
+     - ``ring_ctrl_tb``, full bench ``ring_reset``
+   * - grant in the first eight cycles after ``core_rst_n`` falls
+     - still served from the state before the reset, because the partitions see the reset seven cycles
+       after the pin
+     - none (the full bench leaves these blocks unjudged)
 
 Ports of the ingress
 ====================

@@ -244,6 +244,40 @@ module ingress_tb;
 
   always @(negedge clk) map_follow();
 
+  // A register write whose header is at cfg_in in cycle c, answered like any other
+  task automatic cfg_write_at(input int c, input logic [11:0] offset, input logic [31:0] wdata);
+    int timeout;
+    while (cycle != c) @(negedge clk);
+    cfg_in_valid = 1'b1;
+    cfg_in_data = '0;
+    cfg_in_data[CFG_OFFSET_LO +: 12] = offset;
+    cfg_in_data[CFG_NODE_LO +: 4] = 4'(CFG_NODE_INGRESS);
+    cfg_in_data[CFG_WRITE] = 1'b1;
+    @(negedge clk);
+    cfg_in_data = wdata;
+    @(negedge clk);
+    cfg_in_valid = 1'b0;
+    timeout = 0;
+    while (!(cfg_out_valid && cfg_out_data[CFG_DONE]) && timeout < 2000) begin
+      @(negedge clk);
+      timeout++;
+    end
+    repeat (2) @(negedge clk);
+  endtask
+
+  // Last cycles of the map sweep and of BIST mode
+  int sweep_end = 0;
+  int bist_mode_fall = 0;
+  logic sweep_last = 1'b0;
+  logic bist_mode_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (sweep_last && !dut.u_map.sweep_pending) sweep_end = cycle;
+    if (bist_mode_last && !bist_mode) bist_mode_fall = cycle;
+    sweep_last <= dut.u_map.sweep_pending;
+    bist_mode_last <= bist_mode;
+  end
+
   // Cells
   function automatic logic [CELL_W-1:0] random_data();
     logic [CELL_W-1:0] data;
@@ -488,6 +522,30 @@ module ingress_tb;
     send(queue_of(0, 2), 0, 2, 1, 1, 5);
     predict_overflow = 1'b0;
     idle(5);
+
+    // One write-buffer credit in cycle p frees an entry by its read in p+2, so a cell at the pins
+    // in p-1 still meets a full buffer and one in p is taken
+    start = cycle + 4;
+    fork
+      begin
+        while (cycle != start - 1) @(negedge clk);
+        @(posedge clk);
+        #0.1;
+        hold_credit[0] = 1'b0;
+        @(posedge clk);
+        #0.1;
+        hold_credit[0] = 1'b1;
+      end
+      begin
+        while (cycle != start - 2) @(negedge clk);
+        predict_overflow = 1'b1;
+        send(queue_of(0, 3), 0, 3, 1, 1, 7);
+        predict_overflow = 1'b0;
+        send(queue_of(0, 3), 0, 3, 1, 1, 8);
+        idle(1);
+      end
+    join
+    idle(5);
     hold_credit[0] = 1'b0;
     send(queue_of(0, 2), 0, 2, 1, 1, 6);
     drain();
@@ -564,6 +622,46 @@ module ingress_tb;
       errors++;
     end
 
+    // A clearing write loses a drop counted in its own cycle. The write acts three cycles after
+    // its header and a drop is counted four cycles after its cell, so a cell one cycle ahead of
+    // the header is lost and one in the header's cycle is kept.
+    for (int offset = -1; offset <= 0; offset++) begin
+      idle(10);
+      start = cycle + 4;
+      fork
+        cfg_write_at(start, 12'h100, 32'h0);
+        begin
+          while (cycle != start + offset - 1) @(negedge clk);
+          send(200, 1, 2, 1, 1, 0);
+          idle(1);
+        end
+      join
+      drain();
+      count_mismatch = offset + 1;
+      check_reg(12'h100, 32'(count_mismatch), $sformatf("DROP_MISMATCH after a clear with a drop at n%+0d", offset));
+    end
+
+    // Write-buffer credits that arrive during cfg_clear are ignored
+    fork
+      init_window(40);
+      begin
+        repeat (5) @(negedge clk);
+        for (int k = 1; k <= 3; k++)
+          credit_due[0].push_back(cycle + 2 * k);
+      end
+    join
+    hold_credit[0] = 1'b1;
+    for (int i = 0; i < WB_CELLS + 2; i++)
+      send(queue_of(0, 3), 0, 3, 1, 1, 4);
+    idle(40);
+    if (expected.size() != 2) begin
+      $error("%0d cells forwarded to slice 0 after a window with credits in it, expected %0d", WB_CELLS + 2 -
+             expected.size(), WB_CELLS);
+      errors++;
+    end
+    hold_credit[0] = 1'b0;
+    drain();
+
     // A lost flag does not survive the init window
     send(200, 2, 2, 1, 1, 0);
     drain();
@@ -586,11 +684,27 @@ module ingress_tb;
       $error("BIST did not pass");
       errors++;
     end
-    @(negedge clk);
-    bist_mode = 1'b0;
-    init_window(300);
+
+    // A map write taken during BIST waits for the run and the sweep after it, and persists
+    fork
+      begin
+        cfg_write(12'd77, 32'h4d);
+        if (bist_mode_fall <= start || sweep_end <= bist_mode_fall || cycle < sweep_end) begin
+          $error("map write answered in cycle %0d, BIST mode fell in %0d and the sweep ended in %0d", cycle,
+                 bist_mode_fall, sweep_end);
+          errors++;
+        end
+      end
+      begin
+        repeat (20) @(negedge clk);
+        bist_mode = 1'b0;
+        init_window(300);
+      end
+    join
     for (int q = 0; q < QUEUES; q++)
       map_model[q] = '0;
+    map_model[77] = 32'h4d;
+    check_reg(12'd77, 32'h4d, "map entry written during BIST");
     send(queue_of(1, 1), 1, 1, 1, 1, 0);
     drain();
     check_reg(12'(queue_of(1, 1)), 32'h0, "map entry after BIST sweep");

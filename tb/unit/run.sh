@@ -125,6 +125,13 @@ write_list "$build/credit.f" "$root/rtl/bsar_credit_mgr.sv" "$root/tb/unit/credi
 run_simulator credit_mgr pass "$build/credit.f" credit_mgr_tb
 run_verilator credit_mgr pass "$build/credit.f" credit_mgr_tb
 
+# Top register node, BIST controller and initialization window
+write_list "$build/top_control.f" \
+  "$root/rtl/bsar_cfg_node.sv" "$root/rtl/bsar_sync.sv" "$root/rtl/bsar_top_regs.sv" \
+  "$root/rtl/bsar_bist_ctrl.sv" "$root/rtl/bsar_top_init.sv" "$root/tb/unit/top_control_tb.sv"
+run_simulator top_control pass "$build/top_control.f" top_control_tb
+run_verilator top_control pass "$build/top_control.f" top_control_tb
+
 # Partitions
 partition_common="$root/rtl/bsar_clock_gate.sv $root/rtl/bsar_sync.sv $root/rtl/bsar_pipe.sv
 $root/rtl/bsar_bist_engine.sv $root/rtl/bsar_cfg_node.sv"

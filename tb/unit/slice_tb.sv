@@ -103,6 +103,8 @@ module slice_tb;
   int      data_blocks_seen = 0;
   int      bad_grants = 0;
   int      error_blocks = 0;
+  int      watch_client = -1;
+  int      watch_released = 0;
 
   // Control outputs are known from the first cycle after reset
   always @(negedge clk) begin
@@ -122,6 +124,9 @@ module slice_tb;
           errors++;
         end
         credits[rel_client] += int'(rel_count);
+        if (int'(rel_client) == watch_client) begin
+          watch_released += int'(rel_count);
+        end
       end
       if (fwd_credit) begin
         write_credits++;
@@ -215,10 +220,16 @@ module slice_tb;
   logic [LANES-1:0]          grant_history[GRANT_TO_BLOCK] = '{default: '0};
   logic [LANES*CLIENT_W-1:0] client_history[GRANT_TO_BLOCK];
   int                        phase = 0;
+  logic                      manual_valid = 1'b0;
+  logic [CLIENT_W-1:0]       manual_client = '0;
 
   always @(negedge clk) begin
     grant_valid = '0;
     grant_client = '0;
+    if (rst_n && !granting && manual_valid) begin
+      grant_valid[0] = 1'b1;
+      grant_client[0 +: CLIENT_W] = manual_client;
+    end
     if (rst_n && granting) begin
       for (int l = 0; l < LANES; l++) begin
         int client;
@@ -401,6 +412,30 @@ module slice_tb;
     end
   end
 
+  // Every block in cycles idle_from to idle_until - 1 must be idle
+  localparam logic [BLOCK_W-1:0] IDLE_BLOCK = {56'h0, 8'h1E, 2'b10};
+
+  int idle_from = -1;
+  int idle_until = -1;
+  int nonidle_before = 0;
+  bit last_block_seen = 1'b0;
+
+  always @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst_n && block_valid[l] && block_data[l * BLOCK_W +: BLOCK_W] !== IDLE_BLOCK) begin
+        if (cycle >= idle_from && cycle < idle_until) begin
+          $error("lane %0d: non-idle block in cycle %0d of the window", l, cycle);
+          errors++;
+        end else if (cycle < idle_from && cycle >= idle_from - 20) begin
+          nonidle_before++;
+          if (l == 0 && cycle == idle_from - 1) begin
+            last_block_seen = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   // Register chain
   task automatic cfg_access(input bit write, input logic [11:0] offset, input logic [31:0] wdata,
                             output logic [31:0] rdata);
@@ -522,6 +557,59 @@ module slice_tb;
     @(negedge clk);
   endtask
 
+  // A register write whose header is at cfg_in in cycle c
+  task automatic write_at(input int c, input logic [11:0] offset, input logic [31:0] wdata);
+    int timeout;
+    while (cycle != c) @(negedge clk);
+    cfg_in_valid = 1'b1;
+    cfg_in_data = '0;
+    cfg_in_data[CFG_OFFSET_LO +: 12] = offset;
+    cfg_in_data[CFG_NODE_LO +: 4] = 4'(CFG_NODE_SLICE0 + SLICE);
+    cfg_in_data[CFG_WRITE] = 1'b1;
+    @(negedge clk);
+    cfg_in_data = wdata;
+    @(negedge clk);
+    cfg_in_valid = 1'b0;
+    timeout = 0;
+    while (!(cfg_out_valid && cfg_out_data[CFG_DONE]) && timeout < 100) begin
+      @(negedge clk);
+      timeout++;
+    end
+    repeat (2) @(negedge clk);
+  endtask
+
+  // Lane 0 grants to one client in cycles first to first + count - 1
+  task automatic grants(input int first, input int count, input int client);
+    while (cycle != first - 1) @(negedge clk);
+    @(posedge clk);
+    #0.1;
+    manual_client = CLIENT_W'(client);
+    manual_valid = 1'b1;
+    repeat (count) @(posedge clk);
+    #0.1;
+    manual_valid = 1'b0;
+  endtask
+
+  // One single-cell packet at fwd_valid in cycle n, without regard to credits
+  task automatic cell_at(input int n, input int client, input int bytes, output packet_t packet);
+    while (cycle != n) @(negedge clk);
+    #0.1;
+    fwd_valid = 1'b1;
+    fwd_head = '0;
+    fwd_head[FWD_SLICE_LO +: SLICE_W] = SLICE_W'(SLICE);
+    fwd_head[FWD_CLIENT_LO +: CLIENT_W] = CLIENT_W'(client);
+    fwd_head[FWD_SOP] = 1'b1;
+    fwd_head[FWD_EOP] = 1'b1;
+    fwd_head[FWD_BYTES_LO +: BYTES_W] = BYTES_W'(bytes - 1);
+    fwd_data = {16{$urandom()}};
+    packet = {};
+    for (int i = 0; i < bytes; i++) begin
+      packet.push_back(8'(fwd_data[8*i +: 8]));
+    end
+    credits[client]--;
+    write_credits--;
+  endtask
+
   initial begin
     int start;
     int idle_blocks;
@@ -582,6 +670,22 @@ module slice_tb;
     end
     drain(100000);
     $display("traffic after a mid-traffic clear done at cycle %0d", cycle);
+
+    // A SIZE write while traffic flows changes nothing until the next window
+    for (int n = 0; n < 10; n++) begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        queue_packet(c, $urandom_range(300, 1), 1'b0);
+      end
+    end
+    repeat (200) @(negedge clk);
+    cfg_write(12'h024, 32'd30);
+    drain(100000);
+    clear_window(8);
+    region_size[4] = 30;
+    for (int c = 0; c < CLIENTS; c++) begin
+      queue_packet(c, $urandom_range(300, 1), 1'b0);
+    end
+    drain(100000);
 
     // One client granted at the full rate with the whole buffer but eight cells a client
     granting = 1'b0;
@@ -690,6 +794,119 @@ module slice_tb;
     check_reg(12'h044, 32'd2, "ERROR_PACKETS");
     check_reg(12'h043, 32'(bad_grants), "GRANT_BAD");
     cfg_write(12'h043, 32'd0);
+
+    // A window cuts the packet being sent: grants from the cycle cfg_clear rises get idle blocks,
+    // the grant a cycle earlier still gets its block, and the packet gets no terminate
+    granting = 1'b0;
+    checking = 1'b0;
+    for (int k = 0; k < 5; k++) begin
+      send_cell(2, k == 0, k == 4, 64, 1'b0);
+    end
+    repeat (30) @(negedge clk);
+    only_client = 2;
+    bad_grant_percent = 0;
+    full_rate = 1;
+    granting = 1'b1;
+    repeat (12) @(negedge clk);
+    nonidle_before = 0;
+    last_block_seen = 1'b0;
+    idle_from = cycle + 1 + GRANT_TO_BLOCK;
+    idle_until = cycle + 1 + 40;
+    clear_window(40);
+    repeat (GRANT_TO_BLOCK + 2) @(negedge clk);
+    granting = 1'b0;
+    full_rate = 0;
+    if (nonidle_before < 2 || !last_block_seen) begin
+      $error("%0d blocks of the packet before the window, last one seen %0b", nonidle_before, last_block_seen);
+      errors++;
+    end
+    decode_state[2] = WAIT_START;
+    received[2] = {};
+    only_client = -1;
+    bad_grant_percent = 2;
+    checking = 1'b1;
+    granting = 1'b1;
+    queue_packet(2, 100, 1'b0);
+    traffic = 1'b1;
+    drain(20000);
+
+    // A slot freed by a grant in cycle g takes a cell at fwd_valid from cycle g+3 on, and a cell in
+    // cycle g+2 still finds the region full
+    granting = 1'b0;
+    traffic = 1'b0;
+    repeat (20) @(negedge clk);
+    for (int k = 0; k < region_size[3]; k++) begin
+      packet_t three_bytes;
+      three_bytes = {};
+      send_cell(3, 1'b1, 1'b1, 3, 1'b0);
+      for (int i = 0; i < 3; i++) begin
+        three_bytes.push_back(8'(fwd_data_q[8*i +: 8]));
+      end
+      expected[3].push_back(three_bytes);
+      expected_error[3].push_back(1'b0);
+    end
+    for (int offset = 2; offset <= 3; offset++) begin
+      packet_t extra;
+      repeat (30) @(negedge clk);
+      start = cycle + 2;
+      fork
+        grants(start, 2, 3);
+        cell_at(start + 1 + offset, 3, 5, extra);
+      join
+      if (offset == 3) begin
+        expected[3].push_back(extra);
+        expected_error[3].push_back(1'b0);
+      end else begin
+        credits[3]++;
+      end
+    end
+    granting = 1'b1;
+    drain(20000);
+    granting = 1'b0;
+    check_reg(12'h040, 32'd2, "DROP_FULL after cells two and three cycles after a free");
+
+    // A clearing write keeps the events counted from the cycle after it acts: bad grants in
+    // cycles c-2 to c+6 around the header in cycle c leave the five from c+2 on
+    repeat (10) @(negedge clk);
+    start = cycle + 6;
+    fork
+      write_at(start, 12'h043, 32'h0);
+      grants(start - 2, 9, CLIENTS + 3);
+    join
+    repeat (10) @(negedge clk);
+    check_reg(12'h043, 32'd5, "GRANT_BAD after a clear among bad grants");
+
+    // SIZE written as the window ends, the header d cycles before cfg_clear falls at the port:
+    // taken for d = 5, working copy new but release counter old for d = 4, ignored for d = 3
+    watch_client = 1;
+    for (int d = 5; d >= 3; d--) begin
+      int fall;
+      int previous;
+      previous = int'(dut.u_regs.size[1]);
+      @(negedge clk);
+      cfg_clear = 1'b1;
+      fall = cycle + 20;
+      fork
+        write_at(fall - d, 12'h021, 32'(d + 2));
+        begin
+          while (cycle != fall) @(negedge clk);
+          cfg_clear = 1'b0;
+          watch_released = 0;
+        end
+      join
+      repeat (100) @(negedge clk);
+      if (int'(dut.u_regs.size_work[1]) != (d == 3 ? previous : d + 2)
+          || watch_released != (d == 5 ? d + 2 : previous)) begin
+        $error("SIZE written %0d cycles before the fall: working size %0d, %0d credits released", d,
+               dut.u_regs.size_work[1], watch_released);
+        errors++;
+      end
+    end
+    watch_client = -1;
+    cfg_write(12'h021, 32'(region_size[1]));
+    clear_window(8);
+    repeat (100) @(negedge clk);
+    traffic = 1'b1;
 
     // BIST with the buffer empty
     granting = 1'b0;
