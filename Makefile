@@ -51,19 +51,20 @@ ci:
 	bash scripts/ci.sh
 
 # Project checks beyond sign-off
-# The reset check, the targets of every level and flat timing, each on the latest layout: the
-# routed database where there is one, else the placed one. A check that finds no input fails.
+# The reset check, the memory read paths, BIST on the netlists, the targets of every level and flat
+# timing, each on the latest layout: the routed database where there is one, else the placed one.
+# A check that finds no input fails.
 CHECKS_DIR := $(BSAR_BUILD)/checks
 check_db = $(lastword $(wildcard $($(1)_RESULTS)/3_place.odb $($(1)_RESULTS)/6_final.odb))
 check_def = $(or $(lastword $(wildcard $(BSAR_BUILD)/$(1)/placed.def $(BSAR_BUILD)/$(1)/final.def)),$(BSAR_BUILD)/$(1)/final.def)
 check_spef = $(if $(filter %/final.def,$(call check_def,$(1))),$($(1)_RESULTS)/6_final.spef)
 CHECK_LEVELS = $(foreach level,$(LEVELS),$(if $(call check_db,$(level)),$(level)))
 
-.PHONY: checks check-netlists reset-check flat-timing $(addprefix targets-,$(LEVELS))
+.PHONY: checks check-netlists reset-check read-path-check flat-timing bist-netlist $(addprefix targets-,$(LEVELS))
 
 checks:
 	@failed=0; \
-	for check in reset-check $(addprefix targets-,$(LEVELS)) flat-timing; do \
+	for check in reset-check read-path-check bist-netlist $(addprefix targets-,$(LEVELS)) flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "checks: $$failed failed"; \
@@ -83,6 +84,18 @@ reset-check: check-netlists
 	$(if $(CHECK_LEVELS),RESET_CHECK_BUILD=$(CHECKS_DIR)/reset_four_state_netlist $(BSAR_ROOT)/scripts/reset_four_state.sh \
 	  $(foreach level,$(CHECK_LEVELS),$(CHECKS_DIR)/netlists/$(level).v))
 
+# Every memory's read data into a single flop, with the partitions' netlists beside the top's
+read-path-check: check-netlists
+	python3 $(BSAR_ROOT)/scripts/check_read_path.py --platform $(FLOW_HOME)/platforms/asap7 \
+	  $(foreach level,$(CHECK_LEVELS),$(CHECKS_DIR)/netlists/$(level).v)
+
+# March C- over every macro, started from the ring, on the netlists of the latest layouts
+BIST_NETLIST_THREADS ?= 3
+
+bist-netlist: check-netlists
+	python3 $(BSAR_ROOT)/scripts/bist_netlist.py $(foreach level,$(LEVELS),--netlist $(CHECKS_DIR)/netlists/$(level).v) \
+	  --work $(CHECKS_DIR)/bist_netlist --threads $(BIST_NETLIST_THREADS)
+
 # Utilization, channels, SLVT share and memory setup margin of one level
 TARGETS_SDC ?=
 $(addprefix targets-,$(LEVELS)): targets-%:
@@ -91,7 +104,7 @@ $(addprefix targets-,$(LEVELS)): targets-%:
 	  $(if $(TARGETS_SDC),BSAR_SDC=$(TARGETS_SDC)) FLOW_HOME=$(FLOW_HOME) \
 	  $(PNR_RUN) $(BSAR_ROOT)/scripts/measure_targets.tcl > $(CHECKS_DIR)/targets_$*.log 2>&1; \
 	status=$$?; \
-	grep -E '^(TARGET|memory inputs|cannot read)' $(CHECKS_DIR)/targets_$*.log || tail -20 $(CHECKS_DIR)/targets_$*.log; \
+	grep -E '^(TARGET|memory inputs|cannot read|utilization|cells)' $(CHECKS_DIR)/targets_$*.log || tail -20 $(CHECKS_DIR)/targets_$*.log; \
 	exit $$status
 
 # Flat timing across the levels at both corners, after the top's own timing in the same terms

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Continuous integration: sources, bench, coverage and mutants at every level, the slice through placement,
-# equivalence, early constraint checks at every level and the floorplan check. Run from the project root.
+# equivalence, early constraint checks at every level, the floorplan check and the memory read path check.
+# Run from the project root.
 # Two lanes run side by side: the simulations, and the layout with its checks.
 set -u -o pipefail
 
@@ -25,7 +26,7 @@ simulation_lane() {
   done
 }
 
-# Layout lane: the slice through placement, equivalence, early runs, floorplan checks
+# Layout lane: the slice through placement, equivalence, early runs, floorplan and read path checks
 layout_lane() {
   step place-bsar_slice make place-bsar_slice
   step equiv-bsar_slice make equiv-bsar_slice
@@ -41,6 +42,9 @@ layout_lane() {
   step floorplan-bsar_slice env BSAR_LEVEL=bsar_slice BSAR_DEF=build/bsar_slice/placed.def \
     openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
   step floorplan-bad-input bash tests/cases/check_floorplan_bad.sh build/bsar_slice/placed.def
+  step read-path-bsar_slice make --no-print-directory read-path-check CHECK_LEVELS=bsar_slice \
+    CHECKS_DIR="$PWD/$out/checks"
+  step read-path-bad-input bash tests/cases/read_path_bad.sh "$out/checks/netlists/bsar_slice.v"
 }
 
 rm -f "$out"/*.result
