@@ -6,6 +6,7 @@ BSAR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 .DEFAULT_GOAL := all
 
 include $(BSAR_ROOT)/flow/flow.mk
+include $(BSAR_ROOT)/flow/handoff.mk
 include $(BSAR_ROOT)/tools/equiv.mk
 
 .PHONY: all place route final scan signoff unit model ci
