@@ -61,7 +61,7 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BSAR_FLOW)/$(1)/config.mk WORK_HOME=$$($(1)_DIR) \
   BSAR_ROOT=$(BSAR_ROOT) BSAR_FLOW=$(BSAR_FLOW) BSAR_BUILD=$(BSAR_BUILD) \
   BSAR_NETLIST=$$($(1)_NETLIST) BSAR_SDC=$$($(1)_FLOW_SDC) BSAR_FLOW_SDC=$$($(1)_FLOW_SDC) \
-  BSAR_CONSTRAINTS=$(BSAR_ROOT)/constraints/$(1) \
+  BSAR_CONSTRAINTS=$(BSAR_ROOT)/constraints/$(1) BSAR_ESTIMATE_HOOK=$(PNR_ESTIMATE_HOOK) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(FLOW_TOOL_VARS)
 $(1)_HOOKS := $(BSAR_FLOW)/common/platform.mk $(BSAR_FLOW)/$(1)/config.mk \
   $(addprefix $(BSAR_FLOW)/common/,floorplan.tcl post_pdn.tcl rails.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl)
@@ -134,7 +134,7 @@ $$($(1)_DIR)/placed.def: $$($(1)_RESULTS)/3_place.odb $(BSAR_FLOW)/common/time_p
 cts-$(1): $$($(1)_RESULTS)/4_cts.odb
 
 $$($(1)_DIR)/stamps/cts.sha: $$($(1)_RESULTS)/3_place.odb FORCE
-	$$(call write_stamp,$$($(1)_DIR)/stamps/place.sha $(BSAR_FLOW)/common/cts.mk $(BSAR_FLOW)/common/cts_pre.tcl $(BSAR_FLOW)/common/cts_post.tcl $(BSAR_FLOW)/common/scan_order.tcl $(BSAR_FLOW)/common/modes.tcl \
+	$$(call write_stamp,$$($(1)_DIR)/stamps/place.sha $(BSAR_FLOW)/common/cts.mk $(BSAR_FLOW)/common/cts_pre.tcl $(BSAR_FLOW)/common/cts_post.tcl $(PNR_ESTIMATE_HOOK) $(BSAR_FLOW)/common/scan_order.tcl $(BSAR_FLOW)/common/modes.tcl \
 	  $(BSAR_ROOT)/constraints/$(1)/bist.sdc $(BSAR_ROOT)/constraints/$(1)/shift.sdc,cts)
 
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/stamps/cts.sha
@@ -165,7 +165,7 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt.sha
 route-$(1): $$($(1)_RESULTS)/5_route.odb
 
 $$($(1)_DIR)/stamps/route.sha: $$($(1)_RESULTS)/5_1_grt.odb FORCE
-	$$(call write_stamp,$$($(1)_DIR)/stamps/grt.sha $(BSAR_FLOW)/common/route_post.tcl $(BSAR_FLOW)/common/modes.tcl \
+	$$(call write_stamp,$$($(1)_DIR)/stamps/grt.sha $(BSAR_FLOW)/common/route_post.tcl $(BSAR_FLOW)/common/fill_pre.tcl $(BSAR_FLOW)/common/modes.tcl \
 	  $(if $(filter $(1),$(PARTITIONS)),,$(BSAR_FLOW)/common/route_repair.tcl),route $(ROUTE_SETUP_MARGIN_PS) $(ROUTE_HOLD_MARGIN_PS) $(ROUTE_REPAIR_PASSES))
 
 # A level with partitions gets its timing repair after the routing stage, one corner a session
@@ -266,8 +266,11 @@ GRT_SETUP_LIMIT_PS ?= -20
 # The top had a limit of its own (-140 ps) while its global-route timing took the wires by the
 # platform's layer values and read 22 to 135 ps below the routed repair's result (runs T4 to T19).
 # Priced by the extraction rules it read +31.3 against +32.7 ps routed before any repair on layout
-# T22, and +8.8 against +33.5 ps on the first top at the frozen outline (run G1), so the top keeps
-# the limit above.
+# T22, and +8.8 against +33.5 ps on the first top at the frozen outline (run G1). What stays is
+# pessimistic: global route lays the long channel nets of the register chain on M2, where detailed
+# routing takes M4 and M6, and such a path read 25 ps below routing (G1) and -32.7 ps on layout
+# T28, whose routed repair sizes its buffers. The top may start detailed routing 40 ps short.
+GRT_SETUP_LIMIT_PS_bsar_top := -40
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

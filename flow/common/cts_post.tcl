@@ -347,6 +347,15 @@ set partitions [lmap inst [$block getInsts] {
   expr {[string match bsar_* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
 if {[llength $partitions] > 0} {
+  # The aim takes the clock arrivals from the placement's estimate, which prices the tree's wires,
+  # mostly M6 at double spacing, by the platform's layer values. After routing the top's registers
+  # then came 42 ps earlier at SS and the partitions' pins 26 ps, which left the partitions 4 to
+  # 17 ps late against the top in flat timing (layout T27). Priced by the extraction rules (the
+  # router's hook) the estimate came within 2 to 9 ps of the routed arrivals at the pins.
+  if {[info exists ::env(BSAR_ESTIMATE_HOOK)] && $::env(BSAR_ESTIMATE_HOOK) ne ""} {
+    source $::env(BSAR_ESTIMATE_HOOK)
+    estimate_parasitics -placement
+  }
   set corners {slow fast}
   set top_mean [dict create]
   foreach corner $corners {
