@@ -27,12 +27,14 @@ scan: scan-bsar_slice scan-bsar_ingress scan-bsar_top
 # Sign-off of every level, partitions first, each into its own folder and with its figures written
 # to runs/signoff.csv, then the project's own checks. Every step runs even after a failure, and the
 # target fails if any did.
+# SIGNOFF_FLAGS=--release holds every level to the release bars as well, with nothing open.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 signoff: final
 	@failed=""; \
 	for level in bsar_slice bsar_ingress bsar_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$$level \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/$$level \
 	    || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) scan checks || failed="$$failed scan-or-checks"; \
