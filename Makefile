@@ -24,19 +24,26 @@ final: final-bsar_slice final-bsar_ingress final-bsar_top
 # Scan shift simulation of every routed level
 scan: scan-bsar_slice scan-bsar_ingress scan-bsar_top
 
-# Sign-off of every level, partitions first, each into its own folder and with its figures written
-# to runs/signoff.csv, then the project's own checks. Every step runs even after a failure, and the
+# Sign-off of every level, the two partitions side by side and then the top, each into its own
+# folder and with its figures written to runs/signoff.csv, then the project's own checks. Every step runs even after a failure, and the
 # target fails if any did.
-# SIGNOFF_FLAGS=--release holds every level to the release bars as well, with nothing open.
+# SIGNOFF_FLAGS=--release holds every level to the release bars as well, with nothing open, and
+# compares the figures with those recorded in runs/signoff.csv instead of writing them.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
+
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
 
 signoff: final
-	@failed=""; \
-	for level in bsar_slice bsar_ingress bsar_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/$$level \
-	    || failed="$$failed $$level"; \
+	@mkdir -p build/signoff; failed=""; jobs=""; \
+	for level in $(PARTITIONS); do \
+	  $(call signoff_level,$$level) > build/signoff/$$level.log 2>&1 & jobs="$$jobs $$level:$$!"; \
 	done; \
+	for job in $$jobs; do \
+	  wait $${job#*:} || failed="$$failed $${job%%:*}"; cat build/signoff/$${job%%:*}.log; \
+	done; \
+	$(call signoff_level,bsar_top) || failed="$$failed bsar_top"; \
 	$(MAKE) scan checks || failed="$$failed scan-or-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and every check passed"

@@ -9,10 +9,13 @@ four of them, one for each 400G FlexE group. The ports, formats and registers ar
 Bhaktapur-SAR interface specification, the structure is derived in the Bhaktapur-SAR plan, and the
 budgets of each partition's ports are listed in the Bhaktapur-SAR partition budgets.
 
-The figures below come from the release run R18 (commit 375036e: slice layout B15, ingress I8, top
-T22), which signed off every level at the first outline. The frozen outline of the next layout is
-given beside them. Where a figure is marked "(R18)", the hand-off release of the new layout replaces
-it.
+The figures below belong to the layouts at the frozen outline, top T28 on slice B18 and ingress I9
+(commit 56380e5), and to the release run R20 of that commit. R20 rebuilt these layouts unchanged and
+passed the scan shift simulation and the project's checks, but its sign-off refused to start at every
+level, because a release compares its figures with the record and may not write them. The figures that
+only sign-off gives (clock-pin slew, IR drop, power and the drc sample) are therefore still those of the
+release run R18 (commit 375036e, top T22 on slice B15 and ingress I8, first outline), and the text says
+so wherever they appear.
 
 Views
 =====
@@ -73,27 +76,27 @@ Outline and pins
    :widths: 25 25 25 25
 
    * - level
-     - R18 (um)
-     - frozen outline (um)
+     - layout
+     - outline (um)
      - rows
    * - top
-     - 764.1 x 157.14
-     - about 775.71 x 157.14
+     - T28
+     - 775.71 x 157.14
      - 582
    * - slice
-     - 163.026 x 139.86
+     - B18
      - 165.132 x 139.86
      - 518
    * - ingress
-     - 59.994 x 139.86
+     - I9
      - 63.18 x 139.86
      - 518
 
 The partitions stand in one row, west to east slice 0, slice 1, the ingress, slice 2 and slice 3,
 5.4 um above the south edge (one pitch of the M5 and M6 straps), where the shim ports' buffers stand,
-and the east slice flush with the east edge. The west channel is 12 um wide, the channels between the
-partitions about 10 um and the north channel 11.86 um (R18). Slices 2 and 3 are placed mirrored (MY),
-so their west edge faces the ingress.
+and the east slice flush with the east edge. On T28 the west channel is 12.00 um wide, the channels
+between the partitions 9.97 to 10.02 um, the north channel 11.86 um and the gap at the east edge
+0.01 um. Slices 2 and 3 are placed mirrored (MY), so their west edge faces the ingress.
 
 Every bus is placed bit by bit, lowest bit first, spread evenly over a stretch of one edge, and tracks
 beside supply straps that run to the edge are skipped. Buses that meet across a channel use the same
@@ -109,7 +112,7 @@ Top
    * - edge
      - layer
      - ports, in order
-     - stretch (R18)
+     - stretch (T28)
    * - west, south to north
      - M4
      - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, ``ring_clk``, ``scan_in_top``, ``scan_out_top``,
@@ -121,18 +124,21 @@ Top
    * - north
      - M5
      - ``cell_valid``, ``cell_header``, ``cell_data``
-     - each pin straight above the ingress pin of its net, x = 358.81 to 417.52
+     - each pin straight above the ingress pin of its net, x = 362.84 to 424.86
    * - north
      - M5
      - ``credit_valid``, ``credit_client[4:0]`` west of the ingress, ``credit_client[5]``,
        ``credit_count``, ``credit_buf``, ``credit_init`` east of it
-     - within 6 um of the ingress's edges, x = 352.14 to 357.61 and 418.67 to 424.09
+     - within 6 um of the ingress's edges, x = 356.32 to 361.79 and 426.01 to 431.48
    * - south
      - M5
      - ``grant<s>_valid``, ``grant<s>_client``, ``block<s>_valid``, ``block<s>_data``, reversed for
        slices 2 and 3
-     - under slice s, leaving 10% of its width at either end: x = 28.33 to 158.70, 201.37 to 331.74,
-       444.40 to 574.76 and 617.39 to 747.76
+     - under slice s, leaving 10% of its width at either end: x = 28.52 to 160.57, 203.68 to 335.72,
+       452.03 to 584.08 and 627.13 to 759.18
+
+The committed pin orders of T28 in ``handoff/`` hold 558 north pins, all on M5 at x = 356.316 to
+431.484 um, and 576 south pins on M5 at x = 28.524 to 759.180 um.
 
 Slice (as placed in R0)
 -----------------------
@@ -253,10 +259,13 @@ partition is reused on its own.
      - shift
      - 40% of 10 ns (4,000 ps)
 
-In R18 the top met these with +7.4 ps of setup at SS (``cell_data`` into the ingress) and +10.8 ps of
-hold at FF, the partitions timed by their models. Flat timing across the levels, every level's routed
-netlist with its own parasitics, gave +3.1 ps of setup at SS and +1.1 ps of hold at FF, both on the cell
-bus into the ingress (R18). The NPU's side of the cell bus therefore has no margin beyond its 400 ps.
+In the checks of R20 the top's own timing on T28, with the partitions timed by their models, met these
+with +12.6 ps of setup at SS (``grant0_client`` into slice 0) and +10.9 ps of hold at FF. Flat timing
+across the levels, every level's routed netlist with its own parasitics, gave +14.3 ps of setup at SS on
+a scan output (``scan_out_top``) and +17.8 ps on the grants into slice 0. Its worst hold was +11.7 ps at
+SS on ``cell_data`` into the ingress and +2.4 ps at FF on the credit outputs. R20's sign-off did not
+run, so T28 has no sign-off timing yet. The neighbours' sides of the grant, cell and credit buses
+therefore have no margin beyond their budgets.
 
 Clocks and resets
 =================
@@ -264,7 +273,7 @@ Clocks and resets
 ``core_clk`` (1.0625 GHz, 0.941 ns) and ``ring_clk`` (125 MHz) enter on the west edge and are
 asynchronous to each other. In scan shift both run at 100 MHz. The block has its own clock trees, so
 integration delivers each clock to its pin only. The worst clock-pin slew at TT was 25.0 ps in the top,
-31.7 ps in the slice and 31.4 ps in the ingress (R18).
+31.7 ps in the slice and 31.4 ps in the ingress in R18, at the first outline.
 
 Both resets are active low and may be asserted asynchronously, and each is synchronized inside into
 both clock domains. ``core_rst_n`` must stay low for at least 16 core cycles and ``ring_rst_n`` for at
@@ -318,7 +327,8 @@ The block has full scan with clock gating, and ``scan_en`` is also the test enab
 Outside test mode the top holds the partitions' scan inputs and the ``scan_out_slice`` and
 ``scan_out_ingress`` pins at 0. Each level
 has its own chains, stitched by location after placement, and no chain mixes the two clocks. The chain
-figures below come from the stitch logs of R18.
+figures below come from the chain lists of layouts B18, I9 and T28, whose scan shift R20 simulated on
+the routed netlists.
 
 .. list-table::
    :header-rows: 1
@@ -365,24 +375,28 @@ through these steps:
 #. ``bist_done``, ``bist_fail`` and the top's STATUS show the result until the next accepted run or
    core reset. After a run the queue map is invalid and must be written again.
 
-A run takes about 3,000 core cycles from the CONTROL write on the ring to the STATUS read that shows
-done (2,989 in the R18 bench).
+The readback names the failing partition only, not the macro: the top's STATUS bits 9:5
+(``fail_by_partition``) hold bit 5 for the ingress and bits 6 to 9 for slices 0 to 3. A run takes about
+3,000 core cycles from the CONTROL write on the ring to the STATUS read that shows done. The RTL bench
+measured 2,989 cycles in R18. In R20 the routed netlists of T28, B18 and I9 took 3,023 cycles, with
+``bist_done`` rising 2,911 cycles after the write, and all 25 macros passed.
 
 Power
 =====
 
 The partitions route M1 to M6, and their power grid ends in M6 straps at a 5.4 um pitch, which are their
-power pins (VDD and VSS, 78 pin shapes each in R18). The top routes signals up to M7, joins the
-partitions' M6 straps through M7 straps at a 5.4 um pitch, and carries its mesh on M8 (1.6 um straps at
-8.75 um) and M9 (1.6 um straps at 35 um, one rail every 17.5 um). The block is fed from flip-chip bumps
-on M9: 20 um pads on a 35 um checkerboard in four rows at y = 23.5 + 35j um, each bump halfway between a
-VDD and a VSS strap of M9 and fed at up to three points, 6 um apart, on its own rail's strap under its
-pad. In R18 this gave 84 bumps, 42 on each rail, and 115 VDD and 126 VSS feed points (R18).
+power pins (VDD and VSS, 78 M6 pin shapes each in B18 and I9). The top routes signals up to M7,
+joins the partitions' M6 straps through M7 straps at a 5.4 um pitch, and carries its mesh on M8 (1.6 um
+straps at 8.75 um) and M9 (1.6 um straps at 35 um, one rail every 17.5 um). The block is fed from
+flip-chip bumps on M9: 20 um pads on a 35 um checkerboard in four rows at y = 23.5 + 35j um, each bump
+halfway between a VDD and a VSS strap of M9 and fed at up to three points, 6 um apart, on its own
+rail's strap under its pad. On the 775.71 um die this gives 84 bumps, 42 on each rail, every one fed at
+three points, so 126 VDD and 126 VSS feed points.
 ``scripts/bump_map.py`` writes the points from the routed top's DEF into the ``[power]`` sources of
 ``signoff/bsar_top.toml``, and must run again whenever the outline or the M9 straps move.
 
 The static IR-drop limit is 3% per rail, and the drops of the levels add, so each partition gets 0.5%
-inside and the top 2.5%.
+inside and the top 2.5%. The drops below are R18's, at the first outline and with R18's bumps.
 
 .. list-table::
    :header-rows: 1
@@ -390,9 +404,9 @@ inside and the top 2.5%.
 
    * - level
      - share
-     - VDD (R18)
-     - VSS (R18)
-     - worst point (R18)
+     - VDD
+     - VSS
+     - worst point
    * - slice
      - 0.5%
      - 0.288%
@@ -420,7 +434,7 @@ inside and the top 2.5%.
      -
 
 The block drew 214.5 mW at TT on the bench's workload in R18: 35.5 mW for each slice, 67.9 mW for the
-ingress and 4.4 mW for the top's own cells (R18).
+ingress and 4.4 mW for the top's own cells.
 
 Estimates
 =========
@@ -437,6 +451,6 @@ The following figures rest on assumptions and are estimates:
 * Each level is extracted once, and the same SPEF is handed over under the names of all three corners.
 * The top's IR drop counts each partition by the power of its own run, and the partitions' drops come
   from their own runs with ideal supplies at their M6 pins.
-* The drc check ran on a sample of each die's windows (48 of 238 in the slice, 36 of 84 in the
-  ingress, 247 of 1,232 in the top in R18), and the kit has no LVS deck, so lvs traced the metal to the
-  cells' pins and extracted no devices.
+* The drc check runs on a sample of each die's windows (in R18, 48 of 238 windows in the slice, 36 of 84
+  in the ingress and 247 of 1,232 in the top), and the kit has no LVS deck, so lvs traces the metal to the
+  cells' pins and extracts no devices.

@@ -237,6 +237,150 @@ the one whose RTL and scripts the run used.
      - 12,406
      - 1,349
      - :doc:`r13_r18_top_closure`
+   * - B16
+     - slice at the frozen outline, 165.132 x 139.86 um
+     - f6df0cd
+     - final
+     - +34.4
+     - 0
+     - +13.0
+     - 0
+     - 0 router
+     - n/a
+     - n/a
+     - :doc:`r19_frozen_outline`
+   * - I9
+     - ingress at the frozen outline, 63.18 x 139.86 um, straps centred
+     - f6df0cd
+     - final
+     - +77.0
+     - 0
+     - +16.8
+     - 0
+     - 0 router
+     - 18,856
+     - n/a
+     - :doc:`r19_frozen_outline`
+   * - T23
+     - top on B16 and I9
+     - f6df0cd
+     - final (global-route limit lifted)
+     - -4.9 (own), -22.7 (flat)
+     - -15.6 (own)
+     - +6.7 (own), -5.2 (flat)
+     - 0
+     - 0 router
+     - n/a
+     - n/a
+     - :doc:`r19_frozen_outline`
+   * - B17
+     - slice, grants 70 ps tighter in its layout
+     - 383cb05
+     - final
+     - +57.7
+     - 0
+     - +10.5
+     - 0
+     - 0 router
+     - 39,570
+     - n/a
+     - :doc:`r19_frozen_outline`
+   * - T24
+     - top, T23's lateness taken off the aim
+     - working tree
+     - final
+     - +15.4 (own), -7.6 (flat)
+     - 0 (own)
+     - +1.0 (own), -13.1 (flat, SS)
+     - 0
+     - 0 router
+     - n/a
+     - n/a
+     - :doc:`r19_frozen_outline`
+   * - T25, T26
+     - top, aim by the pin's slew; T26 with the global-route estimate by the extraction rules (G1)
+     - 383cb05
+     - final, sign-off (R19)
+     - +33.3 (sign-off), +3.3 (own), +10.2 (flat)
+     - 0
+     - +8.4 (sign-off), +11.8 (own), +3.8 (flat)
+     - 0
+     - 0 router, 0 sign-off drc
+     - 18,233
+     - n/a
+     - :doc:`r19_frozen_outline`
+   * - R19
+     - release run of 383cb05
+     - 383cb05
+     - sign-off
+     - as T26
+     - n/a
+     - n/a
+     - n/a
+     - lvs: 320 slice wells without a tap
+     - n/a
+     - n/a
+     - :doc:`r19_frozen_outline`
+   * - B18, T27
+     - slice with fillers in every row end; top on it
+     - working tree
+     - final
+     - +13.3 (own), -11.9 (flat)
+     - 0 (own)
+     - +4.2 (own), -5.1 (flat)
+     - 0
+     - 0 router
+     - n/a
+     - n/a
+     - :doc:`r19_frozen_outline`
+   * - T28
+     - top, aim from the estimate by the extraction rules
+     - 9a1dd95
+     - final
+     - +12.6 (own), +14.3 (flat)
+     - 0
+     - +10.9 (own), +2.4 (flat)
+     - 0
+     - 0 router
+     - 17,453
+     - n/a
+     - :doc:`r19_frozen_outline`
+   * - D1
+     - drc draws on B18 (seeds 1, 2) and T28 (seed 1)
+     - 56380e5
+     - drc
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 sign-off drc
+     - n/a
+     - n/a
+     - :doc:`r19_frozen_outline`
+   * - R20
+     - release run, --release (refused; layouts and checks)
+     - 56380e5
+     - final, checks
+     - +12.6 (own), +14.3 (flat)
+     - 0
+     - +10.9 (own), +2.4 (flat)
+     - 0
+     - n/a
+     - 17,453
+     - n/a
+     - :doc:`r19_frozen_outline`
+   * - R21
+     - whole sign-off of B18 and I9 in the working tree
+     - working tree of 56380e5
+     - sign-off
+     - slice +57.9, ingress +85.3
+     - 0
+     - slice +9.2, ingress +16.3
+     - 0
+     - 0 sign-off drc
+     - 39,570 and 18,856
+     - n/a
+     - :doc:`r19_frozen_outline`
 
 Runs of the bench checks alone
 ------------------------------

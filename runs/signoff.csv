@@ -6,18 +6,18 @@ bsar_ingress,bench_map_write_cycles_idle,77
 bsar_ingress,bench_map_write_cycles_loaded,143
 bsar_ingress,bench_single_client_gbps,100.02
 bsar_ingress,bench_terminate_phase_cases_missing,0
-bsar_ingress,cell_area_um2,2401.41
-bsar_ingress,core_area_um2,8390.76
-bsar_ingress,die_area_um2,8390.76
+bsar_ingress,cell_area_um2,2401.62
+bsar_ingress,core_area_um2,8836.35
+bsar_ingress,die_area_um2,8836.35
 bsar_ingress,excepted_endpoints,0
 bsar_ingress,exceptions,8
-bsar_ingress,hold_slack_ns,0.013802
+bsar_ingress,hold_slack_ns,0.016263
 bsar_ingress,period_ns,0.941
-bsar_ingress,power_mw,67.8956
-bsar_ingress,setup_slack_ns,0.131452
+bsar_ingress,power_mw,67.8
+bsar_ingress,setup_slack_ns,0.085347
 bsar_ingress,synth_cells,10851
 bsar_ingress,timed_endpoints,30205
-bsar_ingress,wire_length_um,172666
+bsar_ingress,wire_length_um,169705
 bsar_slice,bench_bist_cycles,2989
 bsar_slice,bench_egress_gbps,400.08
 bsar_slice,bench_map_load_cell_rate,1
@@ -25,19 +25,19 @@ bsar_slice,bench_map_write_cycles_idle,77
 bsar_slice,bench_map_write_cycles_loaded,143
 bsar_slice,bench_single_client_gbps,100.02
 bsar_slice,bench_terminate_phase_cases_missing,0
-bsar_slice,cell_area_um2,6431.43
-bsar_slice,core_area_um2,22800.8
-bsar_slice,die_area_um2,22800.8
+bsar_slice,cell_area_um2,6323.32
+bsar_slice,core_area_um2,23095.4
+bsar_slice,die_area_um2,23095.4
 bsar_slice,excepted_endpoints,24
 bsar_slice,exceptions,14
-bsar_slice,hold_slack_ns,0.006789
+bsar_slice,hold_slack_ns,0.009192
 bsar_slice,max_delays_ns,21.882
 bsar_slice,period_ns,0.941
-bsar_slice,power_mw,35.5379
-bsar_slice,setup_slack_ns,0.082691
+bsar_slice,power_mw,35.1848
+bsar_slice,setup_slack_ns,0.057868
 bsar_slice,synth_cells,27888
 bsar_slice,timed_endpoints,66145
-bsar_slice,wire_length_um,413529
+bsar_slice,wire_length_um,413543
 bsar_top,bench_bist_cycles,2989
 bsar_top,bench_egress_gbps,400.08
 bsar_top,bench_map_load_cell_rate,1
@@ -45,16 +45,16 @@ bsar_top,bench_map_write_cycles_idle,77
 bsar_top,bench_map_write_cycles_loaded,143
 bsar_top,bench_single_client_gbps,100.02
 bsar_top,bench_terminate_phase_cases_missing,0
-bsar_top,cell_area_um2,1349.41
-bsar_top,core_area_um2,120071
-bsar_top,die_area_um2,120071
+bsar_top,cell_area_um2,1270.37
+bsar_top,core_area_um2,121895
+bsar_top,die_area_um2,121895
 bsar_top,excepted_endpoints,682
 bsar_top,exceptions,30
-bsar_top,hold_slack_ns,0.010784
+bsar_top,hold_slack_ns,0.010832
 bsar_top,max_delays_ns,12.823
 bsar_top,period_ns,0.941
-bsar_top,power_mw,214.464
-bsar_top,setup_slack_ns,0.007374
+bsar_top,power_mw,4.40797
+bsar_top,setup_slack_ns,0.003801
 bsar_top,synth_cells,4484
 bsar_top,timed_endpoints,17859
-bsar_top,wire_length_um,222263
+bsar_top,wire_length_um,227125

@@ -7,80 +7,88 @@ shim's calendar grants with 66b start, data, terminate and idle blocks, two lane
 built in ASAP7 at 1.0625 GHz as a top with two hardened partitions, the ingress (one instance) and the
 slice (four instances, the east two mirrored), with 25 SRAM macros behind BIST collars, and full scan.
 
-![Top level, routed (layout T22): west channel, slice 0, slice 1, ingress, slice 2 and slice 3 (mirrored), drawn as the partitions' abstracts](doc/images/bsar_top_final.png)
+![Top level, routed (layout T28): west channel, slice 0, slice 1, ingress, slice 2 and slice 3 (mirrored), drawn as the partitions' abstracts](doc/images/bsar_top_final.png)
 
-![Slice, routed (layout B15)](doc/images/bsar_slice_final.png)
-
-![Ingress, routed (layout I8)](doc/images/bsar_ingress_final.png)
-
-The pictures in `doc/images/` are drawn by `flow/common/picture.tcl` during `make` and scaled down for the page.
-
-The specification is in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), the interface
-(`doc/interface.rst`), the review table (`doc/design_review.rst`), the protocol models
-(`doc/protocol_model.rst`) and the integration notes (`doc/integration.rst`).
+The routed slice (B18) and ingress (I9) are drawn in `doc/images/`, by `flow/common/picture.tcl` during
+`make` and scaled down for the page. The specification is in `doc/`: the plan with its floorplan and
+clocking (`doc/plan.rst`), the interface (`doc/interface.rst`), the partition budgets
+(`doc/budgets.rst`), the review table (`doc/design_review.rst`), the protocol models
+(`doc/protocol_model.rst`) and the integration notes (`doc/integration.rst`). The tools behind each
+step are listed in `tools/README.rst`.
 
 ## Status
 
-**Signed off.** The release run R18, `make signoff` from a clean checkout of commit 375036e with an
-empty build folder, rebuilt every level to GDS and gave SIGNOFF PASS on the slice (layout B15), the
-ingress (layout I8) and the top with the partitions as hardened blocks (layout T22), and every check
-of the project passed in the same run: flat timing, the targets, the four-state reset check and the
-scan shift simulation. Every figure below comes from R18, but for the cut-chain test of the scan
-shift simulation (F1, on the same slice layout B15) (records in `runs/`, the command's figures
-in `runs/signoff.csv`, written by that run). Later commits change records and documents only.
+**Not signed off at the frozen outline yet.** Every level is rebuilt at the outline that 52% gives at
+RTL freeze (slice 165.132 x 139.86 um, ingress 63.18 x 139.86 um, top 775.71 x 157.14 um), and the
+layouts of commit 56380e5 (slice B18, ingress I9, top T28) meet every figure that the flow and the
+project's checks measure. The release run of the first floorplan (R18, commit 375036e) signed off every
+level at the old widths (163.0 and 60.0 um); it no longer stands for this design.
+
+* Release run R19 (383cb05, `make signoff` from a clean checkout) failed lvs: 320 n-wells in the
+  slice (1,280 at the top) reached no tap. Fixed since (fillers in every row end, B18), and the
+  slice's lvs passes.
+* Release run R20 (56380e5, clean checkout) rebuilt B18, I9 and T28, identical to the working build,
+  and passed the scan shift simulation and every project check; the sign-off command refused to run
+  (`--record` and `--release` together, fixed in the Makefile since).
+* A whole sign-off of the same partition layouts in the working tree of 56380e5 (R21, with testbench
+  changes that are not committed yet) gave SIGNOFF PASS on the slice and the ingress. The top's whole sign-off on T28 has not run yet; its drc passed on a draw
+  of 250 of 1,248 windows.
+* The release run with `--release` on every level is the next step, after the figures of T28 are
+  recorded.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 0.941 ns, WNS >= 0 in func, bist and shift | slice +82.7 ps, ingress +131.5 ps, top +7.4 ps (sign-off, the partitions by their models); flat across the levels +3.1 ps | R18 | met |
-| hold at FF | >= 0 | slice +6.8 ps, ingress +13.8 ps, top +10.8 ps; flat +1.1 ps | R18 | met (flat margin thin) |
-| clock-pin slew at TT | <= 60 ps | slice 31.7 ps, ingress 31.4 ps, top 25.0 ps | R18 | met |
-| static IR drop | 0.5% a partition, 2.5% the top, 3% summed | slice 0.288%, ingress 0.321%, top 1.52% (VDD) and 1.50% (VSS); top and ingress summed 1.84% | R18 | met |
-| DRC and LVS | clean | clean at every level (drc on the command's sample of windows: 48 of 238, 36 of 84, 247 of 1,232; the kit has no LVS deck: metal traced to the cells' pins) | R18 | met |
-| utilization of each partition | 52% | slice 53.4%, ingress 56.3% | R18 | recorded; outlines at 52% in the plan |
-| channels | at most 12 um | west 12.00, between partitions 9.95 to 10.06, north 11.86 um; the partitions stand 5.4 um above the south edge for the shim ports' buffers | R18 | met |
-| SLVT share | at most 35% | slice 2.7%, ingress 1.3%, top 5.3% | R18 | met |
-| setup into every macro input | >= 30 ps | slice +110.9 ps, ingress +240.8 ps | R18 | met |
-| cells | 117,000 placed (plan) | slice 36,246, ingress 15,599, top 12,406: 126,153 counted by the command with four slices | R18 | over the plan (see the plan's sizing) |
-| egress throughput, four slices | >= 392 Gb/s | 400.08 Gb/s | R18 bench | met |
-| BIST, March C- over all macros from the ring | < 20,000 cycles | 2,989 cycles | R18 bench | met |
-| grant to block | <= 6 cycles | 5, asserted every cycle by the bench | R18 bench | met |
-| coverage | 90% lines and branches | slice 99.1 / 97.1%, ingress 99.4 / 99.2%, top 98.8 / 97.4% | R18 | met |
-| mutants | 26 of 30, 14 of 20 control | slice 29 of 30 and 17 of 20, ingress 27 of 30 and 17 of 20, top 29 of 30 and 15 of 20 | R18 | met |
-| scan shift through every chain, 100 MHz | passes, and fails on a cut chain | slice 40 chains, ingress 16, top 72 (with the partitions' chains through its pins): pass; a slice with chain 3 cut fails (F1, on B15) | R18, F1 | met |
-| four-state reset | no control output unknown after reset | passes on the RTL and on the routed netlists of every level | R18 | met |
-| sign-off at every level | SIGNOFF PASS | slice, ingress and top pass | R18 | met |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 0.941 ns, WNS >= 0 in func, bist and shift | slice +57.9 ps, ingress +85.3 ps (sign-off, R21); top +12.6 ps (layout's timing, T28); flat across the levels +14.3 ps | R21, T28, R20 checks | met; top sign-off open |
+| hold at FF | >= 0 | slice +9.2 ps, ingress +16.3 ps (R21); top +10.9 ps (T28); flat +2.4 ps (credit outputs) | R21, T28, R20 checks | met; top sign-off open |
+| clock-pin slew at TT | <= 60 ps | slice 31.2 ps, ingress 32.0 ps | R21 | met; top open |
+| static IR drop | 0.5% a partition, 2.5% the top | slice 0.412%, ingress 0.346% | R21 | met; top open |
+| DRC and LVS | clean | slice drc clean on three draws of 48 of 238 windows, lvs clean (B18); ingress clean (R21); top drc clean on one draw of 250 of 1,248 windows (T28); the kit has no LVS deck | R21, D1 | top lvs open |
+| outline of each partition | frozen at 52% | slice 23,095 um2, ingress 8,836 um2 (goals 22,990 to 23,220 and 8,795 to 8,885); placed utilization 52.3% and 53.4% | R20 checks | met |
+| channels | at most 12 um | west 12.00, between partitions 9.97 to 10.02, north 11.86 um | R20 checks | met |
+| SLVT share | at most 35% | slice 1.8%, ingress 0.8%, top 6.4% | R20 checks | met |
+| setup into every macro input | >= 30 ps | slice +157.2 ps, ingress +146.5 ps | R20 checks | met |
+| memory read data into one flop | no logic between | 25 macros, 2,592 read-data pins, all direct | R20 checks | met |
+| cells | 117,000 placed (plan) | see below | R20 checks | over the plan |
+| egress throughput, four slices | >= 392 Gb/s | 400.08 Gb/s (slice-interleaved workload) | R21 bench | met |
+| BIST, March C- over all macros from the ring | < 20,000 cycles | 2,989 cycles (RTL bench); 3,023 on the routed netlists, done read back by the ring | R21 bench, R20 checks | met |
+| coverage | 90% lines and branches | slice 99.3 / 97.5%, ingress 100 / 100% | R21 | met; top open |
+| scan shift through every chain, 100 MHz | passes | slice 40 chains, ingress 16, top 72 | R20 | met |
+| four-state reset | no control output unknown after reset | RTL and routed netlists | R20 | met |
+| sign-off at every level | SIGNOFF PASS | slice and ingress (R21); top not run | R21 | open |
 
-Flat timing links each level's routed netlist at the top with each level's extracted parasitics
-(read_spef -path) in every mode at both corners; in R18 it reads 9.8 ps less setup at SS and 4.2 ps
-less hold at FF than the top's own timing. The top's drc and flat timing were closed in this pass
-(record "R13 to R18" in `runs/`): the ingress's register-file vias were trimmed, the partitions'
-abstracts carry their edge cuts, the top repairs hold only after routing, and the slices are aimed
-at the top registers' mean.
+Cells. The sign-off command counts the synthesized logic cells without buffers and ties: slice
+27,847, ingress 10,305, top 4,460, so 126,153 for the whole design with four slices (R19). In the
+routed layouts (R20 checks) the slice places 39,570 cells (28,867 logic cells with inverters, 726
+clock buffers, 5,571 port, repair and hold buffers, 4,400 taps and end caps), the ingress 18,856
+(10,657 logic, 197 clock buffers, 4,209 other buffers, 513 ties, 3,280 taps) and the top 17,453
+(4,569 logic, 131 clock buffers, 6,488 other buffers, 6,242 taps); fillers and decaps are not counted.
+The whole design places 130,093 logic cells and 194,589 cells in all, against the plan's 117,000.
+
+Flat timing links each level's routed netlist at the top with each level's extracted parasitics in
+every mode at both corners. On T28 it reads +1.7 ps more setup at SS and 8.5 ps less hold at FF than
+the top's own timing, and prints where each partition's registers stand against the top's (CLOCK
+lines). The record "B16 to R20" in `runs/` has the runs of this closure and their causes.
 
 Open items and limits:
 
-* The locked cell limits are twice the requirement's planned sizes (38,000, 44,000 and 20,000 against
-  19,000, 22,000 and 10,000), which the requirements call estimates until trial synthesis. The lock is
-  kept as it stands; the item is listed in the pending list as the project's own row.
-* Flat timing meets by thin margins: +3.1 ps of setup on the grants and +1.1 ps of hold on the credit
-  outputs. The slices stand 5 to 17 ps after their models' aim in flat timing (measured on T21),
-  which a next pass can take into the partitions' aim.
-* drc ran on the sample of windows that the command draws; the top and the slice on one draw each,
-  the ingress on three.
-* The built outline keeps the widths of the first floorplan (slice 163 um, ingress 60 um); the 52%
-  outlines recorded in the plan (165.2 and 63.2 um) are for the next floorplan.
-* CLIENTS = 6 was set from the trial synthesis count (run S1). The in-order elastic buffer limits
-  throughput when the NPU sends one slice's cells in a row (review row B-01); the bench interleaves
-  slices.
-* Bench weaknesses found by surviving mutants are listed in the run records (M4, R7, R8, R12); the
-  top's control logic has the weaker bench (15 of 20).
-* The top's global-route timing reads up to 116 ps worse than its routed timing (T19); the flow goes
-  on to detailed routing down to -140 ps there and relies on the routed repair, one corner a session
-  and then both.
+* The top's whole sign-off at the frozen outline, and the release run with `--release` on every
+  level. Until both pass, the design is not signed off and release 1.0 is not made.
+* Flat hold at FF is thin (+2.4 ps on the credit outputs); the partitions stand 6 to 19 ps early at
+  SS against the top's registers, within the buffer steps that the tree step's aim can take.
+* drc runs on the windows that the command samples.
+* The ring reads the BIST result per partition (top STATUS), not per macro: the register map has
+  no per-macro status.
+* A BASE or SIZE write that lands four cycles before a re-initialization window closes leaves a
+  client's working region and its credits one write apart; the interface asks software to write
+  them only while no window is open, and the slice's unit bench pins the outcome. The RTL is frozen.
+* CLIENTS = 6 (run S1). The throughput figure rests on a slice-interleaved order (review row B-01);
+  a workload over the 256 queues in a random order and the bench's surviving mutants are being
+  worked on outside this commit.
+* Hand-off views: `make handoff` builds them from the routed levels; the pin orders in `handoff/`
+  come from T28.
 
-RTL freeze: the RTL is frozen at commit f44a06b, the last change (assertions that start once a reset has
-acted). Any later RTL change needs a reason from a report, a review or a failing test. CI runs coverage
-at every level from then on.
+RTL freeze: the RTL is frozen at commit f44a06b. Any later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Building
 
@@ -93,11 +101,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` holds every result and is not co
 | `make` | every level synthesized, floorplanned and placed, with timing reports and pictures |
 | `make final` | every level routed to GDS, with final timing and the partitions' views |
 | `make scan` | the scan shift simulation of every routed level |
-| `make checks` | the four-state reset check, the targets of every level and flat timing across the levels |
-| `make signoff` | every level to GDS, then the sign-off command on the slice, the ingress and the top (their figures written to `runs/signoff.csv`), the scan shift simulation and the project's checks |
+| `make checks` | the four-state reset check, the memory read paths, BIST on the routed netlists, the targets of every level and flat timing across the levels |
+| `make handoff` | the views of every level for integration in `build/handoff/`, read back and with a manifest, and the pin orders checked against `handoff/` |
+| `make signoff` | every level to GDS, then the sign-off command on the slice and the ingress side by side and on the top (their figures written to `runs/signoff.csv`), the scan shift simulation and the project's checks; `SIGNOFF_FLAGS=--release` holds every level to the release bars and compares the figures with the record |
 | `make images` | the routed pictures of `doc/images/` |
-| `make unit` | the unit benches of the shared modules, the ring crossing, the credit manager and both partitions |
+| `make unit` | the unit benches of the shared modules, the ring crossing, the credit manager, the top's control and both partitions |
 | `make model` | the Murphi models of the credit protocol (outside CI) |
-| `make ci` | the test command of CI: sources, bench, coverage and mutants at every level, the slice through placement, equivalence, early sign-off at every level and the floorplan check |
+| `make ci` | the test command of CI: sources, bench, coverage and mutants at every level, the slice through placement, equivalence, early sign-off at every level, the floorplan check and the memory read-path check |
 
 The layout runs at four threads (`tools/tools.mk`), so that a rerun repeats a result exactly.
