@@ -73,7 +73,9 @@
       "+test=map_load +seed=7",
       "+test=registers +seed=8",
       "+test=burst +seed=9",
-      "+test=full +seed=10"
+      "+test=full +seed=10",
+      "+test=random_queues +seed=11",
+      "+test=bist_fault +seed=12 +fault_slice=2 +fault_buffer +fault_map"
     ]
   },
   "spec": "doc/interface.rst",

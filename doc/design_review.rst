@@ -178,5 +178,11 @@ credit invariant.
      - Not fixed in the design. The interface specification states that the NPU must spread consecutive
        cells over the slices to reach 400 Gb/s; a per-client round robin over clients numbered slice first
        does so (400.08 Gb/s). Fixing it would need more write-buffer entries in every slice or an
-       out-of-order forward stage.
-     - run ``workload`` (slice-interleaved order); the plain order is not kept as a run
+       out-of-order forward stage. A scheduler that takes the next cell from the 256 queues in a random
+       order (run ``random_queues``) reaches 338.33 Gb/s, under the 392 Gb/s required: the elastic
+       buffer stays nearly full (57.9 of 64 entries) and its head waits for a write-buffer credit in 32%
+       of cycles. With eight write-buffer cells a slice, in a copy of the RTL only, the same run reaches
+       398.96 Gb/s, for about 8,700 more flops, which the frozen slice outline does not hold. That change
+       is an architecture change and waits for a reading of the changed plan; the miss stands open.
+     - run ``workload`` (slice-interleaved order, 400.08 Gb/s) and run ``random_queues`` (random order
+       over 256 queues, 338.33 Gb/s)

@@ -498,6 +498,12 @@ package bsar_ref_pkg;
     bit spare_open;
     int spare_client;
 
+    // Queue scheduler: cells wait in their own queue, and the next cell comes from a random ready queue.
+    // A queue whose client has a packet open from another queue is not ready.
+    bit by_queue;
+    ref_cell queue_cells[QUEUES][$];
+    int open_queue[TOTAL_CLIENTS];
+
     function new();
       void_credits();
       pointer = 0;
@@ -505,8 +511,11 @@ package bsar_ref_pkg;
       slice_only = -1;
       spare_open = 0;
       spare_client = -1;
-      for (int c = 0; c < TOTAL_CLIENTS; c++)
+      by_queue = 0;
+      for (int c = 0; c < TOTAL_CLIENTS; c++) begin
         limit[c] = REGION_DEFAULT;
+        open_queue[c] = -1;
+      end
     endfunction
 
     function void void_credits();
@@ -516,8 +525,12 @@ package bsar_ref_pkg;
     endfunction
 
     function void drop_queued();
-      for (int c = 0; c < TOTAL_CLIENTS; c++)
+      for (int c = 0; c < TOTAL_CLIENTS; c++) begin
         queued[c].delete();
+        open_queue[c] = -1;
+      end
+      for (int q = 0; q < QUEUES; q++)
+        queue_cells[q].delete();
     endfunction
 
     function int queued_cells();
@@ -525,6 +538,8 @@ package bsar_ref_pkg;
       total = 0;
       for (int c = 0; c < TOTAL_CLIENTS; c++)
         total += queued[c].size();
+      for (int q = 0; q < QUEUES; q++)
+        total += queue_cells[q].size();
       return total;
     endfunction
 
@@ -576,6 +591,53 @@ package bsar_ref_pkg;
 
     function void add_cell(ref_cell item);
       queued[item.client].push_back(item);
+    endfunction
+
+    // Packet of length bytes for client c into the scheduler's queue q
+    function void add_queue_packet(int c, int q, int length, ref_random random);
+      int cells;
+      ref_cell item;
+      cells = (length + CELL_BYTES - 1) / CELL_BYTES;
+      for (int k = 0; k < cells; k++) begin
+        item = new(q, c, k == 0, k == cells - 1, (k == cells - 1) ? length - k * CELL_BYTES : CELL_BYTES);
+        item.fill(random);
+        queue_cells[q % QUEUES].push_back(item);
+      end
+    endfunction
+
+    function bit queue_ready(int q);
+      ref_cell item;
+      if (queue_cells[q].size() == 0) return 0;
+      item = queue_cells[q][0];
+      if (open_queue[item.client] >= 0 && open_queue[item.client] != q) return 0;
+      return credits[item.client] > 0 || !item.charged();
+    endfunction
+
+    // Next cell from a ready queue drawn at random
+    function ref_cell pick_queue(ref_random random);
+      ref_cell item;
+      int ready;
+      int chosen;
+      if (buffer_credits == 0) return null;
+      ready = 0;
+      for (int q = 0; q < QUEUES; q++)
+        if (queue_ready(q)) ready++;
+      if (ready == 0) return null;
+      chosen = random.range(0, ready - 1);
+      for (int q = 0; q < QUEUES; q++) begin
+        if (!queue_ready(q)) continue;
+        if (chosen != 0) begin
+          chosen--;
+          continue;
+        end
+        item = queue_cells[q].pop_front();
+        if (item.charged()) credits[item.client]--;
+        buffer_credits--;
+        open_queue[item.client] = item.eop ? -1 : q;
+        sent++;
+        return item;
+      end
+      return null;
     endfunction
 
     // Next cell to send: round robin over clients with a cell and a credit

@@ -239,6 +239,9 @@ module bsar_tb;
   bit cover_on = 0;
   bit cover_terminate [8][PATTERN_CYCLES];
 
+  // Fail bits that the last BIST run left in the top STATUS
+  logic [31:0] status_kept = '0;
+
   // Ring side
   int ring_reset_edges = 0;
   int ring_release_edges = RING_READY_EDGES + 2;
@@ -458,7 +461,16 @@ module bsar_tb;
 
   function automatic void generate_traffic();
     ref_cell item;
-    for (int c = 0; c < TOTAL_CLIENTS; c++) begin
+    int c;
+    if (npu.by_queue) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        c = q % TOTAL_CLIENTS;
+        if (generate_on[c] && npu.queue_cells[q].size() == 0)
+          npu.add_queue_packet(c, q, random.range(generate_low[c], generate_high[c]), random);
+      end
+      return;
+    end
+    for (c = 0; c < TOTAL_CLIENTS; c++) begin
       if (!generate_on[c] || npu.queued[c].size() != 0) continue;
       if (generate_orphans[c]) begin
         item = new(generate_queue[c], c, 0, 1, random.range(1, CELL_BYTES));
@@ -545,7 +557,7 @@ module bsar_tb;
 
     if (!npu_on || npu_hold || credit_init_seen || !core_up) return;
     generate_traffic();
-    item = npu.pick();
+    item = npu.by_queue ? npu.pick_queue(random) : npu.pick();
     if (item == null) begin
       if (npu.buffer_credits == 0) stall_buffer++;
       else if (npu.queued_cells() != 0) stall_client++;
@@ -949,8 +961,8 @@ module bsar_tb;
     register_expect(NODE_INGRESS, INGRESS_STATUS, 0, {what, " ingress STATUS"});
     register_expect(NODE_TOP, TOP_CREDIT_DROP, 0, {what, " CREDIT_DROP"});
     register_read(NODE_TOP, TOP_STATUS, status);
-    if ((status & 32'h3FD) != 0) fail($sformatf("%s: top STATUS %h, expected idle without fail or refusal", what,
-                                               status));
+    if ((status & 32'h3FD) != status_kept)
+      fail($sformatf("%s: top STATUS %h, expected idle with fail bits %h and no refusal", what, status, status_kept));
     for (int s = 0; s < SLICES; s++) begin
       for (int k = 0; k < 6; k++)
         register_expect(CFG_NODE_SLICE0 + s, slice[k], model.counter(CFG_NODE_SLICE0 + s, slice[k]),
@@ -997,6 +1009,35 @@ module bsar_tb;
     if (total < 392.0) fail($sformatf("egress %0.2f Gb/s, target at least 392", total));
     drain("workload");
     check_counters("workload");
+  endtask
+
+  // The same offered load from 256 queues, ten or eleven for each client, taken in random order as a queue
+  // scheduler would
+  task automatic run_random_queues();
+    real total;
+    real per_slice [SLICES];
+    start_bridge();
+    for (int q = TOTAL_CLIENTS; q < QUEUES; q++)
+      map_write(q, map_entry(q % TOTAL_CLIENTS));
+    calendar_all();
+    for (int c = 0; c < TOTAL_CLIENTS; c++)
+      traffic(c, 64, 1024);
+    for (int c = 0; c < TOTAL_CLIENTS; c += 3)
+      traffic(c, 64, 200);
+    npu.by_queue = 1;
+    npu_on = 1;
+    wait_cycles(1500);
+    measure(240, total, per_slice);
+    $display("FIGURE egress_random_gbps %0.2f", total);
+    for (int s = 0; s < SLICES; s++)
+      note($sformatf("slice %0d: %0.2f Gb/s", s, per_slice[s]));
+    note($sformatf("NPU waited %0d cycles for elastic-buffer credits so far", stall_buffer));
+
+    // Reported against the target but not failed. In this order the head of the in-order elastic buffer often
+    // waits for one slice's write-buffer credit and holds back the other slices, which the design does not avoid.
+    if (total < 392.0) note($sformatf("egress %0.2f Gb/s in random queue order, below the 392 Gb/s target", total));
+    drain("random queues");
+    check_counters("random queues");
   endtask
 
   // One 100G client per slice owns all but one cell per other client, then every remainder at every phase
@@ -1191,6 +1232,73 @@ module bsar_tb;
     wait_cycles(2000);
     drain("after BIST");
     check_counters("after BIST");
+  endtask
+
+  // BIST with faults in the memory models, chosen by plusargs: +fault_slice=S (stuck-at in slice S),
+  // +fault_buffer (coupling fault in the elastic buffer, seen by the first run only) and +fault_map (stuck-at
+  // in the queue map, present from the key write between the two runs on)
+  // The map model arms its fault when this word is written to MAP_FAULT_KEY_QUEUE
+  localparam logic [31:0] MAP_FAULT_KEY = 32'h5A17_0C8E;
+  localparam int MAP_FAULT_KEY_QUEUE = 254;
+
+  task automatic bist_check(input logic [SLICES:0] failing, input string what);
+    logic [31:0] status;
+    int start_cycle;
+    int tag;
+    ring_request(1, NODE_TOP, TOP_CONTROL, 32'h1, tag);
+    start_cycle = ring_accept_cycle;
+    ring_response(tag, 1, NODE_TOP, TOP_CONTROL);
+    if (ring_error) fail({what, ": BIST start write answered with error"});
+    register_read(NODE_TOP, TOP_STATUS, status);
+    if (status[1:0] !== 2'b01)
+      fail($sformatf("%s: STATUS %h after the start, expected busy and not done", what, status));
+    while (status[1] !== 1'b1) begin
+      register_read(NODE_TOP, TOP_STATUS, status);
+      if (cycle - start_cycle > 40000) begin
+        fail($sformatf("%s: BIST not done after %0d cycles, STATUS %h", what, cycle - start_cycle, status));
+        return;
+      end
+    end
+    note($sformatf("%s: STATUS %h after %0d cycles", what, status, ring_response_cycle - start_cycle));
+    if (status[0] !== 1'b0 || status[2] !== |failing || status[3] !== 1'b0 || status[9:5] !== failing)
+      fail($sformatf("%s: STATUS %h, expected done with partition fails %b", what, status, failing));
+    if (bist_done !== 1'b1 || bist_fail !== |failing)
+      fail($sformatf("%s: bist_done %b bist_fail %b, expected 1 and %b", what, bist_done, bist_fail, |failing));
+    for (int s = 0; s < SLICES; s++) begin
+      register_read(CFG_NODE_SLICE0 + s, SLICE_STATUS, status);
+      if (status[3:1] !== {failing[s + 1], 2'b10})
+        fail($sformatf("%s: slice %0d STATUS %h, expected the engine done with fail %b", what, s, status,
+                       failing[s + 1]));
+    end
+    status_kept = {22'b0, failing, 2'b0, |failing, 2'b0};
+    model.sweep_map();
+    wait_initialized(credit_init_rise_cycle, what);
+  endtask
+
+  task automatic run_bist_fault();
+    logic [SLICES:0] first;
+    logic [SLICES:0] second;
+    int faulty_slice;
+    first = '0;
+    if ($value$plusargs("fault_slice=%d", faulty_slice)) first[faulty_slice % SLICES + 1] = 1'b1;
+    second = first;
+    if ($test$plusargs("fault_buffer")) first[0] = 1'b1;
+    if ($test$plusargs("fault_map")) second[0] = 1'b1;
+    if (second == '0 && first == '0) fail("bist_fault without a fault plusarg");
+    start_bridge();
+    bist_check(first, "first BIST run");
+    map_write(MAP_FAULT_KEY_QUEUE, MAP_FAULT_KEY);
+    register_expect(NODE_INGRESS, MAP_FAULT_KEY_QUEUE, MAP_FAULT_KEY, "map entry written with reserved bits");
+    bist_check(second, "second BIST run");
+
+    // The faults sit in words that the default regions and the programmed queues never use
+    program_map();
+    calendar_all();
+    traffic_all(64, 600);
+    npu_on = 1;
+    wait_cycles(1500);
+    drain("after faulty BIST");
+    check_counters("after faulty BIST");
   endtask
 
   task automatic run_core_reset();
@@ -1851,6 +1959,8 @@ module bsar_tb;
       "registers": max_cycles = 60000;
       "burst": max_cycles = 20000;
       "full": max_cycles = 20000;
+      "random_queues": max_cycles = 60000;
+      "bist_fault": max_cycles = 30000;
       default: max_cycles = 1000;
     endcase
     note($sformatf("test %s seed %0d period %0.3f ns", test_name, seed, period_ns));
@@ -1867,6 +1977,8 @@ module bsar_tb;
       "registers": run_registers();
       "burst": run_burst();
       "full": run_full();
+      "random_queues": run_random_queues();
+      "bist_fault": run_bist_fault();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
