@@ -399,3 +399,27 @@ chain when a new request goes out, so no run can show it. Mutants 92, 100 and 10
 of a channel pipeline stage whose value is held or replaced before any output reads it. Mutant 101
 changes only the order of prefetch lookups, and 107 writes one elastic-buffer bank during every BIST
 cycle, which the engine's own writes hide. These are weaknesses of the bench, kept in view.
+
+M5 ran the lock, design, bench, coverage and mutant checks on every level with the twelve-run bench of
+commit d965a4c (outputs outside the build folder, SIGNOFF PARTIAL with those checks passing). The
+bench adds ``random_queues``, in which the NPU model takes cells from the 256 queues in a random order,
+and ``bist_fault``, two BIST runs with faults in the memory models. The mutants drawn were those of
+R18. The slice caught 29 of 30 and 18 of 20 (17 before), the ingress 28 of 30 (27) and 18 of 20 (17),
+and the top 29 of 30 and 15 of 20, as before. Line and branch coverage are 99.30 / 97.46% on the
+slice, 100 / 100% on the ingress and 98.95 / 97.63% on the top.
+
+``bist_fault`` catches slice mutant 93 (a BIST mismatch hidden), ingress mutant 16 (an element of the
+bank engine starting at word 16) and ingress mutant 110 (the map engine never comparing). Equivalent at
+the pins: slice 90 and 108, ingress 1, 2, 99 and 108, top 11, 92, 100, 105 and 107; each is argued from
+the RTL in the bench's notes to this record (an order of addresses that is still March C-, values that
+a clear or a reset window overwrites before use, a header that never follows a data beat). Slice 4 and
+top 101 change only the order of prefetch picks and lookups, which moves the cycle of an S block but not
+any client's block sequence; the specification gives no latency from eop to S, so the bench cannot
+judge them, and they stay listed as weaknesses.
+
+In random queue order the egress is 338.33 Gb/s (seeds 21, 31 and 41: 342.26, 330.08 and
+326.64 Gb/s), below the 392 Gb/s target, against 400.08 Gb/s in the slice-interleaved order. The
+elastic buffer stays nearly full (57.9 of 64 entries on average), and its head waits for a write-buffer
+credit in 32% of cycles, because each slice's four credits take 10.8 to 12.8 cycles to return. With
+eight write-buffer cells a slice, in a copy of the RTL only, the same run reaches 398.96 Gb/s. The RTL
+is unchanged; the miss stands in the pending list (review row B-01).

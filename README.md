@@ -33,8 +33,11 @@ level at the old widths (163.0 and 60.0 um); it no longer stands for this design
 * A whole sign-off of the same partition layouts in the working tree of 56380e5 (R21, with testbench
   changes that are not committed yet) gave SIGNOFF PASS on the slice and the ingress. The top's whole sign-off on T28 has not run yet; its drc passed on a draw
   of 250 of 1,248 windows.
-* The release run with `--release` on every level is the next step, after the figures of T28 are
-  recorded.
+* `signoff run --release` on the clean worktree of 0d2f61e: the ingress gave SIGNOFF PASS; the
+  slice's run and the top's whole sign-off were still running when this commit was made.
+* The throughput target is missed when the NPU takes cells from its 256 queues in a random order:
+  338.33 Gb/s against 392 Gb/s (bench run `random_queues`, commit d965a4c). It stands open in the
+  pending list, so no release run can pass and release 1.0 is not made.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
@@ -49,9 +52,10 @@ level at the old widths (163.0 and 60.0 um); it no longer stands for this design
 | setup into every macro input | >= 30 ps | slice +157.2 ps, ingress +146.5 ps | R20 checks | met |
 | memory read data into one flop | no logic between | 25 macros, 2,592 read-data pins, all direct | R20 checks | met |
 | cells | 117,000 placed (plan) | see below | R20 checks | over the plan |
-| egress throughput, four slices | >= 392 Gb/s | 400.08 Gb/s (slice-interleaved workload) | R21 bench | met |
+| egress throughput, four slices | >= 392 Gb/s | 400.08 Gb/s in the slice-interleaved order; 338.33 Gb/s with the 256 queues in a random order | R21 bench, M5 | missed in random order (pending) |
 | BIST, March C- over all macros from the ring | < 20,000 cycles | 2,989 cycles (RTL bench); 3,023 on the routed netlists, done read back by the ring | R21 bench, R20 checks | met |
-| coverage | 90% lines and branches | slice 99.3 / 97.5%, ingress 100 / 100% | R21 | met; top open |
+| coverage | 90% lines and branches | slice 99.3 / 97.5%, ingress 100 / 100%, top 98.9 / 97.6% | M5 | met |
+| mutants | 26 of 30, 14 of 20 control | slice 29 and 18, ingress 28 and 18, top 29 and 15 | M5 | met; survivors in the run table |
 | scan shift through every chain, 100 MHz | passes | slice 40 chains, ingress 16, top 72 | R20 | met |
 | four-state reset | no control output unknown after reset | RTL and routed netlists | R20 | met |
 | sign-off at every level | SIGNOFF PASS | slice and ingress (R21); top not run | R21 | open |
@@ -71,8 +75,9 @@ lines). The record "B16 to R20" in `runs/` has the runs of this closure and thei
 
 Open items and limits:
 
-* The top's whole sign-off at the frozen outline, and the release run with `--release` on every
-  level. Until both pass, the design is not signed off and release 1.0 is not made.
+* The top's whole sign-off at the frozen outline, and a release run with `--release` on every level,
+  which the throughput miss below keeps from passing. The design is not signed off and release 1.0 is
+  not made.
 * Flat hold at FF is thin (+2.4 ps on the credit outputs); the partitions stand 6 to 19 ps early at
   SS against the top's registers, within the buffer steps that the tree step's aim can take.
 * drc runs on the windows that the command samples.
@@ -81,9 +86,11 @@ Open items and limits:
 * A BASE or SIZE write that lands four cycles before a re-initialization window closes leaves a
   client's working region and its credits one write apart; the interface asks software to write
   them only while no window is open, and the slice's unit bench pins the outcome. The RTL is frozen.
-* CLIENTS = 6 (run S1). The throughput figure rests on a slice-interleaved order (review row B-01);
-  a workload over the 256 queues in a random order and the bench's surviving mutants are being
-  worked on outside this commit.
+* Throughput in random queue order, 338.33 Gb/s against 392 (review row B-01): eight write-buffer
+  cells a slice reach 398.96 Gb/s in a copy of the RTL, for about 8,700 flops that the frozen outline
+  does not hold. That architecture change waits for a reading of the changed plan. CLIENTS = 6 (run S1).
+* Slice mutant 4 and top mutant 101 survive: they change only the order of prefetch picks, which
+  the specification leaves free.
 * Hand-off views: `make handoff` builds them from the routed levels; the pin orders in `handoff/`
   come from T28.
 
