@@ -184,3 +184,9 @@ drc runs on the windows that the command draws. Two more draws of the slice (B18
      - SIGNOFF PASS on the slice (setup +57.9 ps, hold +9.2 ps, IR 0.412%, clock-pin slew 31.2 ps,
        35.2 mW) and the ingress (+85.3 / +16.3 ps, 0.346%, 32.0 ps, 67.8 mW); the top's run was
        stopped
+   * - R22
+     - 0d2f61e
+     - ``signoff run --release`` on the slice and the ingress in the clean worktree that R20 built
+       (layouts B18 and I9), their figures compared with the record of 0d2f61e
+     - SIGNOFF PASS on both (29 checks passed each). The top's whole sign-off on T28 started after
+       them.

@@ -33,8 +33,9 @@ level at the old widths (163.0 and 60.0 um); it no longer stands for this design
 * A whole sign-off of the same partition layouts in the working tree of 56380e5 (R21, with testbench
   changes that are not committed yet) gave SIGNOFF PASS on the slice and the ingress. The top's whole sign-off on T28 has not run yet; its drc passed on a draw
   of 250 of 1,248 windows.
-* `signoff run --release` on the clean worktree of 0d2f61e: the ingress gave SIGNOFF PASS; the
-  slice's run and the top's whole sign-off were still running when this commit was made.
+* `signoff run --release` on the clean worktree of 0d2f61e (layouts B18 and I9, figures compared with
+  the record) gave SIGNOFF PASS on the slice and on the ingress (run R22). That commit held no
+  pending row yet. The top's whole sign-off on T28 was still running when this commit was made.
 * The throughput target is missed when the NPU takes cells from its 256 queues in a random order:
   338.33 Gb/s against 392 Gb/s (bench run `random_queues`, commit d965a4c). It stands open in the
   pending list, so no release run can pass and release 1.0 is not made.
@@ -58,7 +59,7 @@ level at the old widths (163.0 and 60.0 um); it no longer stands for this design
 | mutants | 26 of 30, 14 of 20 control | slice 29 and 18, ingress 28 and 18, top 29 and 15 | M5 | met; survivors in the run table |
 | scan shift through every chain, 100 MHz | passes | slice 40 chains, ingress 16, top 72 | R20 | met |
 | four-state reset | no control output unknown after reset | RTL and routed netlists | R20 | met |
-| sign-off at every level | SIGNOFF PASS | slice and ingress (R21); top not run | R21 | open |
+| sign-off at every level | SIGNOFF PASS | slice and ingress, with the release bars (R22); top not finished | R22 | open |
 
 Cells. The sign-off command counts the synthesized logic cells without buffers and ties: slice
 27,847, ingress 10,305, top 4,460, so 126,153 for the whole design with four slices (R19). In the
