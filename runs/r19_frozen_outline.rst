@@ -190,3 +190,12 @@ drc runs on the windows that the command draws. Two more draws of the slice (B18
        (layouts B18 and I9), their figures compared with the record of 0d2f61e
      - SIGNOFF PASS on both (29 checks passed each). The top's whole sign-off on T28 started after
        them.
+   * - R23
+     - 0d2f61e
+     - whole sign-off of the top T28 in the same worktree, after R22
+     - 29 checks passed, one failed: record, whose power figure (4.4 mW) had been written by a run
+       with ``--only`` before the partitions' whole runs existed, so it counted them by Liberty alone;
+       the whole run reads 212.95 mW. Setup +3.8 ps, hold +10.8 ps, IR 1.57%, clock-pin slew 25.5 ps,
+       drc clean on 250 of 1,248 windows, lvs clean, levels pass, coverage 98.8 / 97.4%, mutants 29/30
+       and 15/20. The power figure was recorded again (``--only bench,power --record`` after R22):
+       212.947 mW.

@@ -53,7 +53,7 @@ bsar_top,exceptions,30
 bsar_top,hold_slack_ns,0.010832
 bsar_top,max_delays_ns,12.823
 bsar_top,period_ns,0.941
-bsar_top,power_mw,4.40797
+bsar_top,power_mw,212.947
 bsar_top,setup_slack_ns,0.003801
 bsar_top,synth_cells,4484
 bsar_top,timed_endpoints,17859

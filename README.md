@@ -35,18 +35,21 @@ level at the old widths (163.0 and 60.0 um); it no longer stands for this design
   of 250 of 1,248 windows.
 * `signoff run --release` on the clean worktree of 0d2f61e (layouts B18 and I9, figures compared with
   the record) gave SIGNOFF PASS on the slice and on the ingress (run R22). That commit held no
-  pending row yet. The top's whole sign-off on T28 was still running when this commit was made.
+  pending row yet. The top's whole sign-off on T28 in the same worktree (R23) passed 29 checks and
+  failed one, record: its recorded power (4.4 mW) came from a run that counted the partitions by their
+  Liberty alone, against 212.95 mW in the whole run. The figure is recorded again; no whole run of the
+  top has passed since.
 * The throughput target is missed when the NPU takes cells from its 256 queues in a random order:
   338.33 Gb/s against 392 Gb/s (bench run `random_queues`, commit d965a4c). It stands open in the
   pending list, so no release run can pass and release 1.0 is not made.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 0.941 ns, WNS >= 0 in func, bist and shift | slice +57.9 ps, ingress +85.3 ps (sign-off, R21); top +12.6 ps (layout's timing, T28); flat across the levels +14.3 ps | R21, T28, R20 checks | met; top sign-off open |
-| hold at FF | >= 0 | slice +9.2 ps, ingress +16.3 ps (R21); top +10.9 ps (T28); flat +2.4 ps (credit outputs) | R21, T28, R20 checks | met; top sign-off open |
-| clock-pin slew at TT | <= 60 ps | slice 31.2 ps, ingress 32.0 ps | R21 | met; top open |
-| static IR drop | 0.5% a partition, 2.5% the top | slice 0.412%, ingress 0.346% | R21 | met; top open |
-| DRC and LVS | clean | slice drc clean on three draws of 48 of 238 windows, lvs clean (B18); ingress clean (R21); top drc clean on one draw of 250 of 1,248 windows (T28); the kit has no LVS deck | R21, D1 | top lvs open |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 0.941 ns, WNS >= 0 in func, bist and shift | slice +57.9 ps, ingress +85.3 ps, top +3.8 ps (sign-off, R22 and R23); flat across the levels +14.3 ps | R22, R23, R20 checks | met |
+| hold at FF | >= 0 | slice +9.2 ps, ingress +16.3 ps, top +10.8 ps (sign-off); flat +2.4 ps (credit outputs) | R22, R23, R20 checks | met |
+| clock-pin slew at TT | <= 60 ps | slice 31.2 ps, ingress 32.0 ps, top 25.5 ps | R21, R23 | met |
+| static IR drop | 0.5% a partition, 2.5% the top | slice 0.412%, ingress 0.346%, top 1.57% | R21, R23 | met |
+| DRC and LVS | clean | slice drc clean on three draws of 48 of 238 windows, lvs clean (B18); ingress clean (R21); top drc clean on two draws of 250 of 1,248 windows and lvs clean (T28); the kit has no LVS deck | R21, D1, R23 | met on sampled windows |
 | outline of each partition | frozen at 52% | slice 23,095 um2, ingress 8,836 um2 (goals 22,990 to 23,220 and 8,795 to 8,885); placed utilization 52.3% and 53.4% | R20 checks | met |
 | channels | at most 12 um | west 12.00, between partitions 9.97 to 10.02, north 11.86 um | R20 checks | met |
 | SLVT share | at most 35% | slice 1.8%, ingress 0.8%, top 6.4% | R20 checks | met |
@@ -59,7 +62,7 @@ level at the old widths (163.0 and 60.0 um); it no longer stands for this design
 | mutants | 26 of 30, 14 of 20 control | slice 29 and 18, ingress 28 and 18, top 29 and 15 | M5 | met; survivors in the run table |
 | scan shift through every chain, 100 MHz | passes | slice 40 chains, ingress 16, top 72 | R20 | met |
 | four-state reset | no control output unknown after reset | RTL and routed netlists | R20 | met |
-| sign-off at every level | SIGNOFF PASS | slice and ingress, with the release bars (R22); top not finished | R22 | open |
+| sign-off at every level | SIGNOFF PASS | slice and ingress, with the release bars (R22); top every check but record (R23) | R22, R23 | open at the top |
 
 Cells. The sign-off command counts the synthesized logic cells without buffers and ties: slice
 27,847, ingress 10,305, top 4,460, so 126,153 for the whole design with four slices (R19). In the
@@ -76,8 +79,9 @@ lines). The record "B16 to R20" in `runs/` has the runs of this closure and thei
 
 Open items and limits:
 
-* The top's whole sign-off at the frozen outline, and a release run with `--release` on every level,
-  which the throughput miss below keeps from passing. The design is not signed off and release 1.0 is
+* A whole sign-off of the top that passes (R23 failed only its record figure, now recorded again),
+  and a release run with `--release` on every level, which the throughput miss below keeps from
+  passing. The design is not signed off and release 1.0 is
   not made.
 * Flat hold at FF is thin (+2.4 ps on the credit outputs); the partitions stand 6 to 19 ps early at
   SS against the top's registers, within the buffer steps that the tree step's aim can take.
