@@ -239,6 +239,13 @@ module bsar_tb;
   bit cover_on = 0;
   bit cover_terminate [8][PATTERN_CYCLES];
 
+  // Packets as seen at the block ports, kept apart from the reference model
+  bit watch_packets = 0;
+  bit port_in_packet [TOTAL_CLIENTS] = '{default: 0};
+  int packet_blocks = 0;
+  int paired_blocks = 0;
+  int idle_in_packet = 0;
+
   // Fail bits that the last BIST run left in the top STATUS
   logic [31:0] status_kept = '0;
 
@@ -395,6 +402,43 @@ module bsar_tb;
             && block !== error_block())
           for (int k = 0; k < 8; k++)
             if (block[9:2] == terminate_type(k)) cover_terminate[k][history_phase[old]] = 1;
+      end
+    end
+  endfunction
+
+  // Once a client has sent S, each of its grants must give D, E or a terminate of that packet
+  function automatic void watch_blocks();
+    logic [2:0] old;
+    int c;
+    bit paired;
+    block_t block;
+    string name;
+    old = 3'(cycle - GRANT_TO_BLOCK);
+    for (int s = 0; s < SLICES; s++) begin
+      if (!history_judged[s][old]) continue;
+      paired = history_valid[s][old] == 2'b11 && history_client[s][old][0] == history_client[s][old][1];
+      for (int l = 0; l < LANES; l++) begin
+        if (!history_valid[s][old][l] || block_valid[s][l] !== 1'b1 || history_client[s][old][l] >= CLIENTS)
+          continue;
+        c = s * CLIENTS + history_client[s][old][l];
+        block = block_data[s][BLOCK_W*l +: BLOCK_W];
+        name = block_name(block);
+        if (!port_in_packet[c]) begin
+          port_in_packet[c] = (name == "S");
+          continue;
+        end
+        packet_blocks++;
+        if (paired) paired_blocks++;
+        if (name == "idle") begin
+          idle_in_packet++;
+          fail($sformatf("slice %0d lane %0d: client %0d gave an idle block inside its packet (grant in cycle %0d%s)",
+                         s, l, c, cycle - GRANT_TO_BLOCK, paired ? ", both lanes on the client" : ""));
+        end else if (name[0] == "T") begin
+          port_in_packet[c] = 0;
+        end else if (name != "D" && name != "E") begin
+          fail($sformatf("slice %0d lane %0d: client %0d gave %s %h inside its packet, expected D, T or E", s, l, c,
+                         name, block));
+        end
       end
     end
   endfunction
@@ -608,6 +652,7 @@ module bsar_tb;
 
     record_grants();
     if (judge) check_blocks();
+    if (judge && watch_packets) watch_blocks();
 
     drive_npu();
     drive_grants();
@@ -1874,6 +1919,64 @@ module bsar_tb;
     calendar_all();
     drain("burst");
     check_counters("burst");
+
+    // Grants that move to both lanes of one client while every client is inside a packet
+    grant_moves();
+  endtask
+
+  function automatic bit granted(int s, int local_client, int at);
+    for (int l = 0; l < LANES; l++)
+      if (history_valid[s][3'(at)][l] && history_client[s][3'(at)][l] == local_client) return 1;
+    return 0;
+  endfunction
+
+  // Both lanes of a slice move to one client while every client of the slice is inside a long packet
+  task automatic run_grant_move();
+    start_bridge();
+    grant_moves();
+  endtask
+
+  task automatic grant_moves();
+    int target;
+    int waited;
+    bit ready;
+    calendar_all();
+    watch_packets = 1;
+    traffic_all(1000, 2500);
+    npu_on = 1;
+
+    // Client s of slice s, four times per slice. The move follows a calendar grant of the client in the cycle before,
+    // so that its prefetch is at its lowest when both lanes arrive.
+    for (int s = 0; s < SLICES; s++)
+      for (int round = 0; round < 4; round++) begin
+        target = s * CLIENTS + s;
+        ready = 0;
+        for (waited = 0; waited < 4000 && !ready; waited++) begin
+          @(posedge core_clk);
+          ready = egress.remaining[target].size() >= 100 && granted(s, s, cycle - 1) && !granted(s, s, cycle);
+          for (int l = 0; l < CLIENTS; l++)
+            if (!port_in_packet[s * CLIENTS + l]) ready = 0;
+        end
+        if (!ready) begin
+          fail($sformatf("slice %0d: never saw all its clients inside a packet", s));
+          continue;
+        end
+        note($sformatf("slice %0d: both lanes on client %0d, %0d blocks left in its packet", s, s,
+                       egress.remaining[target].size()));
+        grant_list[s].delete();
+        grant_list[s].push_back(s);
+        grant_mode[s] = GRANT_BOTH;
+        wait_cycles(300);
+        calendar_all();
+      end
+
+    drain("grant move");
+    check_counters("grant move");
+    $display("FIGURE grant_move_packet_blocks %0d", packet_blocks);
+    $display("FIGURE grant_move_paired_blocks %0d", paired_blocks);
+    $display("FIGURE grant_move_idle_in_packet %0d", idle_in_packet);
+    if (paired_blocks < SLICES * 200)
+      fail($sformatf("only %0d blocks inside packets came from both lanes on one client", paired_blocks));
   endtask
 
   // Regions kept full while every slot of every region is written, closed and read
@@ -1957,10 +2060,11 @@ module bsar_tb;
       "errors": max_cycles = 25000;
       "map_load": max_cycles = 20000;
       "registers": max_cycles = 60000;
-      "burst": max_cycles = 20000;
+      "burst": max_cycles = 45000;
       "full": max_cycles = 20000;
       "random_queues": max_cycles = 60000;
       "bist_fault": max_cycles = 30000;
+      "grant_move": max_cycles = 25000;
       default: max_cycles = 1000;
     endcase
     note($sformatf("test %s seed %0d period %0.3f ns", test_name, seed, period_ns));
@@ -1979,6 +2083,7 @@ module bsar_tb;
       "full": run_full();
       "random_queues": run_random_queues();
       "bist_fault": run_bist_fault();
+      "grant_move": run_grant_move();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
