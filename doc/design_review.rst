@@ -4,7 +4,9 @@ Bhaktapur-SAR design review
 
 The plan was reviewed before design work against the requirements alone. The review worked concrete cases
 through the plan, recomputed its budgets and reported the faults it could show, each with its failing case
-(DR-01 to DR-15). A second review of the plan found six more cases (R2-1 to R2-6). The plan and the
+(DR-01 to DR-15). A second review of the plan found six more cases (R2-1 to R2-6). The architecture change after RTL
+freeze (write-buffer depth and refill priority, rows B-01 and B-02) was read in the same way, from the
+requirements and the changed plan alone (C-01 to C-06). The plan and the
 specification were changed for every finding, except where the table gives the reason for none.
 
 The tests named below are runs of the top-level testbench (``bsar_tb`` with ``+test=NAME``), unit benches
@@ -171,18 +173,78 @@ credit invariant.
        and the ingress (R2, R3); the top's sign-off has not run yet.
    * - B-01
      - Found by the bench's workload run, not by a review: the elastic buffer is served in order, and a
-       slice takes at most four cells per write-buffer credit loop. When the NPU sends all the clients of
-       one slice in a row, the head cell waits for its slice's credit and holds the other slices, and
-       egress falls to 243 Gb/s.
+       slice took at most four cells per write-buffer credit loop of 11 to 13 cycles. A scheduler that
+       takes the next cell from the 256 queues in a random order (run ``random_queues``, seed 11)
+       reached 338.33 Gb/s, under the 392 Gb/s required: the elastic buffer stayed nearly full (57.9 of
+       64 entries) and its head waited for a write-buffer credit in 32% of cycles.
      - medium
-     - Not fixed in the design. The interface specification states that the NPU must spread consecutive
-       cells over the slices to reach 400 Gb/s; a per-client round robin over clients numbered slice first
-       does so (400.08 Gb/s). Fixing it would need more write-buffer entries in every slice or an
-       out-of-order forward stage. A scheduler that takes the next cell from the 256 queues in a random
-       order (run ``random_queues``) reaches 338.33 Gb/s, under the 392 Gb/s required: the elastic
-       buffer stays nearly full (57.9 of 64 entries) and its head waits for a write-buffer credit in 32%
-       of cycles. With eight write-buffer cells a slice, in a copy of the RTL only, the same run reaches
-       398.96 Gb/s, for about 8,700 more flops, which the frozen slice outline does not hold. That change
-       is an architecture change and waits for a reading of the changed plan; the miss stands open.
+     - ``WB_CELLS`` raised from 4 to 6 after RTL freeze, an architecture change read as below (rows
+       C-01 to C-05). The same run reaches 398.01 Gb/s. Sixteen seeds gave 393.1 to 398.8 Gb/s before the
+       refill change of B-02, and eight seeds 393.3 to 397.9 Gb/s after it. Eight cells would have made the slice's
+       scan chains longer than 300 flops. The NPU should still spread consecutive cells over the slices
+       for the full 400 Gb/s.
      - run ``workload`` (slice-interleaved order, 400.08 Gb/s) and run ``random_queues`` (random order
-       over 256 queues, 338.33 Gb/s)
+       over 256 queues, 398.01 Gb/s)
+   * - B-02
+     - Found by a seed sweep of run ``burst``, not by a review: with all six clients of a slice inside
+       packets under a shared calendar, the grants moved to both lanes of one client. That client needs
+       a word a cycle, the whole refill rate, but the refill's round robin gave it one pick in six, and
+       the started packet ran dry (the encoder's assertion, seed 13). A packet that starts with two words
+       in the cycle after its client's previous packet ended failed the same way (seed 30).
+     - high
+     - The refill serves first the clients that the grants name in the current read-modify-write
+       cycle, then in-packet clients, then the rest. The grant-to-block latency and the start rule
+       (two words or the whole packet) stay as they were.
+     - run ``burst``, which now ends with four moves a slice of both lanes onto one client right after a
+       calendar grant of that client, with a check at the block ports that no idle block falls inside a
+       started packet. In the RTL copies, 240 seeds of ``burst`` without the moves and 220 seeds of the
+       moves alone (``grant_move``) passed
+   * - C-01
+     - Reading of the changed plan (write-buffer depth and refill priority, B-01 and B-02): with the two
+       lanes pairing three in-packet clients in turn ({A,B}, then {A,C}), a round robin among the named
+       clients never lets B win while A and C have room, and B runs dry in about eight cycles.
+     - high
+     - The named client with the fewest words held and in flight goes first, round robin among equals.
+       In a cycle model of the refill, 3,000 random grant patterns within a 100G PHY's rate ran no FIFO
+       dry with that order and 9 with the round robin alone. Grants above the PHY's rate (two lanes every
+       cycle on several clients) still ran 3 of 3,000 dry in the model, a weakness kept in view.
+     - ``scripts/refill_model.py`` (exits 1 if the order runs a FIFO dry within the PHY's rate, or if
+       the round robin never does); run ``burst``
+   * - C-02
+     - Reading of the changed plan: a cell dropped at classification takes no entry and so returns no
+       write-buffer credit, so six drops in one slice stop the ingress.
+     - none
+     - No fault in the design: every cell for the slice takes an entry, a dropped one with no bank
+       write, and retires with its credit. The plan now says so.
+     - run ``errors`` (orphans and discarded packets in mid-traffic)
+   * - C-03
+     - Reading of the changed plan: ``WB_CELLS`` also sets the ingress's credit counters, so rebuilding
+       only the slice leaves four credits, and the other order overruns the slice.
+     - medium
+     - Both partitions take the one package constant, and both are rebuilt and signed off from the same
+       commit. The plan and the interface give six.
+     - every bench run; the sign-off runs of both partitions
+   * - C-04
+     - Reading of the changed plan: pointers at six need an explicit wrap, and a bank pointer equal to
+       head and tail reads a full buffer as empty.
+     - none
+     - Head and tail wrap from 5 to 0. The banks keep no pointers of their own: each picks the oldest
+       valid entry whose bank part is unwritten, from the entries' valid and done bits. An assertion
+       holds head and tail below six.
+     - every bench run (assertions in the write buffer)
+   * - C-05
+     - Reading of the changed plan: a re-initialization that reloads the ingress's credit counters with
+       credits in flight would give the ingress more credits than entries.
+     - none
+     - The ingress holds ``WB_CELLS`` while it sees ``cfg_clear`` and ignores every pulse that arrives
+       then, and a slice clears its write buffer and sends none in the window (the interface's table
+       of requests that meet).
+     - unit bench ``ingress_tb`` (pulses inside the window)
+   * - C-06
+     - Reading of the changed plan: the section's bound (0.34 cells a cycle) should read 0.31 to 0.37,
+       it gave no figure at six cells, and the slice fills 54.5% of its frozen outline against the 52%
+       of the requirements.
+     - low
+     - Bound and figure corrected. The 52% set the outlines at RTL freeze, and the floorplan check holds
+       the outline and reports the placed utilization.
+     - the targets check of each level

@@ -432,13 +432,13 @@ room. The ingress takes one cell every cycle, sustained. Cells leave the elastic
 the order they were written, so a cell whose slice has no write-buffer room holds back the cells
 behind it, also those for other slices.
 
-Each slice has only four write-buffer cells, and a credit takes several cycles to come back, so one
-slice cannot take cells back to back for long. To reach the full 400 Gb/s the NPU should spread
-consecutive cells over the four slices, for example by taking the clients in the order client 0 of
-every slice, then client 1 of every slice, and so on. The testbench's workload reaches 400.08 Gb/s with
-that order. With all clients of one slice sent in a row it reached only 243 Gb/s, because the head of the
-elastic buffer waited for write-buffer credits of one slice most of the time. The order is a matter of
-rate only and never of correctness.
+Each slice has six write-buffer cells (``WB_CELLS``), and a credit takes 11 to 13 cycles to come
+back, so one slice takes at most about one cell every two cycles. An NPU that spreads consecutive cells
+over the four slices, for example client 0 of every slice, then client 1 of every slice, and so on,
+reaches the full rate (400.08 Gb/s in the testbench's workload). A scheduler that takes its 256 queues
+in a random order reaches 398.01 Gb/s in the testbench (run ``random_queues``, seed 11). Sending many
+cells of one slice in a row holds the rate near that slice's own limit of about 272 Gb/s. The order is
+a matter of rate only and never of correctness.
 
 Slice path
 ----------
@@ -1213,7 +1213,7 @@ The partitions see only ``core_clk``. Their ``core_rst_n`` is a synchronous rese
      - ingress scan chains
 
 The two forward buses carry the same head and data from one register, and only the valid differs.
-The ingress holds one write-buffer credit counter for each slice, ``WB_CELLS`` (4) after reset and
+The ingress holds one write-buffer credit counter for each slice, ``WB_CELLS`` (6) after reset and
 while it sees ``cfg_clear``. Forwarding a cell takes one, and each ``fwd_credit`` pulse gives one back. A
 pulse in cycle c can let a waiting cell leave in cycle c+5.
 

@@ -104,9 +104,11 @@ the valid differs.
    * - n+8
      - forward bus valid
 
-A cell leaves only while the ingress holds a write-buffer credit of the target slice (``WB_CELLS`` = 4
+A cell leaves only while the ingress holds a write-buffer credit of the target slice (``WB_CELLS`` = 6
 each, returned on ``fwd_credit``). Cells leave in buffer order, so the head cell can hold back cells for
-other slices. Register chain accesses to the queue map need a cycle with no lookup. While one waits, the
+other slices. Six credits cover the 11 to 13 cycles of a slice's credit loop at about half a cell a
+cycle, which keeps the head from waiting long when the NPU sends several cells to one slice in a row
+(see `Changes after RTL freeze`_). Register chain accesses to the queue map need a cycle with no lookup. While one waits, the
 ingress holds back its elastic-buffer credits, so a free cycle must come within 64 cells and the credit
 loop. The map is swept to all invalid in the 256 cycles after each core reset and each ingress BIST run.
 
@@ -126,13 +128,16 @@ and a size register, which are loaded into working copies during the initializat
   the slot's descriptor (end of packet, error, bytes of the last cell) and updates the client's packet
   state. A packet that reaches its region size without an end is discarded at once by rolling the write
   pointer back to its first slot.
-* Write buffer of ``WB_CELLS`` cells in clock-gated flops. Each bank writes the oldest entry it has not yet
+* Write buffer of ``WB_CELLS`` (6) cells in clock-gated flops, with head and tail pointers that wrap
+  after the sixth entry. Each bank writes the oldest entry it has not yet
   written in any cycle the read path leaves it free, so several cells can write on different banks in one
   cycle. Entries retire in order, one a cycle, each with a ``fwd_credit`` pulse. The entry of a packet's
   closing cell carries the packet's commit to the read path, so the read side sees a packet only when all
   its cells are in the banks.
 * Refill: each cycle one client is picked among those with a committed word not yet read and room in
-  their prefetch FIFO, and clients inside a packet go first. The pick is registered with its slot and bank,
+  their prefetch FIFO. Clients that a lane's grant names in this cycle's read-modify-write go first,
+  the one with the fewest words held and in flight ahead, then the other clients inside a packet, then
+  the rest, round robin within each group. The pick is registered with its slot and bank,
   and the next cycle only drives that address through the collar mux to the bank. The read data is
   registered in the wrapper and written into the client's prefetch FIFO (four 16-byte words in flops).
   The descriptors of a client's current and next cell are looked up ahead, so words past the packet end are
@@ -140,8 +145,11 @@ and a size register, which are loaded into working copies during the initializat
 * Encoder: the grant is registered (g+1), decoded (g+2) and meets the client state in one read-modify-write
   cycle (g+2), where lane 1 continues from lane 0's result when both name the same client. The half words
   are read from the prefetch FIFO (g+3), the block is built (g+4) and registered at the pins (g+5). A client
-  starts a packet only when its first two words, or the whole packet, are prefetched. The refill loop takes
-  three cycles and in-packet clients have priority, so a started packet never runs dry.
+  starts a packet only when its first two words, or the whole packet, are prefetched. Two lanes on one client
+  take a word a cycle, the whole refill rate, and the refill loop from a pick to a counted word is two
+  cycles. A packet that starts with two words needs its third word picked in its start cycle and its
+  fourth in the next, so the clients that the grants name in a cycle get that cycle's pick, the
+  emptiest first.
 * Releases: a slot is freed when the half word holding the cell's last byte is sent, or at the E block of
   an errored packet. Up to two lane frees and one write-path free (orphan, discarded cell or a whole
   discarded packet) can come in one cycle. Each client has a release counter, and one client a cycle sends
@@ -501,6 +509,52 @@ What moved with the wider outlines:
   columns stays 20 um. Every row end then lies within 2.1 um of both supplies.
 * Top: the partitions, pins and straps are found by query as before. The bump map was generated
   again for the 775.71 um die.
+
+Changes after RTL freeze
+------------------------
+
+Two bench runs failed after the freeze, and each was fixed at its cause in the RTL. Both changes stay
+inside the frozen outlines and leave every port as it was. The ingress changes too, because its
+write-buffer credit counters reset to ``WB_CELLS``, which both partitions take from the one package
+constant (3 bits, as before).
+
+Write-buffer depth. With the NPU taking cells from its 256 queues in a random order (bench run
+``random_queues``, seed 11), the egress reached 338.33 Gb/s against the 392 Gb/s target. The elastic
+buffer stayed nearly full (57.9 of 64 entries) and its head waited for a write-buffer credit in 32% of
+the cycles. Four credits over a loop of 10.8 to 12.8 cycles let a slice take 0.31 to 0.37 cells a cycle,
+and a random order often sends three or four cells in a row to one slice. We raised ``WB_CELLS`` to 6,
+and the same run reaches 397.92 Gb/s (eight seeds from 11 to 81 give 393.3 to 397.9 Gb/s). Every cell
+for a slice takes an entry, a dropped one included, which retires with no bank write, so every cell
+returns its credit. The head and tail pointers wrap from 5 to 0, and each bank picks the oldest valid
+entry whose bank part is still unwritten, by the entries' own valid and done bits, so a full buffer
+never reads as empty.
+Eight would leave a larger margin, but the slice's 40 scan chains would then exceed 300 flops. An
+out-of-order forward stage in the ingress, with a queue of entries for each slice, would remove the
+head-of-line wait as well, at the cost of rewriting the elastic buffer's control. Six cells add
+2 x 538 = 1,076 flops a slice, about 500 um2 with scan, so the slice fills about 54% of its frozen
+outline instead of 52%. After the freeze the 52% stands for the outline, which the floorplan check
+holds, and the placed utilization is reported beside it. The longest chain holds 283 flops.
+
+Refill priority. A ``burst`` run with seed 13 stopped on the encoder's check that a started packet never
+runs dry. All six clients of slice 3 were inside packets under the shared calendar when the grants moved
+to both lanes of client 0. That client then needed a word every cycle, but the round robin over the
+in-packet clients gave it one pick in six while the others still had room, and its FIFO ran empty after
+four cycles. The interface promises a block of the packet for every grant once it has started, so this
+was a fault of the design, reached by any calendar that moves slots between clients. A first fix, which
+served first the clients popped in the previous cycle, still failed at seed 30: a client ended one
+packet and started the next with two words in the same grant burst, and lost the pick of its start
+cycle to another in-packet client. Starting only from a full FIFO cured that but cost the single-client
+run a slot at every packet start (99.05 Gb/s against 100). The refill now serves first the clients that
+the grants name in the current read-modify-write cycle, which the encoder's decode register already
+holds, so the pick stays one register away from the grant. A reading of this change showed that a
+round robin among the named clients can still starve one of them when the two lanes pair three
+clients in turn ({A,B}, then {A,C}), so the named client with the fewest words held and in flight goes
+first. In a cycle model of the refill and the encoder (``scripts/refill_model.py``), 3,000 random grant
+patterns from low FIFO levels, within a 100G PHY's 25 blocks in 17 cycles, ran no FIFO dry with that
+order, against 9 with the round robin alone. Grants above the PHY's rate, two lanes every cycle on
+several clients, still ran 3 of 3,000 patterns dry. The bench's ``burst`` run now ends with four
+such moves on every slice, right after a calendar grant of the client, and checks at the block ports that
+no idle block falls inside a started packet.
 
 Inside the partitions
 ---------------------
