@@ -381,6 +381,19 @@ the one whose RTL and scripts the run used.
      - 39,570 and 18,856
      - n/a
      - :doc:`r19_frozen_outline`
+   * - W1
+     - every level with six write-buffer cells, in a separate worktree (refill order of the first
+       reading)
+     - 232c1fa but the refill order
+     - final, checks
+     - slice +22.7, ingress +126.3, top +11.7 (own); -2.8 (flat)
+     - -15.5 (flat)
+     - top +11.1 (own), -0.8 (flat)
+     - 0
+     - n/a
+     - 42,173, 18,903 and 18,812
+     - n/a
+     - :doc:`w1_post_freeze_change`
 
 Runs of the bench checks alone
 ------------------------------

@@ -39,8 +39,10 @@ export BSAR_KEEP_PORT_BUFFERS = 1
 # the slices stood 25 to 37 ps after the top's registers in flat timing (layout T21), whose port
 # budgets count from the mean of all registers and so stood 30 ps later than the top's own: the
 # grants missed setup there by 22.7 ps and the credit outputs hold by 5.5 ps, while the top's own
-# timing met both. At 0 the two references stand closer, and the grants need less hold padding.
-export BSAR_PARTITION_LATE_PS = 0
+# timing met both. At 0 the two references stood closer (T28), but with six write-buffer cells the
+# slices' registers stood 14.5 to 20.3 ps early at SS in flat timing (W1), which missed setup on the
+# block outputs by 2.8 ps and hold on the cell inputs by 0.8 ps. At 12 flat timing met (W2).
+export BSAR_PARTITION_LATE_PS = 12
 
 include $(BSAR_FLOW)/common/place.mk
 include $(BSAR_FLOW)/common/cts.mk
