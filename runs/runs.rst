@@ -394,6 +394,18 @@ the one whose RTL and scripts the run used.
      - 42,173, 18,903 and 18,812
      - n/a
      - :doc:`w1_post_freeze_change`
+   * - W2
+     - top only, on the W1 partitions, slices aimed 12 ps later
+     - f313dee (top), W1 partitions
+     - final, flat timing
+     - +12.3 (own), +4.7 (flat)
+     - 0
+     - +6.1 (own), +2.4 (flat)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`w1_post_freeze_change`
 
 Runs of the bench checks alone
 ------------------------------

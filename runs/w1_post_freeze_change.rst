@@ -125,3 +125,32 @@ and the hold miss on ``cell_data[172]`` into the ingress's input register. The s
 14.5 to 20.3 ps early at SS against the top's (CLOCK lines), so the next trial (W2) aims the slices
 12 ps later (``BSAR_PARTITION_LATE_PS``). The scan chains hold 282 and 283 flops. Neither the sign-off
 command nor the other project checks ran on W1.
+
+Aim trial W2
+------------
+
+W2 rebuilt only the top from the W1 partitions, with the slices aimed 12 ps after the top's registers
+at SS (6.9 ps at FF). The slices then stood -0.5 to +10.2 ps from the top's registers at SS and the
+ingress -13.4 ps, and flat timing met::
+
+   FLAT func slow 4.7 0.0 29.0 0.0 | -7.6 +0.0 +0.0 +0.0 PASS
+   FLAT func fast 216.8 0.0 2.4 0.0 | -4.7 +0.0 -3.7 +0.0 PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - top's own setup / hold (ps)
+     - flat setup / hold (ps)
+     - flat minus own, setup / hold (ps)
+   * - W1, aim 0
+     - +11.7 / +11.1
+     - -2.8 / -0.8
+     - -14.5 / -11.9
+   * - W2, aim 12 ps
+     - +12.3 / +6.1
+     - +4.7 / +2.4
+     - -7.6 / -3.7
+
+The top's own hold at FF fell to +6.1 ps and flat hold stays thin. Commit f313dee carries the aim.
+
