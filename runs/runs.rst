@@ -448,3 +448,23 @@ elastic buffer stays nearly full (57.9 of 64 entries on average), and its head w
 credit in 32% of cycles, because each slice's four credits take 10.8 to 12.8 cycles to return. With
 eight write-buffer cells a slice, in a copy of the RTL only, the same run reaches 398.96 Gb/s. The RTL
 is unchanged; the miss stands in the pending list (review row B-01).
+
+The whole sign-off run R24 (commit f313dee, six write-buffer cells and the new refill order) drew the
+mutants again from the changed RTL. The slice caught 28 of 30 (one proved equivalent) and 18 of 20, the
+ingress 27 of 30 (one set aside) and 18 of 20 (one proved equivalent). Line and branch coverage are
+99.54 / 97.82% on the slice and 100 / 100% on the ingress. The survivors, with the argument read from
+the RTL and no better test written yet:
+
+* Slice 5 (M5's mutant 4) sets a bit of the refill arbiter's mask at reset, and slice 19 changes the write buffer's
+  wrap of the search order. Both change only the order of refill picks or of bank writes inside the
+  write buffer, while every cell is still written before it retires in order, so the blocks at the
+  ports are the same and only their timing moves.
+* Slice 90 keeps the refill's lookups going through the initialization window, and slice 108 holds a
+  register-chain flag of the slice's node. They are the mutants of the same numbers that M5 argued
+  equivalent at the pins.
+* Ingress 1, 2, 99 and 108 are the mutants that M5 argued equivalent at the pins.
+* Ingress 3 holds the write enable of elastic-buffer bank 7 on. The bank then writes the entry at the
+  tail every cycle, which is harmless until the buffer is full and the tail is the head. M5 caught it;
+  with six write-buffer cells no run fills the 64 entries while a cell waits at the head, so the bench
+  needs a run that does.
+
