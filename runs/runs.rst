@@ -406,6 +406,18 @@ the one whose RTL and scripts the run used.
      - n/a
      - n/a
      - :doc:`w1_post_freeze_change`
+   * - R24
+     - make signoff, clean checkout, every level (--record)
+     - f313dee
+     - sign-off, scan, checks
+     - slice +31.0, ingress +134.4, top +4.3; flat +4.7
+     - 0
+     - slice +12.9, ingress +13.1, top +12.1; flat +2.4
+     - 0
+     - 0 sign-off drc
+     - 37,458, 15,623 and 11,569 (sign-off count)
+     - 6,866, 2,403 and 1,295
+     - :doc:`r24_whole_signoff`
 
 Runs of the bench checks alone
 ------------------------------

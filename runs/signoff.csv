@@ -1,60 +1,72 @@
 name,figure,value
 bsar_ingress,bench_bist_cycles,2989
 bsar_ingress,bench_egress_gbps,400.08
+bsar_ingress,bench_egress_random_gbps,397.92
+bsar_ingress,bench_grant_move_idle_in_packet,0
+bsar_ingress,bench_grant_move_packet_blocks,50645
+bsar_ingress,bench_grant_move_paired_blocks,8781
 bsar_ingress,bench_map_load_cell_rate,1
 bsar_ingress,bench_map_write_cycles_idle,77
 bsar_ingress,bench_map_write_cycles_loaded,143
 bsar_ingress,bench_single_client_gbps,100.02
 bsar_ingress,bench_terminate_phase_cases_missing,0
-bsar_ingress,cell_area_um2,2401.62
+bsar_ingress,cell_area_um2,2403.34
 bsar_ingress,core_area_um2,8836.35
 bsar_ingress,die_area_um2,8836.35
 bsar_ingress,excepted_endpoints,0
 bsar_ingress,exceptions,8
-bsar_ingress,hold_slack_ns,0.016263
+bsar_ingress,hold_slack_ns,0.013064
 bsar_ingress,period_ns,0.941
-bsar_ingress,power_mw,67.8
-bsar_ingress,setup_slack_ns,0.085347
-bsar_ingress,synth_cells,10851
+bsar_ingress,power_mw,67.8427
+bsar_ingress,setup_slack_ns,0.134405
+bsar_ingress,synth_cells,10824
 bsar_ingress,timed_endpoints,30205
-bsar_ingress,wire_length_um,169705
+bsar_ingress,wire_length_um,171405
 bsar_slice,bench_bist_cycles,2989
 bsar_slice,bench_egress_gbps,400.08
+bsar_slice,bench_egress_random_gbps,397.92
+bsar_slice,bench_grant_move_idle_in_packet,0
+bsar_slice,bench_grant_move_packet_blocks,50645
+bsar_slice,bench_grant_move_paired_blocks,8781
 bsar_slice,bench_map_load_cell_rate,1
 bsar_slice,bench_map_write_cycles_idle,77
 bsar_slice,bench_map_write_cycles_loaded,143
 bsar_slice,bench_single_client_gbps,100.02
 bsar_slice,bench_terminate_phase_cases_missing,0
-bsar_slice,cell_area_um2,6323.32
+bsar_slice,cell_area_um2,6865.98
 bsar_slice,core_area_um2,23095.4
 bsar_slice,die_area_um2,23095.4
 bsar_slice,excepted_endpoints,24
 bsar_slice,exceptions,14
-bsar_slice,hold_slack_ns,0.009192
+bsar_slice,hold_slack_ns,0.012914
 bsar_slice,max_delays_ns,21.882
 bsar_slice,period_ns,0.941
-bsar_slice,power_mw,35.1848
-bsar_slice,setup_slack_ns,0.057868
-bsar_slice,synth_cells,27888
-bsar_slice,timed_endpoints,66145
-bsar_slice,wire_length_um,413543
+bsar_slice,power_mw,35.6949
+bsar_slice,setup_slack_ns,0.031013
+bsar_slice,synth_cells,29580
+bsar_slice,timed_endpoints,72643
+bsar_slice,wire_length_um,428646
 bsar_top,bench_bist_cycles,2989
 bsar_top,bench_egress_gbps,400.08
+bsar_top,bench_egress_random_gbps,397.92
+bsar_top,bench_grant_move_idle_in_packet,0
+bsar_top,bench_grant_move_packet_blocks,50645
+bsar_top,bench_grant_move_paired_blocks,8781
 bsar_top,bench_map_load_cell_rate,1
 bsar_top,bench_map_write_cycles_idle,77
 bsar_top,bench_map_write_cycles_loaded,143
 bsar_top,bench_single_client_gbps,100.02
 bsar_top,bench_terminate_phase_cases_missing,0
-bsar_top,cell_area_um2,1270.37
+bsar_top,cell_area_um2,1295.46
 bsar_top,core_area_um2,121895
 bsar_top,die_area_um2,121895
 bsar_top,excepted_endpoints,682
 bsar_top,exceptions,30
-bsar_top,hold_slack_ns,0.010832
+bsar_top,hold_slack_ns,0.012118
 bsar_top,max_delays_ns,12.823
 bsar_top,period_ns,0.941
-bsar_top,power_mw,212.947
-bsar_top,setup_slack_ns,0.003801
+bsar_top,power_mw,215.116
+bsar_top,setup_slack_ns,0.004343
 bsar_top,synth_cells,4484
 bsar_top,timed_endpoints,17859
-bsar_top,wire_length_um,227125
+bsar_top,wire_length_um,226404
