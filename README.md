@@ -74,9 +74,9 @@ Open items and limits:
   neither made nor tagged.
 * Thin margins: the top's setup (+4.3 ps), flat hold at FF (+2.4 ps), and the top's control mutants
   at exactly the bar (14 of 20).
-* Surviving mutants that need better tests: ingress 3 (needs a run that fills the elastic buffer
-  while a cell waits at its head) and slice 19 (bank-write order); the others are argued equivalent
-  at the pins in the run table. The top's R24 survivors are not yet named there.
+* Surviving mutants that need better tests: ingress 3 (a run that fills the elastic buffer while a
+  cell waits at its head), slice 19 (bank-write order) and top 109 (a packet ending in every slot of
+  every slice); the others are argued equivalent at the pins in the run table.
 * The refill order is checked by the bench and by a cycle model (`scripts/refill_model.py`). In the
   model, grants above a 100G PHY's rate (two lanes every cycle on several clients) can still run a
   started packet dry (3 of 3,000 random patterns); within the PHY's rate none did. No proof covers
