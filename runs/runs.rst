@@ -484,7 +484,7 @@ The top's run in R24 caught 29 of 30 (two proved equivalent) and 14 of 20, with 
 coverage of 99.11 / 97.86%. Mutants 11, 92, 100, 101, 105 and 107 are those that M5 argued
 equivalent at the pins or left as weaknesses. Mutant 109 is new: it keeps row 146 of slice 1's
 descriptor slots from ever closing, so a packet of slice 1 that ends in slot 146 would lose its end.
-No top-level run ended a packet of slice 1 there; the ``full`` run closes every slot only at its own
-level's instance, so the bench needs a run that ends a packet in every slot of every slice. The
+No run of the bench ended a packet of slice 1 in that slot, so the bench needs a run that ends a
+packet in every slot of every slice. The
 control draw stands exactly at its bar (14 of 20, at least 70%).
 
