@@ -7,9 +7,9 @@ shim's calendar grants with 66b start, data, terminate and idle blocks, two lane
 built in ASAP7 at 1.0625 GHz as a top with two hardened partitions, the ingress (one instance) and the
 slice (four instances, the east two mirrored), with 25 SRAM macros behind BIST collars, and full scan.
 
-![Top level, routed (layout T28): west channel, slice 0, slice 1, ingress, slice 2 and slice 3 (mirrored), drawn as the partitions' abstracts](doc/images/bsar_top_final.png)
+![Top level, routed (run R24): west channel, slice 0, slice 1, ingress, slice 2 and slice 3 (mirrored), drawn as the partitions' abstracts](doc/images/bsar_top_final.png)
 
-The routed slice (B18) and ingress (I9) are drawn in `doc/images/`, by `flow/common/picture.tcl` during
+The routed slice and ingress of run R24 are drawn in `doc/images/`, by `flow/common/picture.tcl` during
 `make` and scaled down for the page. The specification is in `doc/`: the plan with its floorplan and
 clocking (`doc/plan.rst`), the interface (`doc/interface.rst`), the partition budgets
 (`doc/budgets.rst`), the review table (`doc/design_review.rst`), the protocol models
