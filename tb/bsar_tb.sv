@@ -1564,6 +1564,45 @@ module bsar_tb;
     if (egress.sent_errored != model.error_packets[0] + model.error_packets[1] || egress.sent_errored < 2)
       fail($sformatf("%0d errored packets were sent, the model closed %0d on slice 0 and %0d on slice 1",
                      egress.sent_errored, model.error_packets[0], model.error_packets[1]));
+    close_every_slot();
+  endtask
+
+  // Every descriptor slot of every slice ends an errored packet once. The last client of each slice takes the four
+  // slots that no default region holds, then every client sends a start cell without an end into each slot of its
+  // region, and the next start closes it.
+  task automatic close_every_slot();
+    ref_cell item;
+    int last;
+    int size;
+    int rises;
+    int closed;
+    last = CLIENTS - 1;
+    size = SLOTS - last * REGION_DEFAULT;
+    for (int s = 0; s < SLICES; s++) begin
+      register_write(CFG_NODE_SLICE0 + s, SLICE_SIZE + last, size);
+      model.size_register[s * CLIENTS + last] = size;
+    end
+    rises = credit_init_rises;
+    register_write(NODE_TOP, TOP_CONTROL, 32'h2);
+    while (credit_init_rises == rises) @(posedge core_clk);
+    wait_initialized(credit_init_rise_cycle, "re-initialization before the slot sweep");
+
+    closed = egress.sent_errored;
+    calendar_all();
+    for (int c = 0; c < TOTAL_CLIENTS; c++) begin
+      for (int k = 0; k < model.region_size[c]; k++) begin
+        item = new(c, c, 1, 0, CELL_BYTES);
+        item.fill(random);
+        npu.add_cell(item);
+      end
+      npu.add_packet(c, c, random.range(1, CELL_BYTES), random);
+    end
+    npu_on = 1;
+    drain("slot sweep");
+    check_counters("slot sweep");
+    if (egress.sent_errored - closed != SLICES * SLOTS)
+      fail($sformatf("slot sweep: %0d errored packets sent, expected one for each of the %0d slots",
+                     egress.sent_errored - closed, SLICES * SLOTS));
   endtask
 
   // DR-06: a map write while the NPU sends a cell every cycle
@@ -1640,8 +1679,10 @@ module bsar_tb;
   // One-cell packets on every cycle to the clients of one slice, then the refunds settle
   task automatic flood(input int slice, input int cells);
     while (npu.buffer_credits != EB_DEPTH) @(posedge core_clk);
+    // Whole cells, so that the egress checks every byte of the cells that waited at the head of the full buffer
     for (int l = 0; l < CLIENTS; l++) begin
       flood_cell[l] = single_cell_packet(slice * CLIENTS + l);
+      flood_cell[l].bytes = CELL_BYTES;
       flood_sent[l] = 0;
     end
     flood_client = 0;
@@ -1922,6 +1963,70 @@ module bsar_tb;
 
     // Grants that move to both lanes of one client while every client is inside a packet
     grant_moves();
+
+    held_bank_writes();
+  endtask
+
+  // Bank writes held back by reads. Both lanes of a slice send one-cell packets of a few bytes, so every refill read
+  // goes to bank 0 and the cells behind wait in the write buffer. Meanwhile the last client, with a region of three
+  // slots, discards a packet and starts the next one in the discarded packet's first slot, so two waiting entries hold
+  // one slot and must reach every bank in order. The write buffer starts at entry 0 after the window, and the cells
+  // sent before the stall are counted so that the discarded start cell lands in entry 0, behind the stalled last entry.
+  task automatic held_bank_writes();
+    localparam int SMALL_REGION = 3;
+    localparam int STALL_ENTRY = WB_CELLS - 1;
+    ref_cell item;
+    int last;
+    int rises;
+    int entries;
+    last = CLIENTS - 1;
+    for (int s = 0; s < SLICES; s++) begin
+      register_write(CFG_NODE_SLICE0 + s, SLICE_SIZE + last, SMALL_REGION);
+      model.size_register[s * CLIENTS + last] = SMALL_REGION;
+    end
+    rises = credit_init_rises;
+    register_write(NODE_TOP, TOP_CONTROL, 32'h2);
+    while (credit_init_rises == rises) @(posedge core_clk);
+    wait_initialized(credit_init_rise_cycle, "re-initialization before the held bank writes");
+    calendar_all();
+    npu_on = 1;
+
+    for (int s = 0; s < SLICES; s++) begin
+      // Short packets of clients 0 and 1 fill their regions, and fillers of client 2 leave the last entry next
+      grant_mode[s] = GRANT_OFF;
+      entries = 0;
+      for (int k = 0; k < REGION_DEFAULT; k++)
+        for (int l = 0; l < 2; l++) begin
+          npu.add_packet(s * CLIENTS + l, s * CLIENTS + l, random.range(1, 7), random);
+          entries++;
+        end
+      while (entries % WB_CELLS != STALL_ENTRY) begin
+        npu.add_packet(s * CLIENTS + 2, s * CLIENTS + 2, random.range(1, 7), random);
+        entries++;
+      end
+      while (npu.queued_cells() != 0 || npu.buffer_credits != EB_DEPTH) @(posedge core_clk);
+      wait_cycles(30);
+
+      // Both lanes on clients 0 and 1, then a filler that waits for bank 0, and the discard behind it
+      grant_list[s].delete();
+      grant_list[s].push_back(0);
+      grant_list[s].push_back(1);
+      grant_mode[s] = GRANT_BOTH;
+      wait_cycles(12);
+      npu.add_packet(s * CLIENTS + 2, s * CLIENTS + 2, random.range(1, 7), random);
+      while (npu.queued_cells() != 0) @(posedge core_clk);
+      for (int k = 0; k < SMALL_REGION; k++) begin
+        item = new(s * CLIENTS + last, s * CLIENTS + last, k == 0, 0, CELL_BYTES);
+        item.fill(random);
+        npu.add_cell(item);
+      end
+      npu.add_packet(s * CLIENTS + last, s * CLIENTS + last, CELL_BYTES, random);
+      while (npu.queued_cells() != 0) @(posedge core_clk);
+      wait_cycles(100);
+      calendar_all();
+    end
+    drain("held bank writes");
+    check_counters("held bank writes");
   endtask
 
   function automatic bit granted(int s, int local_client, int at);
