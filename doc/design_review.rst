@@ -179,12 +179,13 @@ credit invariant.
        64 entries) and its head waited for a write-buffer credit in 32% of cycles.
      - medium
      - ``WB_CELLS`` raised from 4 to 6 after RTL freeze, an architecture change read as below (rows
-       C-01 to C-05). The same run reaches 398.01 Gb/s. Sixteen seeds gave 393.1 to 398.8 Gb/s before the
-       refill change of B-02, and eight seeds 393.3 to 397.9 Gb/s after it. Eight cells would have made the slice's
-       scan chains longer than 300 flops. The NPU should still spread consecutive cells over the slices
+       C-01 to C-05). With the refill order of B-02 as well, the same run reaches 397.92 Gb/s
+       (R24). Sixteen seeds gave 393.1 to 398.8 Gb/s before the refill change of B-02, and eight
+       seeds 393.3 to 397.9 Gb/s after it. Eight cells would have made the slice's scan chains
+       longer than 300 flops. The NPU should still spread consecutive cells over the slices
        for the full 400 Gb/s.
      - run ``workload`` (slice-interleaved order, 400.08 Gb/s) and run ``random_queues`` (random order
-       over 256 queues, 398.01 Gb/s)
+       over 256 queues, 397.92 Gb/s)
    * - B-02
      - Found by a seed sweep of run ``burst``, not by a review: with all six clients of a slice inside
        packets under a shared calendar, the grants moved to both lanes of one client. That client needs

@@ -436,7 +436,7 @@ Each slice has six write-buffer cells (``WB_CELLS``), and a credit takes 11 to 1
 back, so one slice takes at most about one cell every two cycles. An NPU that spreads consecutive cells
 over the four slices, for example client 0 of every slice, then client 1 of every slice, and so on,
 reaches the full rate (400.08 Gb/s in the testbench's workload). A scheduler that takes its 256 queues
-in a random order reaches 398.01 Gb/s in the testbench (run ``random_queues``, seed 11). Sending many
+in a random order reaches 397.92 Gb/s in the testbench (run ``random_queues``, seed 11). Sending many
 cells of one slice in a row holds the rate near that slice's own limit of about 272 Gb/s. The order is
 a matter of rate only and never of correctness.
 
