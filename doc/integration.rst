@@ -9,13 +9,10 @@ four of them, one for each 400G FlexE group. The ports, formats and registers ar
 Bhaktapur-SAR interface specification, the structure is derived in the Bhaktapur-SAR plan, and the
 budgets of each partition's ports are listed in the Bhaktapur-SAR partition budgets.
 
-The figures below belong to the layouts at the frozen outline, top T28 on slice B18 and ingress I9
-(commit 56380e5), and to the release run R20 of that commit. R20 rebuilt these layouts unchanged and
-passed the scan shift simulation and the project's checks, but its sign-off refused to start at every
-level, because a release compares its figures with the record and may not write them. The figures that
-only sign-off gives (clock-pin slew, IR drop, power and the drc sample) are therefore still those of the
-release run R18 (commit 375036e, top T22 on slice B15 and ingress I8, first outline), and the text says
-so wherever they appear.
+The figures below belong to the release run R25 (commit 0a7532c). It rebuilt every level from a
+clean checkout, signed each off with the release bars, and ran the scan shift simulation and the
+project's checks. Its layouts are those of the sign-off run R24 (commit f313dee), whose recorded
+figures it matched at every level.
 
 Views
 =====
@@ -80,21 +77,21 @@ Outline and pins
      - outline (um)
      - rows
    * - top
-     - T28
+     - R25
      - 775.71 x 157.14
      - 582
    * - slice
-     - B18
+     - R25
      - 165.132 x 139.86
      - 518
    * - ingress
-     - I9
+     - R25
      - 63.18 x 139.86
      - 518
 
 The partitions stand in one row, west to east slice 0, slice 1, the ingress, slice 2 and slice 3,
 5.4 um above the south edge (one pitch of the M5 and M6 straps), where the shim ports' buffers stand,
-and the east slice flush with the east edge. On T28 the west channel is 12.00 um wide, the channels
+and the east slice flush with the east edge. In R25 the west channel is 12.00 um wide, the channels
 between the partitions 9.97 to 10.02 um, the north channel 11.86 um and the gap at the east edge
 0.01 um. Slices 2 and 3 are placed mirrored (MY), so their west edge faces the ingress.
 
@@ -112,7 +109,7 @@ Top
    * - edge
      - layer
      - ports, in order
-     - stretch (T28)
+     - stretch (R25)
    * - west, south to north
      - M4
      - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, ``ring_clk``, ``scan_in_top``, ``scan_out_top``,
@@ -137,7 +134,8 @@ Top
      - under slice s, leaving 10% of its width at either end: x = 28.52 to 160.57, 203.68 to 335.72,
        452.03 to 584.08 and 627.13 to 759.18
 
-The committed pin orders of T28 in ``handoff/`` hold 558 north pins, all on M5 at x = 356.316 to
+The committed pin orders in ``handoff/``, which ``make handoff`` regenerated unchanged from R25's
+routed top, hold 558 north pins, all on M5 at x = 356.316 to
 431.484 um, and 576 south pins on M5 at x = 28.524 to 759.180 um.
 
 Slice (as placed in R0)
@@ -259,21 +257,20 @@ partition is reused on its own.
      - shift
      - 40% of 10 ns (4,000 ps)
 
-In the checks of R20 the top's own timing on T28, with the partitions timed by their models, met these
-with +12.6 ps of setup at SS (``grant0_client`` into slice 0) and +10.9 ps of hold at FF. Flat timing
-across the levels, every level's routed netlist with its own parasitics, gave +14.3 ps of setup at SS on
-a scan output (``scan_out_top``) and +17.8 ps on the grants into slice 0. Its worst hold was +11.7 ps at
-SS on ``cell_data`` into the ingress and +2.4 ps at FF on the credit outputs. R20's sign-off did not
-run, so T28 has no sign-off timing yet. The neighbours' sides of the grant, cell and credit buses
-therefore have no margin beyond their budgets.
+In R25 the top's sign-off, with the partitions timed by their models, met these with +4.3 ps of setup
+at SS (``grant1_client`` into slice 1) and +12.1 ps of hold at FF (a scan path inside the ring
+controller). Flat timing across the levels, every level's routed netlist with its own parasitics, gave
++4.7 ps of setup at SS on the same grant path, and +2.4 ps of hold at FF on the credit outputs
+(``credit_client``). The neighbours' sides of the grant, cell and credit buses therefore have no
+margin beyond their budgets.
 
 Clocks and resets
 =================
 
 ``core_clk`` (1.0625 GHz, 0.941 ns) and ``ring_clk`` (125 MHz) enter on the west edge and are
 asynchronous to each other. In scan shift both run at 100 MHz. The block has its own clock trees, so
-integration delivers each clock to its pin only. The worst clock-pin slew at TT was 25.0 ps in the top,
-31.7 ps in the slice and 31.4 ps in the ingress in R18, at the first outline.
+integration delivers each clock to its pin only. The worst clock-pin slew at TT was 26.3 ps in the top,
+31.4 ps in the slice and 32.0 ps in the ingress in R25.
 
 Both resets are active low and may be asserted asynchronously, and each is synchronized inside into
 both clock domains. ``core_rst_n`` must stay low for at least 16 core cycles and ``ring_rst_n`` for at
@@ -327,8 +324,8 @@ The block has full scan with clock gating, and ``scan_en`` is also the test enab
 Outside test mode the top holds the partitions' scan inputs and the ``scan_out_slice`` and
 ``scan_out_ingress`` pins at 0. Each level
 has its own chains, stitched by location after placement, and no chain mixes the two clocks. The chain
-figures below come from the chain lists of layouts B18, I9 and T28, whose scan shift R20 simulated on
-the routed netlists.
+figures below come from the chain lists of R25's layouts, whose scan shift R25 simulated on the routed
+netlists.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +337,7 @@ the routed netlists.
      - connection
    * - slice
      - 40
-     - 255 or 256 (10,223 flops)
+     - 282 or 283 (11,305 flops)
      - ``scan_in_slice`` feeds all four slices, so one pattern set serves them; ``scan_sel`` (0 to 3)
        picks the slice that drives ``scan_out_slice``
    * - ingress
@@ -352,7 +349,7 @@ the routed netlists.
      - 77 or 78 on the 14 ``core_clk`` chains, 49 and 50 on the 2 ``ring_clk`` chains (1,184)
      - ``scan_in_top``, ``scan_out_top``
 
-The tester sees 72 chains at the block's pins, the longest of 257 flops, so a load takes 257 shift
+The tester sees 72 chains at the block's pins, the longest of 283 flops, so a load takes 283 shift
 cycles. It observes one slice at a time through ``scan_sel``, which selects along a mux chain beside
 the slices in the north channel. The asynchronous stages of the reset synchronizers are not on any
 chain, because the kit's flop with an asynchronous clear has no scan twin. Each level's chain list,
@@ -378,14 +375,16 @@ through these steps:
 The readback names the failing partition only, not the macro: the top's STATUS bits 9:5
 (``fail_by_partition``) hold bit 5 for the ingress and bits 6 to 9 for slices 0 to 3. A run takes about
 3,000 core cycles from the CONTROL write on the ring to the STATUS read that shows done. The RTL bench
-measured 2,989 cycles in R18. In R20 the routed netlists of T28, B18 and I9 took 3,023 cycles, with
-``bist_done`` rising 2,911 cycles after the write, and all 25 macros passed.
+measured 2,989 cycles in R25, and R25's routed netlists took 3,023 cycles, with ``bist_done`` rising
+2,911 cycles after the write and all 25 macros passing. With one data bit of one slice SRAM stuck at 0
+in its model, the same run on the same netlists ends with ``bist_fail`` at 1, the top's STATUS names
+that slice alone (bit 8 for slice 2), and only that macro's compare flops record mismatches.
 
 Power
 =====
 
 The partitions route M1 to M6, and their power grid ends in M6 straps at a 5.4 um pitch, which are their
-power pins (VDD and VSS, 78 M6 pin shapes each in B18 and I9). The top routes signals up to M7,
+power pins (VDD and VSS, 78 M6 pin shapes each in the slice and the ingress). The top routes signals up to M7,
 joins the partitions' M6 straps through M7 straps at a 5.4 um pitch, and carries its mesh on M8 (1.6 um
 straps at 8.75 um) and M9 (1.6 um straps at 35 um, one rail every 17.5 um). The block is fed from
 flip-chip bumps on M9: 20 um pads on a 35 um checkerboard in four rows at y = 23.5 + 35j um, each bump
@@ -396,7 +395,7 @@ three points, so 126 VDD and 126 VSS feed points.
 ``signoff/bsar_top.toml``, and must run again whenever the outline or the M9 straps move.
 
 The static IR-drop limit is 3% per rail, and the drops of the levels add, so each partition gets 0.5%
-inside and the top 2.5%. The drops below are R18's, at the first outline and with R18's bumps.
+inside and the top 2.5%. The drops below are R25's.
 
 .. list-table::
    :header-rows: 1
@@ -409,32 +408,32 @@ inside and the top 2.5%. The drops below are R18's, at the first outline and wit
      - worst point
    * - slice
      - 0.5%
-     - 0.288%
-     - 0.243%
-     - a clock buffer at (50.5, 65.6)
+     - 0.203%
+     - 0.196%
+     - clock buffers at (101.3, 102.3) and (80.7, 118.8)
    * - ingress
      - 0.5%
-     - 0.279%
-     - 0.321%
-     - a hold buffer at (23.4, 137.2)
+     - 0.333%
+     - 0.342%
+     - a clock buffer at (14.1, 109.4)
    * - top
      - 2.5%
-     - 1.518%
-     - 1.496%
-     - VDD at a clock buffer at (361.5, 147.7), VSS at the ingress
+     - 1.575%
+     - 1.413%
+     - the ingress at (393.9, 74.6), both rails
    * - top and ingress, summed
      - 3%
-     - 1.80%
-     - 1.82%
+     - 1.91%
+     - 1.76%
      -
    * - top and slice, summed
      - 3%
-     - 1.81%
-     - 1.74%
+     - 1.78%
+     - 1.61%
      -
 
-The block drew 214.5 mW at TT on the bench's workload in R18: 35.5 mW for each slice, 67.9 mW for the
-ingress and 4.4 mW for the top's own cells.
+The block drew 215.1 mW at TT on the bench's workload in R25: 35.7 mW for each slice, 67.8 mW for the
+ingress and 4.5 mW for the top's own cells.
 
 Estimates
 =========
@@ -451,6 +450,6 @@ The following figures rest on assumptions and are estimates:
 * Each level is extracted once, and the same SPEF is handed over under the names of all three corners.
 * The top's IR drop counts each partition by the power of its own run, and the partitions' drops come
   from their own runs with ideal supplies at their M6 pins.
-* The drc check runs on a sample of each die's windows (in R18, 48 of 238 windows in the slice, 36 of 84
-  in the ingress and 247 of 1,232 in the top), and the kit has no LVS deck, so lvs traces the metal to the
-  cells' pins and extracts no devices.
+* The drc check runs on a sample of each die's windows (in R25, 48 of 238 windows in the slice, 36 of
+  98 in the ingress and 250 of 1,248 in the top, and the slice on two more draws), and the kit has no
+  LVS deck, so lvs traces the metal to the cells' pins and extracts no devices.
