@@ -418,6 +418,18 @@ the one whose RTL and scripts the run used.
      - 37,458, 15,623 and 11,569 (sign-off count)
      - 6,866, 2,403 and 1,295
      - :doc:`r24_whole_signoff`
+   * - R25
+     - make signoff --release, clean checkout, every level (release 1.0)
+     - 0a7532c
+     - sign-off, scan, checks
+     - slice +31.0, ingress +134.4, top +4.3; flat +4.7
+     - 0
+     - slice +12.9, ingress +13.1, top +12.1; flat +2.4
+     - 0
+     - 0 sign-off drc
+     - 37,458, 15,623 and 11,569 (sign-off count)
+     - 6,866, 2,403 and 1,295
+     - :doc:`r25_release`
 
 Runs of the bench checks alone
 ------------------------------
@@ -488,3 +500,60 @@ No run of the bench ended a packet of slice 1 in that slot, so the bench needs a
 packet in every slot of every slice. The
 control draw stands exactly at its bar (14 of 20, at least 70%).
 
+
+R25, the release run of commit 0a7532c, drew the same mutants from the same RTL and gave the same
+counts at every level.
+
+M6 ran the sign-off command's bench, coverage and mutant checks alone at commit 5b74efa (four jobs,
+outputs outside the build folder, SIGNOFF PARTIAL with those checks passing) with three additions to
+the bench. Every FIGURE line and the coverage are as in R24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor of R24
+     - now caught by
+     - what the bench does
+   * - top 109
+     - ``errors``
+     - ``close_every_slot``: the last client of each slice takes the four slots that no default region
+       holds, and every client sends a start cell without an end into each slot of its region, so the
+       next start closes it. All 1,024 slots end an errored packet once, against the reference model.
+       The mutant fails at cycle 12,517 (slice 1, client 9, a data block where a terminate belongs).
+   * - ingress 3
+     - ``registers``
+     - ``flood`` sends whole 64-byte cells, so the cells that waited at the head of the full elastic
+       buffer are compared byte for byte. The mutant fails at cycle 14,199 (slice 0, a data block with
+       the wrong payload).
+   * - slice 19
+     - ``burst``
+     - ``held_bank_writes``: tiny packets on both lanes keep every refill read on bank 0, so the write
+       buffer stalls, while a client with a three-slot region discards a packet and starts the next in
+       the discarded packet's first slot. Two waiting entries then hold one slot and must reach every
+       bank in order. The mutant fails at cycle 22,959 (a data block with the wrong payload).
+
+The top now catches 29 of 30 and 15 of 20 in control logic, the slice 29 of 30 and 18 of 20, and the
+ingress 28 of 30 and 18 of 20. Each new check was also seen to fail on a copy of the RTL with the
+mutant made by hand, and to pass on the real RTL. The reading of slice 19 in R24 was wrong: by delaying
+the writes of entries past the wrap, the mutant lets a newer entry of the same slot reach a bank before
+an older one, and the older payload wins.
+
+The survivors, with the argument read from the RTL and the interface specification:
+
+* Top 11 drops the ring controller's sequence-bit check. A stale message can only come from a reset,
+  and after a core reset every chain link has been in reset for at least 16 cycles while the ring half
+  starts no request until four ring edges (over 30 core cycles) after the release.
+* Top 92 and 100 reset the write-buffer credit pipes of slices 0 and 3 to 1. The stray pulses reach the
+  ingress only in its first cycles out of reset, while ``cfg_clear`` holds its credits at six.
+* Top 105 resets chain link 5 to all ones. Its value returns only while slice 3 is in reset, when no
+  ring request is outstanding.
+* Top 101 and slice 5 change only which client is looked up or refilled first after an idle cycle.
+  Requests that stay are still served in turn, and no idle block inside a packet was seen.
+* Top 107 writes elastic-buffer bank 6 in every BIST cycle. In every read cycle, and before and after
+  the run, March C- drives the value that the word already holds, and a read and a write of one word at
+  one edge return the old word, so a good memory still passes and a faulty one still fails.
+* Slice 90 and 108, ingress 1, 2, 99 and 108 are the mutants that M5 argued equivalent at the pins:
+  a lookup cleared by the 320-cycle window, a second message that the chain never carries, an address
+  bit flipped for every operation alike (still March C-), a forward pulse that the slice drops under
+  ``cfg_clear``, a reset value seen only while the slices' idle flags are still 0, and a register that
+  samples an input held at 0.

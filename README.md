@@ -18,11 +18,18 @@ step are listed in `tools/README.rst`.
 
 ## Status
 
-**Every level passes sign-off with every project check (run R24, `make signoff` on a clean checkout of
-commit f313dee); the release run with `--release` has not been made, so release 1.0 is not made.**
-R24 gave SIGNOFF PASS on the slice, the ingress and the top, and the scan shift simulation, the
-four-state reset check, the memory read paths, BIST on the routed netlists, the targets and flat
-timing all passed. Its figures are recorded in `runs/signoff.csv`.
+**Release 1.0 is commit 0a7532c (tag `v1.0`). It rests on the release run R25, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of that commit with an empty build folder, which gave
+SIGNOFF PASS at every level under the release bars with nothing open, and passed every project
+check.** R25 rebuilt the layouts of the sign-off run R24 (commit f313dee) exactly: its record check
+found every figure of `runs/signoff.csv` equal. The scan shift simulation, the four-state reset check,
+the memory read paths, BIST on the routed netlists, the targets and flat timing all passed, and `make
+handoff` built and read back every view from R25's layouts. The figures below are R25's unless a row
+names another run; the record "R25: release run of release 1.0" in `runs/` has the details.
+
+After the release, the bench gained three checks (commit 5b74efa) that catch three more mutants; the
+RTL, the layouts and every recorded figure are unchanged by them, and no release run has been made on
+that bench (run table, M6).
 
 After the RTL freeze two bench results led to RTL changes in the slice (plan, "Changes after RTL
 freeze"; review rows B-01, B-02 and C-01 to C-06):
@@ -35,27 +42,27 @@ freeze"; review rows B-01, B-02 and C-01 to C-06):
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 0.941 ns, WNS >= 0 in func, bist and shift | slice +31.0 ps, ingress +134.4 ps, top +4.3 ps (sign-off); flat across the levels +4.7 ps | R24 | met |
-| hold at FF | >= 0 | slice +12.9 ps, ingress +13.1 ps, top +12.1 ps (sign-off); flat +2.4 ps | R24 | met |
-| clock-pin slew at TT | <= 60 ps | slice 31.4 ps, ingress 32.0 ps, top 26.3 ps | R24 | met |
-| static IR drop | 0.5% a partition, 2.5% the top | slice 0.203%, ingress 0.342%, top 1.575% | R24 | met |
-| DRC and LVS | clean | every level clean on the sign-off command's sample of drc windows, lvs clean; the kit has no LVS deck (metal traced to the cells' pins) | R24 | met on sampled windows |
-| outline of each partition | frozen at 52% | slice 23,095 um2, ingress 8,836 um2 (goals 22,990 to 23,220 and 8,795 to 8,885); placed utilization 54.6% and 53.4% with six write-buffer cells | R24 checks | met |
-| channels | at most 12 um | west 12.00, between partitions 9.97 to 10.02, north 11.86 um | R20 checks | met |
-| SLVT share | at most 35% | slice 1.8%, ingress 0.8%, top 6.4% | R20 checks | met |
-| setup into every macro input | >= 30 ps | slice +59.7 ps, ingress +196.3 ps | R24 checks | met |
-| memory read data into one flop | no logic between | 25 macros, 2,592 read-data pins, all direct | R20 checks | met |
-| cells | 117,000 placed (plan) | see below | R20 checks | over the plan |
-| egress throughput, four slices | >= 392 Gb/s | 400.08 Gb/s in the slice-interleaved order; 397.92 Gb/s with the 256 queues in a random order (338.33 before the change) | R24 bench | met |
-| BIST, March C- over all macros from the ring | < 20,000 cycles | 2,989 cycles (RTL bench); 3,023 on the routed netlists, done read back by the ring | R24 | met |
-| coverage | 90% lines and branches | slice 99.5 / 97.8%, ingress 100 / 100%, top 99.1 / 97.9% | R24 | met |
-| mutants | 26 of 30, 14 of 20 control | slice 28 and 18, ingress 27 and 18, top 29 and 14 | R24 | met, the top's control mutants exactly at the bar; survivors in the run table |
-| scan shift through every chain, 100 MHz | passes | slice 40 chains, ingress 16, top 72 | R24 | met |
-| four-state reset | no control output unknown after reset | RTL and routed netlists | R20 | met |
-| sign-off at every level | SIGNOFF PASS | slice, ingress and top, every project check passing; no `--release` run yet | R24 | met; release open |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 0.941 ns, WNS >= 0 in func, bist and shift | slice +31.0 ps, ingress +134.4 ps, top +4.3 ps (sign-off); flat across the levels +4.7 ps | R25 | met |
+| hold at FF | >= 0 | slice +12.9 ps, ingress +13.1 ps, top +12.1 ps (sign-off); flat +2.4 ps | R25 | met |
+| clock-pin slew at TT | <= 60 ps | slice 31.4 ps, ingress 32.0 ps, top 26.3 ps | R25 | met |
+| static IR drop | 0.5% a partition, 2.5% the top | slice 0.203%, ingress 0.342%, top 1.575% | R25 | met |
+| DRC and LVS | clean | every level clean on the sign-off command's sample of drc windows, lvs clean; the kit has no LVS deck (metal traced to the cells' pins) | R25 | met on sampled windows |
+| outline of each partition | frozen at 52% | slice 23,095 um2, ingress 8,836 um2 (goals 22,990 to 23,220 and 8,795 to 8,885); placed utilization 54.6% and 53.4% with six write-buffer cells | R25 checks | met |
+| channels | at most 12 um | west 12.00, between partitions 9.97 to 10.02, north 11.86 um | R25 checks | met |
+| SLVT share | at most 35% | slice 2.2%, ingress 1.5%, top 5.7% | R25 checks | met |
+| setup into every macro input | >= 30 ps | slice +59.7 ps, ingress +196.3 ps | R25 checks | met |
+| memory read data into one flop | no logic between | 25 macros, 2,592 read-data pins, all direct | R25 checks | met |
+| cells | 117,000 placed (plan) | see below | R25 checks | over the plan |
+| egress throughput, four slices | >= 392 Gb/s | 400.08 Gb/s in the slice-interleaved order; 397.92 Gb/s with the 256 queues in a random order (338.33 before the change) | R25 bench | met |
+| BIST, March C- over all macros from the ring | < 20,000 cycles | 2,989 cycles (RTL bench); 3,023 on the routed netlists, done read back by the ring | R25 | met |
+| coverage | 90% lines and branches | slice 99.5 / 97.8%, ingress 100 / 100%, top 99.1 / 97.9% | R25 | met |
+| mutants | 26 of 30, 14 of 20 control | slice 28 and 18, ingress 27 and 18, top 29 and 14 (R25); with the bench of 5b74efa slice 29 and 18, ingress 28 and 18, top 29 and 15 (M6) | R25, M6 | met; survivors argued in the run table |
+| scan shift through every chain, 100 MHz | passes | slice 40 chains, ingress 16, top 72 | R25 | met |
+| four-state reset | no control output unknown after reset | RTL and routed netlists | R25 | met |
+| sign-off at every level | SIGNOFF PASS | slice, ingress and top under the release bars, every project check passing | R25 | met (release 1.0) |
 
 Cells. The sign-off command counts the synthesized logic cells without buffers and ties: slice
-29,539, ingress 10,278, top 4,460, so 132,894 for the whole design with four slices (R24). In the routed layouts of R24 the slice places 41,858 cells (30,994 logic cells with
+29,539, ingress 10,278, top 4,460, so 132,894 for the whole design with four slices (R24, R25). In the routed layouts of R25 the slice places 41,858 cells (30,994 logic cells with
 inverters, 718 clock buffers, 5,740 port, repair and hold buffers, 6 ties, 4,400 taps and end caps),
 the ingress 18,903 (10,611 logic, 197 clock buffers, 4,302 other buffers, 513 ties, 3,280 taps) and
 the top 17,811 (4,476 logic, 150 clock buffers, 6,920 other buffers, 23 ties, 6,242 taps); fillers and
@@ -63,32 +70,27 @@ decaps are not counted. The whole design places 139,063 logic cells and 204,146 
 the plan's 117,000.
 
 Flat timing links each level's routed netlist at the top with each level's extracted parasitics in
-every mode at both corners. On R24 it reads 7.6 ps less setup at SS and 3.7 ps less hold at FF than
+every mode at both corners. On R25 it reads 7.6 ps less setup at SS and 3.7 ps less hold at FF than
 the top's own timing, and prints where each partition's registers stand against the top's (CLOCK
 lines). The record "B16 to R20" in `runs/` has the runs of this closure and their causes.
 
 Open items and limits:
 
-* The release run (`make signoff SIGNOFF_FLAGS=--release`), which holds every level to the release
-  bars and compares the figures with those that R24 recorded. Until it passes, release 1.0 is
-  neither made nor tagged.
-* Thin margins: the top's setup (+4.3 ps), flat hold at FF (+2.4 ps), and the top's control mutants
-  at exactly the bar (14 of 20).
-* Surviving mutants that need better tests: ingress 3 (a run that fills the elastic buffer while a
-  cell waits at its head), slice 19 (bank-write order) and top 109 (a packet ending in every slot of
-  every slice); the others are argued equivalent at the pins in the run table.
+* Thin margins: the top's setup (+4.3 ps) and flat hold at FF (+2.4 ps). The top's control mutants
+  stood exactly at the bar (14 of 20) in R25; the later bench catches 15 of 20 (M6).
+* Surviving mutants: the nine left after M6 are argued equivalent at the pins, or as changing only
+  the order of lookups, in the run table. No proof covers them.
 * The refill order is checked by the bench and by a cycle model (`scripts/refill_model.py`). In the
   model, grants above a 100G PHY's rate (two lanes every cycle on several clients) can still run a
   started packet dry (3 of 3,000 random patterns); within the PHY's rate none did. No proof covers
   every grant pattern.
-* drc runs on the windows that the command samples.
+* drc runs on the windows that the command samples; on R25's layouts the slice passed two more
+  draws (seeds 1 and 2), and the top's two more draws are in the run table (D2).
 * The ring reads the BIST result per partition (top STATUS), not per macro: the register map has
   no per-macro status.
 * A BASE or SIZE write that lands four cycles before a re-initialization window closes leaves a
   client's working region and its credits one write apart; the interface asks software to write
   them only while no window is open, and the slice's unit bench pins the outcome.
-* Hand-off views: `make handoff` has not been run on the R24 layouts, and the pin orders in
-  `handoff/` come from T28.
 
 RTL freeze: the RTL was frozen at commit f44a06b. It changed after the freeze at commit 232c1fa, for
 the two failing bench results above; the change was read from the requirements and the changed plan
