@@ -52,6 +52,10 @@ rebuilt on the way. ``HANDOFF_RUN`` names the layout run, which the manifest rec
    * - SDC
      - ``<level>_func.sdc``, ``<level>_bist.sdc``, ``<level>_shift.sdc``
      - ``constraints/<level>/``, one file for each mode of each level
+   * - scan chains
+     - ``<level>_scan_chains.txt``
+     - each level's chain list as stitched: every chain's ports, clock and length, then its flops from
+       scan-in to scan-out
    * - pin orders
      - ``pins/npu_north_pins.csv`` and ``.tcl``, ``pins/shim_south_pins.csv`` and ``.tcl``
      - the routed top's DEF. They must equal the committed ones in ``handoff/``, which the NPU and the
@@ -353,8 +357,8 @@ The tester sees 72 chains at the block's pins, the longest of 283 flops, so a lo
 cycles. It observes one slice at a time through ``scan_sel``, which selects along a mux chain beside
 the slices in the north channel. The asynchronous stages of the reset synchronizers are not on any
 chain, because the kit's flop with an asynchronous clear has no scan twin. Each level's chain list,
-in stitch order, is in ``scan_chains.txt`` of its build folder, which the hand-off folder does not
-yet carry.
+in shift order, is handed over as ``<level>_scan_chains.txt``. Every scan flop passes its inverted
+output (QN) to the next, so the data inverts at each stage of a chain.
 
 Memory BIST needs only the ring or the BIST pins, and runs only while traffic is stopped and the bridge
 is empty: a start that finds a partition busy is refused and sets STATUS bit 3. An accepted run goes

@@ -20,6 +20,7 @@ HANDOFF_MEMORY_LIBS = $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeregfi
 # their stamps in BSAR_BUILD and could start a layout stage.
 HANDOFF_INPUTS = $(foreach level,$(LEVELS),$(BSAR_BUILD)/$(level)/final.gds \
     $(addprefix $(call level_results,$(level))/,6_final.odb 6_final.v 6_final.spef) \
+    $(BSAR_BUILD)/$(level)/scan_chains.txt \
     $(foreach mode,$(HANDOFF_MODES),$(BSAR_ROOT)/constraints/$(level)/$(mode).sdc)) \
   $(BSAR_BUILD)/bsar_top/final.def \
   $(foreach part,$(PARTITIONS),$(BSAR_BUILD)/$(part)/views/$(part).lef \
@@ -28,6 +29,7 @@ HANDOFF_INPUTS = $(foreach level,$(LEVELS),$(BSAR_BUILD)/$(level)/final.gds \
 # Files copied as they are, each as SOURCE:TARGET
 HANDOFF_COPIES = $(foreach level,$(LEVELS),\
     $(call level_results,$(level))/6_final.v:$(HANDOFF_OUT)/$(level)/$(level).v \
+    $(BSAR_BUILD)/$(level)/scan_chains.txt:$(HANDOFF_OUT)/$(level)/$(level)_scan_chains.txt \
     $(foreach corner,$(HANDOFF_CORNERS),\
       $(call level_results,$(level))/6_final.spef:$(HANDOFF_OUT)/$(level)/$(level)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),\

@@ -75,6 +75,7 @@ def classify(level, name):
         (rf"^{level}_(slow|typical|fast)\.lib$", "liberty", None),
         (rf"^{level}_(slow|typical|fast)\.spef$", "spef", None),
         (rf"^{level}_(func|bist|shift)\.sdc$", "sdc", None),
+        (rf"^{level}_scan_chains\.txt$", "scan chains", ""),
         (r"^(npu_north|shim_south)_pins\.(csv|tcl)$", "pin order", ""),
     ]
     for pattern, view, fixed in patterns:
@@ -139,6 +140,9 @@ def main():
                 note = "the kit has one set of extraction rules, so every corner has the same extraction"
             elif view == "sdc":
                 note = "sources the sign-off command's sdc.tcl for the port budgets"
+            elif view == "scan chains":
+                note = ("each chain's scan-in and scan-out ports, clock and length, then its flops from scan-in "
+                        "to scan-out; every flop passes QN on, so the data inverts at each stage")
             elif view == "pin order":
                 note = "for the NPU, north edge" if name.startswith("npu") else "for the FlexE shim, south edge"
             if relative not in sources:
