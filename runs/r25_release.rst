@@ -81,8 +81,10 @@ Hand-off and further runs on these layouts
   0 (``tests/cases/bist_netlist_stuck.sh``) failed as it must: the top's STATUS names slice 2 alone
   (bit 8), the slice's STATUS sets its fail bit, and only that macro's compare flops record mismatches.
 * ``scripts/budget_slack.tcl`` on R25's netlists wrote the slack table of the partition budgets.
-* Two more draws of drc windows (``--seed`` 1 and 2) on the slice passed, on 48 of 238 windows each.
-  The two draws on the top are listed in the run table as D2.
+* Two more draws of drc windows (``--seed`` 1 and 2) on each of the slice and the top passed (run table,
+  D2): the slice on 48 of 238 windows each, the top on 250 of 1,248 windows each, with no marker in a
+  judged rule. With the sign-off's own draw, about half of each die's windows were read at least once
+  (three independent draws of a fifth each); the rest of each die was not checked.
 
 What was not run: the kit has no LVS deck, so lvs traced the metal to the cells' pins. The top's
 setup (+4.3 ps) and the flat hold at FF (+2.4 ps) stay thin, and the top's control mutants in this

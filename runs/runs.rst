@@ -430,6 +430,18 @@ the one whose RTL and scripts the run used.
      - 37,458, 15,623 and 11,569 (sign-off count)
      - 6,866, 2,403 and 1,295
      - :doc:`r25_release`
+   * - D2
+     - drc draws on R25's layouts: slice seeds 1 and 2, top seeds 1 and 2
+     - 0a7532c
+     - drc
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 sign-off drc
+     - n/a
+     - n/a
+     - :doc:`r25_release`
 
 Runs of the bench checks alone
 ------------------------------

@@ -84,8 +84,8 @@ Open items and limits:
   model, grants above a 100G PHY's rate (two lanes every cycle on several clients) can still run a
   started packet dry (3 of 3,000 random patterns); within the PHY's rate none did. No proof covers
   every grant pattern.
-* drc runs on the windows that the command samples; on R25's layouts the slice passed two more
-  draws (seeds 1 and 2), and the top's two more draws are in the run table (D2).
+* drc runs on the windows that the command samples; on R25's layouts the slice and the top each
+  passed two more draws (seeds 1 and 2, run table D2), but no run read every window.
 * The ring reads the BIST result per partition (top STATUS), not per macro: the register map has
   no per-macro status.
 * A BASE or SIZE write that lands four cycles before a re-initialization window closes leaves a
