@@ -455,5 +455,5 @@ The following figures rest on assumptions and are estimates:
 * The top's IR drop counts each partition by the power of its own run, and the partitions' drops come
   from their own runs with ideal supplies at their M6 pins.
 * The drc check runs on a sample of each die's windows (in R25, 48 of 238 windows in the slice, 36 of
-  98 in the ingress and 250 of 1,248 in the top, and the slice and the top on two more draws each), and the kit has no
-  LVS deck, so lvs traces the metal to the cells' pins and extracts no devices.
+  98 in the ingress and 250 of 1,248 in the top, and the slice and the top on two more draws each),
+  and the kit has no LVS deck, so lvs traces the metal to the cells' pins and extracts no devices.
