@@ -90,3 +90,21 @@ What was not run: the kit has no LVS deck, so lvs traced the metal to the cells'
 setup (+4.3 ps) and the flat hold at FF (+2.4 ps) stay thin, and the top's control mutants in this
 run stood exactly at the bar (14 of 20). The bench of commit 5b74efa, written after this run, catches
 15 of 20 on the same draw (run table, M6).
+
+R26: the release bars with the later bench
+------------------------------------------
+
+R26 is the same command, ``make signoff SIGNOFF_FLAGS=--release``, on a clean checkout of commit
+c9fb7f8, which adds the bench of 5b74efa and the records above to release 1.0, with four sign-off jobs
+a level and the lock folder in place. Every level passed with the lock compared, and every check::
+
+   SIGNOFF PASS bsar_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bsar_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bsar_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLAT func slow 4.7 0.0 29.0 0.0 | -7.6 +0.0 +0.0 +0.0 PASS
+   FLAT func fast 216.8 0.0 2.4 0.0 | -4.7 +0.0 -3.7 +0.0 PASS
+   make signoff: every level and every check passed
+
+The layouts and every recorded figure equal R25's. The mutant checks now catch 29 of 30 and 18 of 20
+on the slice, 28 of 30 and 18 of 20 on the ingress, and 29 of 30 and 15 of 20 on the top, with line
+and branch coverage unchanged (99.54 / 97.82, 100 / 100 and 99.11 / 97.86%).

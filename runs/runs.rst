@@ -430,6 +430,18 @@ the one whose RTL and scripts the run used.
      - 37,458, 15,623 and 11,569 (sign-off count)
      - 6,866, 2,403 and 1,295
      - :doc:`r25_release`
+   * - R26
+     - make signoff --release, clean checkout, every level, bench of 5b74efa
+     - c9fb7f8
+     - sign-off, scan, checks
+     - slice +31.0, ingress +134.4, top +4.3; flat +4.7
+     - 0
+     - slice +12.9, ingress +13.1, top +12.1; flat +2.4
+     - 0
+     - 0 sign-off drc
+     - 37,458, 15,623 and 11,569 (sign-off count)
+     - 6,866, 2,403 and 1,295
+     - :doc:`r25_release`
    * - D2
      - drc draws on R25's layouts: slice seeds 1 and 2, top seeds 1 and 2
      - 0a7532c

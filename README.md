@@ -28,8 +28,9 @@ handoff` built and read back every view from R25's layouts. The figures below ar
 names another run; the record "R25: release run of release 1.0" in `runs/` has the details.
 
 After the release, the bench gained three checks (commit 5b74efa) that catch three more mutants; the
-RTL, the layouts and every recorded figure are unchanged by them, and no release run has been made on
-that bench (run table, M6).
+RTL, the layouts and every recorded figure are unchanged by them. The release run R26 on a clean
+checkout of commit c9fb7f8, with that bench, passed at every level under the release bars as well,
+with the same figures and the top's control mutants at 15 of 20.
 
 After the RTL freeze two bench results led to RTL changes in the slice (plan, "Changes after RTL
 freeze"; review rows B-01, B-02 and C-01 to C-06):
@@ -56,7 +57,7 @@ freeze"; review rows B-01, B-02 and C-01 to C-06):
 | egress throughput, four slices | >= 392 Gb/s | 400.08 Gb/s in the slice-interleaved order; 397.92 Gb/s with the 256 queues in a random order (338.33 before the change) | R25 bench | met |
 | BIST, March C- over all macros from the ring | < 20,000 cycles | 2,989 cycles (RTL bench); 3,023 on the routed netlists, done read back by the ring | R25 | met |
 | coverage | 90% lines and branches | slice 99.5 / 97.8%, ingress 100 / 100%, top 99.1 / 97.9% | R25 | met |
-| mutants | 26 of 30, 14 of 20 control | slice 28 and 18, ingress 27 and 18, top 29 and 14 (R25); with the bench of 5b74efa slice 29 and 18, ingress 28 and 18, top 29 and 15 (M6) | R25, M6 | met; survivors argued in the run table |
+| mutants | 26 of 30, 14 of 20 control | slice 28 and 18, ingress 27 and 18, top 29 and 14 (R25); with the bench of 5b74efa slice 29 and 18, ingress 28 and 18, top 29 and 15 (M6, R26) | R25, R26 | met; survivors argued in the run table |
 | scan shift through every chain, 100 MHz | passes | slice 40 chains, ingress 16, top 72 | R25 | met |
 | four-state reset | no control output unknown after reset | RTL and routed netlists | R25 | met |
 | sign-off at every level | SIGNOFF PASS | slice, ingress and top under the release bars, every project check passing | R25 | met (release 1.0) |
@@ -77,7 +78,7 @@ lines). The record "B16 to R20" in `runs/` has the runs of this closure and thei
 Open items and limits:
 
 * Thin margins: the top's setup (+4.3 ps) and flat hold at FF (+2.4 ps). The top's control mutants
-  stood exactly at the bar (14 of 20) in R25; the later bench catches 15 of 20 (M6).
+  stood exactly at the bar (14 of 20) in R25; the later bench catches 15 of 20 (M6, R26).
 * Surviving mutants: the nine left after M6 are argued equivalent at the pins, or as changing only
   the order of lookups, in the run table. No proof covers them.
 * The refill order is checked by the bench and by a cycle model (`scripts/refill_model.py`). In the
