@@ -674,6 +674,13 @@ Ingress, node 1
      - read
      - 0
      - elastic-buffer occupancy, 0 to 64
+   * - 0x105
+     - BIST_MACRO_FAIL
+     - 8:0
+     - read
+     - 0
+     - BIST fail by macro (release 1.1): bits 0 to 7 elastic-buffer register files 0 to 7, bit 8 the
+       queue map (see `Result per macro`_)
 
 The ingress counters wrap. An event is counted two cycles after it happens, and a clearing write in
 the same cycle as a count loses that count.
@@ -763,6 +770,12 @@ Slice s, node 2+s
      - read
      - 0
      - slice BIST engine fail
+   * - 0x061
+     - BIST_MACRO_FAIL
+     - 3:0
+     - read
+     - 0
+     - BIST fail by macro (release 1.1): bit b is bank b (see `Result per macro`_)
 
 At ``CLIENTS = 6`` the default regions are 42 slots each from slot 42c, and slots 252 to 255 belong to no
 client until software assigns them. Client numbers c from ``CLIENTS`` to 31 read 0 and ignore writes, and
@@ -886,6 +899,50 @@ still an initialization drop.
 
 During a run every grant gets an idle block, no credit is sent, cells are dropped (DROP_INIT) and queue
 map accesses wait until the run and the sweep after it have finished. Other registers can be read.
+
+Result per macro
+----------------
+
+Release 1.1 adds one fail bit per macro to the node of each partition, in its BIST_MACRO_FAIL register,
+so that production test and failure analysis can name the failing macro. The top's STATUS keeps one
+bit per partition. The bits follow the order of the macro instances:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - register
+     - bit
+     - macro instance
+   * - slice s, 0x061
+     - b (0 to 3)
+     - ``g_bank[b].u_sram.u_macro``, bank b of the slice buffer
+   * - ingress, 0x105
+     - b (0 to 7)
+     - ``u_ebuf.g_bank[b].u_bank.u_macro``, elastic-buffer register file b (bytes 8b to 8b+7 of a cell)
+   * - ingress, 0x105
+     - 8
+     - ``u_map.u_map.u_macro``, the queue map
+
+A macro's bit is set when a read of the March returns a word from that macro that differs from the
+expected word in any bit, and it stays set for the rest of the run. The bit is set in the same cycle as
+the partition engine's own fail, so slice STATUS bit 3 is 1 exactly when the slice's BIST_MACRO_FAIL is
+not 0. After a run, top STATUS bit 5 + p is 1 exactly when partition p's BIST_MACRO_FAIL is not 0.
+
+The bits are cleared when an accepted run starts in the partition, within 20 core cycles after STATUS
+busy rises and before the first read of the March. They then hold until the next accepted run starts or
+a core reset. A refused or ignored start, a re-initialization and a ring reset leave them unchanged.
+The bits are reset to 0 by a core reset only.
+
+A read of BIST_MACRO_FAIL can be made at any time, during a run too (it is not a queue map access, so
+it does not wait for the run). During a run it returns the macros that have failed so far in that run,
+a subset of the final result. A core reset in mid-run aborts the run and clears the bits, so the first
+read that completes without error after the reset returns 0 (see `Core reset alone`_ for the requests
+answered with error around the reset). A ring reset in mid-run leaves the run and the bits alone, and
+the first read taken after it returns the bits found so far in the run.
+
+The first failing word address is not recorded (see the plan's section on changes after release 1.0
+for the reason).
 
 No transfer while in reset
 --------------------------

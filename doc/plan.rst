@@ -692,6 +692,56 @@ The credit and reassembly protocol was model-checked before the credit manager a
 were written. The Bhaktapur-SAR protocol model document describes the models, their sizes, what they leave
 out and what they found.
 
+Changes after release 1.0
+=========================
+
+Release 1.0 gives the BIST result per partition only: the top's STATUS has one fail bit per
+partition, and a slice's STATUS one fail bit for its four banks. Production test and failure analysis
+need the failing macro, so release 1.1 adds one fail bit per macro to each partition's register node
+(BIST_MACRO_FAIL, specified in the interface specification under BIST). It is made as an ECO on the
+routed release 1.0 databases, and the RTL of release 1.0 stays as it is. The change is a patch that
+the build applies to a copy of the RTL.
+
+Each engine already reduces every read word to one mismatch bit per macro in a register and ORs those
+bits into its fail flop. The patch adds one sticky flop per macro beside the fail flop, set by that
+macro's mismatch bit and cleared by the start pulse and the core reset, as the fail flop is. The node's
+read decoder gets one more register. Nothing is added between a macro's read pins and the wrapper's
+read register, and the compare stays where it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 24 30
+
+   * - level
+     - added registers
+     - changed logic
+     - ports
+   * - slice
+     - 4 (one per bank, in ``bsar_bist_engine``)
+     - read decoder of ``bsar_slice_regs`` (offset 0x061)
+     - none
+   * - ingress
+     - 9 (8 in the register-file engine, 1 in the map engine)
+     - read decoder of ``bsar_ingress_regs`` (offset 0x105)
+     - none
+   * - top
+     - none
+     - none
+     - none
+
+No partition port changes, so the top's netlist, placement and pin order stay as they are, and the top
+takes only the partitions' new layouts and views. The expected cost is small. Each slice gains about
+50 cells, the ingress about 80, against 33,000 and 13,000 placed. The new flops sit on no path of the
+cell data or of a port, and the read decoder feeds only the node's hold register inside the partition,
+so the partitions' port timing and the top's are expected to stay as they are. The new flops are scan flops, stitched into chains of their own
+partition, so the longest slice chain grows from 283 to at most 287 flops and the ingress's from 257
+to at most 266, under the limit of 300. The BIST run takes as many cycles as before.
+
+We do not record the first failing word address. The macros have no redundancy that an address could
+select, so a die with a failing macro is rejected whatever the address, and the macro alone tells
+failure analysis where to look. An address register per macro would add about 25 x 9 flops with their
+capture logic, several times the cells of this change, to routed partitions.
+
 Sizes
 =====
 
