@@ -6,7 +6,8 @@ The plan was reviewed before design work against the requirements alone. The rev
 through the plan, recomputed its budgets and reported the faults it could show, each with its failing case
 (DR-01 to DR-15). A second review of the plan found six more cases (R2-1 to R2-6). The architecture change after RTL
 freeze (write-buffer depth and refill priority, rows B-01 and B-02) was read in the same way, from the
-requirements and the changed plan alone (C-01 to C-06). The plan and the
+requirements and the changed plan alone (C-01 to C-06), and so was the change after release 1.0 (the
+BIST result per macro, E-01 to E-08), before its patch was written. The plan and the
 specification were changed for every finding, except where the table gives the reason for none.
 
 The tests named below are runs of the top-level testbench (``bsar_tb`` with ``+test=NAME``), unit benches
@@ -249,3 +250,59 @@ credit invariant.
      - Bound and figure corrected. The 52% set the outlines at RTL freeze, and the floorplan check holds
        the outline and reports the placed utilization.
      - the targets check of each level
+   * - E-01
+     - Reading of the changed plan: the ECO named no script steps, no patch of the testbench, no sign-off
+       configuration, frozen table or targets of its own, and no check run again on the ECO'd layouts.
+       The read-path slack of release 1.0 was still given as to come, and the bench's check that unlisted
+       offsets read 0 would fail at the two new offsets.
+     - high
+     - The plan gains an ECO flow section (patches, cone copy, placement with the frozen cells locked,
+       incremental routing, its own configurations with frozen tables and targets, every project check
+       on the ECO'd layouts). The routed read-path slack of R25 is given. The bench's register test
+       moves with the new map in the testbench patch.
+     - the ECO sign-off configurations of the three levels and ``make signoff``
+   * - E-02
+     - Reading of the changed plan: the table of requests that meet had no row for the new register, so
+       a read during a run, after a reset in mid-run, or a write had no stated outcome or test.
+     - medium
+     - Three rows added (read during a run, each reset in mid-run then a read, a write).
+     - full bench ``bist_fault`` and ``registers``
+   * - E-03
+     - Reading of the changed plan: "cleared within 20 cycles of busy" cannot be seen at a port. With a
+       run started from ``bist_start``, a read already in the chain reaches slice 3 before slice 3 takes
+       the start and returns the previous result, which is not a subset of the new one.
+     - medium
+     - The clear is stated against the partition taking the start (at most 20 core cycles after the
+       CONTROL write is taken or the pin rises), with the reads that are sure to see the new run, and a
+       read that meets the start may return the previous result.
+     - full bench ``bist_fault`` (reads during the runs)
+   * - E-04
+     - Reading of the changed plan: "the first read without error after a core reset returns 0" is false
+       when ``bist_start`` rises again after the reset and a new run finds a fault.
+     - low
+     - The rule now reads "unless a new run has been accepted since".
+     - full bench ``bist_fault`` (core reset in mid-run)
+   * - E-05
+     - Reading of the changed plan: writes to BIST_MACRO_FAIL and its upper bits were unspecified.
+     - low
+     - Writes are ignored and complete without error, and the bits above the listed ones read 0.
+     - full bench ``registers``
+   * - E-06
+     - Reading of the changed plan: "partition p" was not defined against the top's STATUS bits.
+     - low
+     - The rule names the bits: bit 5 for the ingress, bit 6 + s for slice s.
+     - full bench ``bist_fault``
+   * - E-07
+     - Reading of the changed plan: the longest slice chain of 283 flops contradicts the scan table's
+       256 flops a chain.
+     - low
+     - The table holds the figures at synthesis, before the write buffer grew. The section gives the
+       routed release 1.0 chain lengths (283 and 257) and says so.
+     - the scan shift simulation of the ECO'd levels
+   * - E-08
+     - Reading of the changed plan: the cost given for a first failing address (25 x 9 flops) is too
+       high, because each engine steps all its macros together and one register per engine would do.
+     - low
+     - The figure is corrected (8 flops in a slice, 14 in the ingress). The address is still not
+       recorded, for the reason given in the plan.
+     - none (a decision)

@@ -927,19 +927,28 @@ bit per partition. The bits follow the order of the macro instances:
 A macro's bit is set when a read of the March returns a word from that macro that differs from the
 expected word in any bit, and it stays set for the rest of the run. The bit is set in the same cycle as
 the partition engine's own fail, so slice STATUS bit 3 is 1 exactly when the slice's BIST_MACRO_FAIL is
-not 0. After a run, top STATUS bit 5 + p is 1 exactly when partition p's BIST_MACRO_FAIL is not 0.
+not 0. After a run, top STATUS bit 5 is 1 exactly when the ingress's BIST_MACRO_FAIL is not 0, and
+top STATUS bit 6 + s exactly when that of slice s is not 0.
 
-The bits are cleared when an accepted run starts in the partition, within 20 core cycles after STATUS
-busy rises and before the first read of the March. They then hold until the next accepted run starts or
-a core reset. A refused or ignored start, a re-initialization and a ring reset leave them unchanged.
-The bits are reset to 0 by a core reset only.
+The bits keep the previous run's result until the partition takes the start of a new accepted run,
+and are cleared then. A partition takes the start at most 20 core cycles after the run is accepted,
+that is after the CONTROL write is taken at node 0 or after ``bist_start`` rises at the pin (with
+the synchronizer), and at least 64 cycles before the first read of the March. A read whose request
+is taken on the ring after the response to the starting CONTROL write, or 20 core cycles or more after
+``bist_start`` rises, returns only bits of the new run. An earlier read may still return the previous
+run's result. The bits then hold until the next accepted run starts or a core reset. A refused or
+ignored start, a re-initialization and a ring reset leave them unchanged. They are reset to 0 by a
+core reset only. Writes to BIST_MACRO_FAIL are ignored and complete without error, and the bits above
+the listed ones read 0.
 
 A read of BIST_MACRO_FAIL can be made at any time, during a run too (it is not a queue map access, so
-it does not wait for the run). During a run it returns the macros that have failed so far in that run,
-a subset of the final result. A core reset in mid-run aborts the run and clears the bits, so the first
-read that completes without error after the reset returns 0 (see `Core reset alone`_ for the requests
-answered with error around the reset). A ring reset in mid-run leaves the run and the bits alone, and
-the first read taken after it returns the bits found so far in the run.
+it does not wait for the run). During a run, once the partition has taken the start, it returns the
+macros that have failed so far in that run, a subset of the final result, and a later read never
+returns fewer. A core reset in mid-run aborts the run and clears the bits, so the first read that
+completes without error after the reset returns 0, unless a new run has been accepted since (see
+`Core reset alone`_ for the requests answered with error around the reset). A ring reset in mid-run
+leaves the run and the bits alone, and the first read taken after it returns the bits found so far in
+the run.
 
 The first failing word address is not recorded (see the plan's section on changes after release 1.0
 for the reason).
@@ -1183,6 +1192,18 @@ BIST, windows and resets
    * - cell during a BIST run
      - dropped and counted in DROP_INIT
      - ``ingress_tb``, full bench ``bist``
+   * - BIST_MACRO_FAIL read during a BIST run (release 1.1)
+     - the macros that have failed so far in the run, never fewer than at an earlier read of the same
+       run, and a subset of the final result. A read that meets the start may still see the previous
+       run's result (see `Result per macro`_)
+     - full bench ``bist_fault`` (reads during the runs)
+   * - core reset or ring reset in mid-run, then a BIST_MACRO_FAIL read (release 1.1)
+     - after a core reset the first read without error returns 0. After a ring reset the first read
+       returns the bits found so far, and the run goes on to its result
+     - full bench ``bist_fault`` (each reset alone in mid-run, a read in the first ring cycle after it)
+   * - write to BIST_MACRO_FAIL (release 1.1)
+     - ignored, completes without error
+     - full bench ``registers``
    * - re-initialization with cells stored
      - the cells are lost without count or credit, and the full credits follow the window
      - ``slice_tb`` (a window in mid-traffic), full bench ``full``

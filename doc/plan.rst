@@ -650,7 +650,7 @@ The BIST mux sits in the refill stage of the slice, in front of the bank address
 a registered address, so the macro input paths are short and can keep the 30 ps of setup slack that the
 specification asks for. After placement the worst setup slack into any macro input is 212 ps in the
 slice and 253 ps in the ingress, and 137.8 ps in the slice with its clock tree and estimated parasitics.
-The figure on the routed layout is still to come.
+On the routed release 1.0 layouts (run R25) it is +59.7 ps in the slice and +196.3 ps in the ingress.
 
 Scan
 ====
@@ -733,14 +733,45 @@ No partition port changes, so the top's netlist, placement and pin order stay as
 takes only the partitions' new layouts and views. The expected cost is small. Each slice gains about
 50 cells, the ingress about 80, against 33,000 and 13,000 placed. The new flops sit on no path of the
 cell data or of a port, and the read decoder feeds only the node's hold register inside the partition,
-so the partitions' port timing and the top's are expected to stay as they are. The new flops are scan flops, stitched into chains of their own
-partition, so the longest slice chain grows from 283 to at most 287 flops and the ingress's from 257
-to at most 266, under the limit of 300. The BIST run takes as many cycles as before.
+so the partitions' port timing and the top's are expected to stay as they are. Sign-off and flat
+timing check that on the finished layouts. The new flops are scan flops, stitched into chains of
+their own partition. On the routed release 1.0 layouts the longest chain holds 283 flops in the slice
+and 257 in the ingress (the scan table below gives the figures at synthesis, before the write buffer
+grew), so they grow to at most 287 and 266 flops, under the limit of 300. The BIST run takes as many
+cycles as before.
 
-We do not record the first failing word address. The macros have no redundancy that an address could
-select, so a die with a failing macro is rejected whatever the address, and the macro alone tells
-failure analysis where to look. An address register per macro would add about 25 x 9 flops with their
-capture logic, several times the cells of this change, to routed partitions.
+We do not record the first failing word address. Each engine steps all its macros together, so one
+address register per engine would do (8 flops in a slice and 14 in the ingress, with their capture
+logic), about as many cells again as this change. Neither production test nor failure analysis needs
+it. The macros have no redundancy that an address could select, so a die with a failing macro is
+rejected whatever the address, and failure analysis starts from the named macro with patterns of its
+own.
+
+ECO flow
+--------
+
+The build applies the RTL patch and the testbench patch of eco/ to copies of the RTL and the
+testbench, and every ECO step reads those copies. For each partition it synthesizes the patched RTL
+with the release's synthesis script and compares the new netlist with the release's, end point by
+end point (register, clock gate and macro inputs, and output ports), by the structure of each fan-in
+cone down to register, macro and port outputs, whose names synthesis keeps. The cones that differ
+are copied into the routed release database, and the gates that fed only the old cones are swept.
+The new registers are the scan twins of their synthesized flops, on the clock net and scan enable of
+a register of their own cone, and enter that register's chain just ahead of it. The new cells are
+legalized with every other cell locked, the changed nets are routed again incrementally, timing is
+repaired only where it ends below zero, and the fillers go back in. The flow's own final stages then
+write the database, the GDS and the partition's views.
+
+No partition port changes, so the top keeps its netlist, placement and routing, and takes only the
+partitions' new layouts and views (its GDS is merged again). The top is synthesized again from the
+patched copy as a check that its own logic is unchanged.
+
+Each level has a sign-off configuration of its own for the ECO, which includes the level's locked
+limits unchanged, names the patched RTL and its netlist, and holds a frozen table whose start is the
+routed release 1.0 layout: outline, pins, pin order and placement are kept, and each exception is
+listed with its reason. Its goals are the ECO's own targets (cells added and moved, and the bench's
+count of macros named by the ring). The project's own checks (scan shift, four-state reset, memory
+read paths, BIST on the routed netlists, the targets and flat timing) run on the ECO'd layouts.
 
 Sizes
 =====
