@@ -7,6 +7,7 @@ BSAR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(BSAR_ROOT)/flow/flow.mk
 include $(BSAR_ROOT)/flow/handoff.mk
+include $(BSAR_ROOT)/flow/eco.mk
 include $(BSAR_ROOT)/tools/equiv.mk
 
 .PHONY: all place route final scan signoff unit model ci
@@ -24,9 +25,11 @@ final: final-bsar_slice final-bsar_ingress final-bsar_top
 # Scan shift simulation of every routed level
 scan: scan-bsar_slice scan-bsar_ingress scan-bsar_top
 
-# Sign-off of every level, the two partitions side by side and then the top, each into its own
-# folder and with its figures written to runs/signoff.csv, then the project's own checks. Every step runs even after a failure, and the
-# target fails if any did.
+# Sign-off of release 1.1: the ECO'd levels (flow/eco.mk), the two partitions side by side and then
+# the top, each into its own folder and with its figures written to runs/signoff.csv, then the scan
+# shift simulation and the project's own checks on the ECO'd layouts. Every step runs even after a
+# failure, and the target fails if any did. Release 1.0's levels are rebuilt to GDS as the ECO's
+# start, and signed off again only by signoff-1.0 (the same steps on the release 1.0 configurations).
 # SIGNOFF_FLAGS=--release holds every level to the release bars as well, with nothing open, and
 # compares the figures with those recorded in runs/signoff.csv instead of writing them.
 SIGNOFF_JOBS ?= 4
@@ -35,18 +38,31 @@ SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 
 signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
 
-signoff: final
+# $(1): the suffix of the configurations, $(2): the target that runs the scan shift and the checks
+define signoff_steps
 	@mkdir -p build/signoff; failed=""; jobs=""; \
-	for level in $(PARTITIONS); do \
+	for level in $(addsuffix $(1),$(PARTITIONS)); do \
 	  $(call signoff_level,$$level) > build/signoff/$$level.log 2>&1 & jobs="$$jobs $$level:$$!"; \
 	done; \
 	for job in $$jobs; do \
 	  wait $${job#*:} || failed="$$failed $${job%%:*}"; cat build/signoff/$${job%%:*}.log; \
 	done; \
-	$(call signoff_level,bsar_top) || failed="$$failed bsar_top"; \
-	$(MAKE) scan checks || failed="$$failed scan-or-checks"; \
+	$(call signoff_level,bsar_top$(1)) || failed="$$failed bsar_top$(1)"; \
+	$(MAKE) $(2) || failed="$$failed scan-or-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and every check passed"
+endef
+
+.PHONY: signoff-1.0 eco-scan-checks
+
+signoff: eco-final
+	$(call signoff_steps,_eco,eco-scan-checks)
+
+signoff-1.0: final
+	$(call signoff_steps,,scan checks)
+
+eco-scan-checks:
+	@failed=0; $(MAKE) eco-scan || failed=1; $(MAKE) eco-checks || failed=1; test $$failed -eq 0
 
 # Unit benches of the shared modules and the partitions
 unit:
