@@ -18,7 +18,9 @@ ECO_LIBERTY := $(foreach vt,R L SL,$(wildcard $(addprefix $(ECO_LIBERTY_DIR)/asa
 .PHONY: eco-sources eco-final eco-scan eco-checks $(addprefix eco-final-,$(LEVELS)) $(addprefix eco-scan-,$(LEVELS))
 
 # Sources
-# The copy leaves out the ECO's own sign-off configurations, whose paths count from the project.
+# The copy leaves out the ECO's own sign-off configurations, whose paths count from the project, and
+# its build folder is the ECO's, so that the checks find the ECO'd levels where they look for a
+# level's results.
 eco-sources: $(ECO_SRC)/applied
 
 $(ECO_BUILD)/stamps/sources.sha: FORCE
@@ -29,6 +31,7 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/stamps/sources.sha
 	mkdir -p $(ECO_SRC)
 	cd $(BSAR_ROOT) && cp -r $(ECO_COPY) $(ECO_SRC)/
 	rm -f $(ECO_SRC)/signoff/*_eco.toml
+	ln -s $(ECO_BUILD) $(ECO_SRC)/build
 	for patch in $(ECO_PATCHES); do \
 	  echo "eco: $$(head -1 $$patch)"; \
 	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
@@ -164,8 +167,15 @@ eco-scan-bsar_top: eco-final-bsar_top
 	python3 $(ECO_SRC)/scripts/scan_shift.py bsar_top $(foreach level,bsar_top $(PARTITIONS),--netlist $($(level)_ECO_RESULTS)/6_final.v \
 	  --chains $(ECO_BUILD)/$(level)/scan_chains.txt) --work $(ECO_BUILD)/bsar_top/scan_shift
 
-# The project's checks on the ECO'd layouts, run from the patched copy
+# The project's checks on the ECO'd layouts, run from the patched copy, the unit benches of the
+# patched copy, and the stuck-bit case of the BIST on the routed netlists, which the ring must name by
+# its macro
 eco-checks: eco-final
-	$(MAKE) --no-print-directory -C $(ECO_SRC) BSAR_BUILD=$(ECO_BUILD) checks
+	@failed=0; \
+	$(MAKE) --no-print-directory -C $(ECO_SRC) BSAR_BUILD=$(ECO_BUILD) checks || failed=1; \
+	$(MAKE) --no-print-directory -C $(ECO_SRC) BSAR_BUILD=$(ECO_BUILD) unit || failed=1; \
+	cd $(ECO_SRC) && BIST_STUCK_BUILD=$(ECO_BUILD)/tests/bist_netlist_stuck \
+	  bash tests/cases/bist_netlist_stuck.sh $(ECO_BUILD)/checks/netlists || failed=1; \
+	test $$failed -eq 0
 
 eco-final: $(addprefix eco-final-,$(LEVELS))

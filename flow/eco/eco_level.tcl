@@ -32,6 +32,7 @@ global_route -start_incremental
 
 # Edit procedures for the generated script
 set eco_added {}
+set eco_registers {}
 set eco_touched_nets {}
 set eco_scan_inserts {}
 set eco_net_count 0
@@ -50,10 +51,10 @@ proc eco_touch {net} {
   }
 }
 
-proc eco_output_net {iterm stem} {
+proc eco_output_net {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [eco_new_net "${stem}_eco_q"]
+    set net [eco_new_net "eco_q_[incr ::eco_net_count]"]
     $iterm connect $net
   }
   return $net
@@ -75,10 +76,27 @@ proc eco_source {source} {
       if {$iterm eq "NULL"} {
         utl::error FLW 803 "ECO source pin $first/$second is not in the layout"
       }
-      set net [eco_output_net $iterm [$inst getName]]
+      set net [eco_output_net $iterm]
     }
     port {
+      # An input port's own net keeps its wire and pin: a cone reads the net behind the port's
+      # buffer, as the frozen logic does
       set net [[$block findBTerm $first] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] == 1 && [string match {BUF*} [[[lindex $loads 0] getMaster] getName]]} {
+        foreach iterm [[lindex $loads 0] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+          }
+        }
+      } else {
+        utl::error FLW 812 "ECO cone reads port $first, which has no buffer of its own to take the load"
+      }
     }
     default {
       utl::error FLW 804 "ECO source $source is not supported"
@@ -104,7 +122,9 @@ proc eco_add_register {name cell reference} {
   if {$ref eq "NULL"} {
     utl::error FLW 807 "ECO reference register $reference is not in the layout"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  # Brackets in a register's name are escaped in the database, as the netlist's names are, so that
+  # DEF, Verilog and SPEF read them as part of the name and not as a bus index
+  set inst [odb::dbInst_create $block $master [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
   foreach pin {CLK SE} {
     set net [[$ref findITerm $pin] getNet]
     [$inst findITerm $pin] connect $net
@@ -112,7 +132,7 @@ proc eco_add_register {name cell reference} {
   }
   set chain_in [[$ref findITerm SI] getNet]
   [$inst findITerm SI] connect $chain_in
-  set output [eco_output_net [$inst findITerm QN] $name]
+  set output [eco_output_net [$inst findITerm QN]]
   [$ref findITerm SI] connect $output
   eco_touch $chain_in
   eco_touch $output
@@ -120,6 +140,7 @@ proc eco_add_register {name cell reference} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   lappend ::eco_added $inst
+  lappend ::eco_registers $inst
   lappend ::eco_scan_inserts [list $name $reference]
 }
 
@@ -243,7 +264,7 @@ puts "ECO: [llength $eco_removed] dead gates swept"
 # legalization (flow/common/rails.tcl) and go again before the fillers (fill_pre.tcl).
 for {set round 0} {$round < 3} {incr round} {
   foreach inst $eco_added {
-    if {[lsearch -exact $eco_new_registers [$inst getName]] >= 0} {
+    if {[lsearch -exact $eco_registers $inst] >= 0} {
       continue
     }
     set xs {}
