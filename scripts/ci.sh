@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Continuous integration: sources, bench, coverage and mutants at every level, the slice through placement,
+# Continuous integration: sources, bench, coverage and mutants at every level of release 1.1, the slice of
+# release 1.0 through placement,
 # equivalence, early constraint checks at every level, the floorplan check and the memory read path check.
 # Run from the project root.
 # Two lanes run side by side: the simulations, and the layout with its checks.
@@ -18,11 +19,13 @@ step() {
   fi
 }
 
-# Simulation lane: bench, coverage and mutants at every level (coverage since the RTL freeze)
+# Simulation lane: bench, coverage and mutants at every level (coverage since the RTL freeze), on the
+# patched sources of release 1.1
 simulation_lane() {
+  step eco-sources make eco-sources
   for level in bsar_top bsar_slice bsar_ingress; do
-    step "bench-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 6 \
-      --out "build/signoff/$level.bench"
+    step "bench-$level" signoff run "signoff/${level}_eco.toml" --only lock,design,bench,coverage,mutants -j 6 \
+      --out "build/signoff/${level}_eco.bench"
   done
 }
 
