@@ -384,6 +384,37 @@ measured 2,989 cycles in R25, and R25's routed netlists took 3,023 cycles, with 
 in its model, the same run on the same netlists ends with ``bist_fail`` at 1, the top's STATUS names
 that slice alone (bit 8 for slice 2), and only that macro's compare flops record mismatches.
 
+BIST result by macro
+====================
+
+Release 1.1 names the failing macro. After a run, ``bist_fail`` or top STATUS bit 2 says that some
+macro failed, and top STATUS bits 9:5 say which partition (bit 5 the ingress, bit 6 + s slice s). The
+partition's BIST_MACRO_FAIL register then names the macro, one bit for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - partition
+     - node
+     - offset
+     - bits
+   * - ingress
+     - 1
+     - 0x105
+     - 0 to 7: elastic-buffer register files ``u_ingress/u_ebuf.g_bank[b].u_bank.u_macro``, 8: the
+       queue map ``u_ingress/u_map.u_map.u_macro``
+   * - slice s
+     - 2 + s
+     - 0x061
+     - 0 to 3: banks ``u_slice<s>/g_bank[b].u_sram.u_macro``
+
+For example, a top STATUS of 0x086 after a run (done, fail, slice 1) followed by 0x4 from node 3 at
+offset 0x061 names bank 2 of slice 1, ``u_slice1/g_bank[2].u_sram.u_macro``. The bits hold until the
+next accepted run or a core reset, and a read during a run returns the macros that have failed so far.
+The first failing address is not recorded. The interface specification gives the full rules (BIST,
+result per macro).
+
 Power
 =====
 
