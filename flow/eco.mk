@@ -127,11 +127,12 @@ endef
 $(foreach part,$(PARTITIONS),$(eval $(call eco_partition_rules,$(part))))
 
 # Top
-# No partition port changes, so the top keeps its routed database and takes the partitions' new
-# layouts and views. Its patched synthesis must equal the frozen one, and each partition's new
-# abstract the frozen one outside its obstructions (pins, outline and site); otherwise the top would
-# need an ECO of its own and this stage stops. The obstructions follow the partition's own wires,
-# which the ECO routed again inside it, and the top's drc and lvs on the merged GDS judge them.
+# No partition port changes, so the top keeps its netlist, placement and tree, and takes the
+# partitions' new layouts and views. Its patched synthesis must equal the frozen one, and each
+# partition's new abstract the frozen one outside its obstructions (pins, outline and site); otherwise
+# the top would need a functional ECO of its own and this stage stops. The obstructions follow the
+# partitions' own wires, which the ECO routed again inside them, so the top nets that touch a new
+# obstruction are routed again (flow/eco/eco_top.tcl).
 ECO_LEF_PINS = awk '/^ *OBS/ {skip = 1} skip && /^ *END *$$/ {skip = 0; next} !skip' $(1)
 ECO_TREE_VIEWS := $(foreach part,$(PARTITIONS),$(foreach corner,slow fast,$(ECO_BUILD)/bsar_top/tree_views/$(part)_$(corner).lib))
 
@@ -143,7 +144,8 @@ endef
 $(foreach part,$(PARTITIONS),$(foreach corner,slow fast,$(eval $(call eco_tree_view_rule,$(part),$(corner)))))
 
 $(bsar_top_ECO_RESULTS)/5_route.odb: $(bsar_top_ECO_NETLIST) $(BSAR_BUILD)/bsar_top/final.gds $(ECO_TREE_VIEWS) \
-  $(foreach part,$(PARTITIONS),$(ECO_BUILD)/$(part)/views/$(part).lef)
+  $(foreach part,$(PARTITIONS),$(ECO_BUILD)/$(part)/views/$(part).lef) \
+  $(BSAR_FLOW)/eco/eco_top.tcl $(BSAR_ROOT)/scripts/eco_top_conflicts.py
 	cmp $(bsar_top_NETLIST) $(bsar_top_ECO_NETLIST)
 	for part in $(PARTITIONS); do \
 	  $(call ECO_LEF_PINS,$(BSAR_BUILD)/$$part/views/$$part.lef) > $(ECO_BUILD)/$$part/views/frozen_pins.lef; \
@@ -151,10 +153,18 @@ $(bsar_top_ECO_RESULTS)/5_route.odb: $(bsar_top_ECO_NETLIST) $(BSAR_BUILD)/bsar_
 	  cmp $(ECO_BUILD)/$$part/views/frozen_pins.lef $(ECO_BUILD)/$$part/views/eco_pins.lef || exit 1; \
 	done
 	rm -rf $(bsar_top_ECO_DIR)/results $(bsar_top_ECO_DIR)/logs $(bsar_top_ECO_DIR)/reports
-	mkdir -p $(bsar_top_ECO_RESULTS)
-	cp $(bsar_top_RESULTS)/5_route.sdc $(bsar_top_ECO_RESULTS)/5_route.sdc
+	mkdir -p $(bsar_top_ECO_RESULTS) $(bsar_top_ECO_DIR)/reports
+	python3 $(BSAR_ROOT)/scripts/eco_top_conflicts.py --def $(BSAR_BUILD)/bsar_top/final.def \
+	  $(foreach part,$(PARTITIONS),--partition $(part) $(BSAR_BUILD)/$(part)/views/$(part).lef $(ECO_BUILD)/$(part)/views/$(part).lef) \
+	  --tcl $(bsar_top_ECO_DIR)/eco_conflicts.tcl | tee $(bsar_top_ECO_DIR)/eco_conflicts.txt
+	cp $(bsar_top_RESULTS)/6_final.odb $(bsar_top_ECO_RESULTS)/0_eco_start.odb
+	cp $(bsar_top_RESULTS)/6_final.sdc $(bsar_top_ECO_RESULTS)/0_eco_start.sdc
 	cp $(BSAR_BUILD)/bsar_top/scan_chains.txt $(bsar_top_ECO_DIR)/scan_chains.txt
-	cp $(bsar_top_RESULTS)/5_route.odb $@
+	$(bsar_top_ECO_ORFS) run RUN_SCRIPT=$(BSAR_FLOW)/eco/eco_top.tcl RUN_LOG_NAME_STEM=eco \
+	  BSAR_ECO_CONFLICTS=$(bsar_top_ECO_DIR)/eco_conflicts.tcl BSAR_ECO_RECORD=$(bsar_top_ECO_DIR)/eco_record.txt \
+	  > $(bsar_top_ECO_DIR)/eco.log 2>&1
+	@grep -E '^ECO' $(bsar_top_ECO_DIR)/eco.log
+	@test -f $@ || { grep -E 'ERROR|Error' $(bsar_top_ECO_DIR)/eco.log | head; tail -20 $(bsar_top_ECO_DIR)/eco.log; exit 1; }
 
 # Scan shift of each ECO'd level, the top with its partitions
 eco-scan: $(addprefix eco-scan-,$(LEVELS))
