@@ -731,7 +731,8 @@ read register, and the compare stays where it is.
 
 No partition port changes, so the top's netlist, placement and pin order stay as they are, and the top
 takes only the partitions' new layouts and views. The expected cost is small. Each slice gains about
-50 cells, the ingress about 80, against 33,000 and 13,000 placed. The new flops sit on no path of the
+50 cells, the ingress about 80, against 41,858 and 18,903 placed cells in R25. The ECO added 103 cells to the slice
+and swept 51, and added 115 to the ingress and swept 43 (run E1). The new flops sit on no path of the
 cell data or of a port, and the read decoder feeds only the node's hold register inside the partition,
 so the partitions' port timing and the top's are expected to stay as they are. Sign-off and flat
 timing check that on the finished layouts. The new flops are scan flops, stitched into chains of

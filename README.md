@@ -106,14 +106,16 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` holds every result and is not co
 | command | result |
 |---|---|
 | `make` | every level synthesized, floorplanned and placed, with timing reports and pictures |
-| `make final` | every level routed to GDS, with final timing and the partitions' views |
-| `make scan` | the scan shift simulation of every routed level |
-| `make checks` | the four-state reset check, the memory read paths, BIST on the routed netlists, the targets of every level and flat timing across the levels |
-| `make handoff` | the views of every level for integration in `build/handoff/`, read back and with a manifest, and the pin orders checked against `handoff/` |
-| `make signoff` | every level to GDS, then the sign-off command on the slice and the ingress side by side and on the top (their figures written to `runs/signoff.csv`), the scan shift simulation and the project's checks; `SIGNOFF_FLAGS=--release` holds every level to the release bars and compares the figures with the record |
+| `make final` | release 1.0: every level routed to GDS, with final timing and the partitions' views |
+| `make eco-final` | release 1.1: the patches of `eco/` applied to a copy of the sources in `build/eco/src`, the patched RTL synthesized, the ECO stage on each routed partition of `make final`, the top's GDS merged again with the partitions' new layouts, final timing and views in `build/eco/` |
+| `make eco-scan`, `make eco-checks` | the scan shift simulation, the project's checks (four-state reset, memory read paths, BIST on the routed netlists, targets, flat timing), the unit benches and the BIST stuck-bit case, on the ECO'd levels |
+| `make signoff` | release 1.1: every level to GDS and through the ECO, then the sign-off command on the ECO configurations of the slice and the ingress side by side and of the top (their figures written to `runs/signoff.csv`), the scan shift simulation and the project's checks on the ECO'd levels; `SIGNOFF_FLAGS=--release` holds every level to the release bars and compares the figures with the record |
+| `make signoff-1.0` | the same on release 1.0's own configurations and layouts (not run by `make signoff`) |
+| `make scan`, `make checks` | the scan shift simulation and the project's checks on release 1.0's levels |
+| `make handoff` | the views of every ECO'd level for integration in `build/handoff/`, read back and with a manifest, and the pin orders checked against `handoff/` (`HANDOFF_BUILD=build` hands off release 1.0) |
 | `make images` | the routed pictures of `doc/images/` |
 | `make unit` | the unit benches of the shared modules, the ring crossing, the credit manager, the top's control and both partitions |
 | `make model` | the Murphi models of the credit protocol (outside CI) |
-| `make ci` | the test command of CI: sources, bench, coverage and mutants at every level, the slice through placement, equivalence, early sign-off at every level, the floorplan check and the memory read-path check |
+| `make ci` | the test command of CI: sources, bench, coverage and mutants at every level of release 1.1, the slice through placement, equivalence, early sign-off at every level, the floorplan check and the memory read-path check |
 
 The layout runs at four threads (`tools/tools.mk`), so that a rerun repeats a result exactly.
