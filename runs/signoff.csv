@@ -22,6 +22,30 @@ bsar_ingress,setup_slack_ns,0.134405
 bsar_ingress,synth_cells,10824
 bsar_ingress,timed_endpoints,30205
 bsar_ingress,wire_length_um,171405
+bsar_ingress_eco,bench_bist_cycles,2989
+bsar_ingress_eco,bench_bist_macros_named,25
+bsar_ingress_eco,bench_egress_gbps,400.08
+bsar_ingress_eco,bench_egress_random_gbps,397.92
+bsar_ingress_eco,bench_grant_move_idle_in_packet,0
+bsar_ingress_eco,bench_grant_move_packet_blocks,50645
+bsar_ingress_eco,bench_grant_move_paired_blocks,8781
+bsar_ingress_eco,bench_map_load_cell_rate,1
+bsar_ingress_eco,bench_map_write_cycles_idle,77
+bsar_ingress_eco,bench_map_write_cycles_loaded,143
+bsar_ingress_eco,bench_single_client_gbps,100.02
+bsar_ingress_eco,bench_terminate_phase_cases_missing,0
+bsar_ingress_eco,cell_area_um2,2411.47
+bsar_ingress_eco,core_area_um2,8836.35
+bsar_ingress_eco,die_area_um2,8836.35
+bsar_ingress_eco,excepted_endpoints,0
+bsar_ingress_eco,exceptions,8
+bsar_ingress_eco,hold_slack_ns,0.015721
+bsar_ingress_eco,period_ns,0.941
+bsar_ingress_eco,power_mw,67.8618
+bsar_ingress_eco,setup_slack_ns,0.122639
+bsar_ingress_eco,synth_cells,10867
+bsar_ingress_eco,timed_endpoints,30259
+bsar_ingress_eco,wire_length_um,173016
 bsar_slice,bench_bist_cycles,2989
 bsar_slice,bench_egress_gbps,400.08
 bsar_slice,bench_egress_random_gbps,397.92
@@ -46,6 +70,31 @@ bsar_slice,setup_slack_ns,0.031013
 bsar_slice,synth_cells,29580
 bsar_slice,timed_endpoints,72643
 bsar_slice,wire_length_um,428646
+bsar_slice_eco,bench_bist_cycles,2989
+bsar_slice_eco,bench_bist_macros_named,25
+bsar_slice_eco,bench_egress_gbps,400.08
+bsar_slice_eco,bench_egress_random_gbps,397.92
+bsar_slice_eco,bench_grant_move_idle_in_packet,0
+bsar_slice_eco,bench_grant_move_packet_blocks,50645
+bsar_slice_eco,bench_grant_move_paired_blocks,8781
+bsar_slice_eco,bench_map_load_cell_rate,1
+bsar_slice_eco,bench_map_write_cycles_idle,77
+bsar_slice_eco,bench_map_write_cycles_loaded,143
+bsar_slice_eco,bench_single_client_gbps,100.02
+bsar_slice_eco,bench_terminate_phase_cases_missing,0
+bsar_slice_eco,cell_area_um2,6871.66
+bsar_slice_eco,core_area_um2,23095.4
+bsar_slice_eco,die_area_um2,23095.4
+bsar_slice_eco,excepted_endpoints,24
+bsar_slice_eco,exceptions,14
+bsar_slice_eco,hold_slack_ns,0.012914
+bsar_slice_eco,max_delays_ns,21.882
+bsar_slice_eco,period_ns,0.941
+bsar_slice_eco,power_mw,35.7038
+bsar_slice_eco,setup_slack_ns,0.029305
+bsar_slice_eco,synth_cells,29595
+bsar_slice_eco,timed_endpoints,72667
+bsar_slice_eco,wire_length_um,430468
 bsar_top,bench_bist_cycles,2989
 bsar_top,bench_egress_gbps,400.08
 bsar_top,bench_egress_random_gbps,397.92
@@ -70,3 +119,28 @@ bsar_top,setup_slack_ns,0.004343
 bsar_top,synth_cells,4484
 bsar_top,timed_endpoints,17859
 bsar_top,wire_length_um,226404
+bsar_top_eco,bench_bist_cycles,2989
+bsar_top_eco,bench_bist_macros_named,25
+bsar_top_eco,bench_egress_gbps,400.08
+bsar_top_eco,bench_egress_random_gbps,397.92
+bsar_top_eco,bench_grant_move_idle_in_packet,0
+bsar_top_eco,bench_grant_move_packet_blocks,50645
+bsar_top_eco,bench_grant_move_paired_blocks,8781
+bsar_top_eco,bench_map_load_cell_rate,1
+bsar_top_eco,bench_map_write_cycles_idle,77
+bsar_top_eco,bench_map_write_cycles_loaded,143
+bsar_top_eco,bench_single_client_gbps,100.02
+bsar_top_eco,bench_terminate_phase_cases_missing,0
+bsar_top_eco,cell_area_um2,1295.46
+bsar_top_eco,core_area_um2,121895
+bsar_top_eco,die_area_um2,121895
+bsar_top_eco,excepted_endpoints,682
+bsar_top_eco,exceptions,30
+bsar_top_eco,hold_slack_ns,0.012118
+bsar_top_eco,max_delays_ns,12.823
+bsar_top_eco,period_ns,0.941
+bsar_top_eco,power_mw,215.171
+bsar_top_eco,setup_slack_ns,0.00472
+bsar_top_eco,synth_cells,4484
+bsar_top_eco,timed_endpoints,17859
+bsar_top_eco,wire_length_um,226403
