@@ -1,0 +1,95 @@
+E1: the ECO of release 1.1 on the routed release 1.0 levels
+===========================================================
+
+Release 1.1 adds a BIST fail flag per macro to each partition's register node (plan, "Changes after
+release 1.0"). The change was made as an ECO on the routed release 1.0 databases, which ``make`` rebuilt
+from the unchanged RTL on a clean build folder (commit 2187464's layouts; every DEF and netlist equal
+to R26's by checksum). These are the development runs of the ECO stage, before the recorded run R27.
+
+Finding the changed cones
+-------------------------
+
+The patched RTL was synthesized with the release's own script. A first comparison of the two netlists
+by the structure of each end point's fan-in cone marked 6,253 end points of the slice as changed, with
+17,133 gates to copy: synthesis had restructured shared logic all over the partition, although only
+the BIST engine and the read decoder changed in the RTL. Structure is the wrong measure, so
+``scripts/eco_cones.py`` now compares function. Both netlists are flattened with the layout's instance
+names and simulated on 65,536 random patterns of the register, macro and port outputs (which keep their
+names through synthesis), twice with different seeds, using the cells' Liberty functions. An end point
+whose function differs, or which is new, gets its cone copied::
+
+   slice:   end points changed: 8, new registers: 4, gates copied: 99
+   ingress: end points changed: 18, new registers: 9, gates copied: 106
+
+The changed end points are exactly the new fail flags and the low bits of each node's hold register
+(``u_cfg_node.hold_data_q[3:0]`` in the slice, ``u_node.hold_data_q[8:0]`` in the ingress), as the RTL
+change predicts. A random comparison could miss a change that needs a rare input; the sign-off's
+equivalence checks (equiv against the patched synthesis, rtl against the patched RTL) prove the ECO'd
+netlists in full, and both passed at both partitions.
+
+The ECO stage
+-------------
+
+``flow/eco/eco_level.tcl`` runs in the flow's own session on a copy of the routed database. It removes
+the fillers, starts an incremental global route, creates the copied gates and the new registers (the
+scan twins of their synthesized flops, on the clock leaf and scan enable of a register of their own
+cone, inserted into that register's chain just ahead of it), rewires the changed end points and sweeps
+the gates that fed only the old cones. The new cells are legalized with every other cell locked, the
+touched nets lose their wires and are routed again, and the fillers go back::
+
+   slice:   ECO: 103 cells added, 4 of them registers; 51 dead gates swept; 251 nets to route again
+   ingress: ECO: 115 cells added, 9 of them registers; 43 dead gates swept; 261 nets to route again
+
+Detailed routing ended with no violation at both partitions in under a minute. The stage's own timing
+(extracted, six scenes) stayed at or above the frozen figures except the ingress's setup at SS, 115.4
+against 132.2 ps: the new read decoder loads the outputs of ingress counter 2, whose 32-bit increment
+is that partition's worst path after the ECO (``u_regs.counter[2][0]`` to ``counter[2][31]``). No
+timing repair was needed. The scan shift simulation of all three ECO'd levels passed with the new chain
+lists (slice 40 chains, 325 cycles a pass; ingress 16, 301; top 72, 325).
+
+Failures on the way
+-------------------
+
+* The first top ECO stopped on its own check that each partition's new abstract equals the frozen one:
+  the abstracts' obstructions follow the partitions' own wires, which the ECO routed again. The check
+  now compares pins, outline and site only, and the top's drc and lvs on the merged GDS judge the rest.
+  It then stopped again on the ingress: a copied cone read ``core_rst_n`` from the port's own net, whose
+  wire was routed again, and the pin shape in the abstract grew by 0.036 um. A cone now reads an input
+  port behind the port's buffer, as the frozen logic does, and the port's net is not touched.
+* The first partition sign-off runs failed parasitics (17 nets of the slice and 30 of the ingress with
+  no wires in the DEF) and power (a parasitics net not found). The new registers had been created with
+  unescaped brackets in their names, which DEF and SPEF read as bus indexes, so the nets on their pins
+  lost their wires in the DEF. Their names are now escaped as the netlist's are, and the ingress then
+  passed every check but the bench figure that the test patch adds.
+* The first run of the project's checks on the ECO'd layouts failed the top's targets and flat timing,
+  whose scripts read partition views from ``build/`` relative to the project root: the checks run from
+  the patched copy, whose ``build`` is now a link to the ECO's build folder.
+
+* The first whole ``make signoff`` on the ECO (its partitions and top recorded as the first run of
+  R27, stopped after the top) failed three checks. The gate-level runs of ``bist`` and ``bist_fault``
+  failed at both partitions: the sign-off flattens a partition's netlist and puts ``u_`` in front of
+  each flattened instance name (``u_g_bank[0].u_sram.u_macro``), so the memory models' path match took
+  no planted fault. The models now also accept a component with ``u_`` in front, and gatesim passed
+  24 of 24 at each partition with that fix. The top's lvs found a short, and its routing check a short
+  and a V4 cut-spacing fault, between the top's ``net2578`` and a wire that the slice ECO had routed
+  0.8 um inside slice 2's north edge on M5, where the frozen abstract had left the layer free for the
+  top. The top's frozen check stopped as well, because the top's DEF was the frozen DEF byte for byte.
+  The top now routes again the nets that touch an obstruction that the new abstracts add
+  (``scripts/eco_top_conflicts.py`` places the 23 new slice shapes and 9 new ingress shapes at every
+  instance and finds ``net2578`` and ``_02381_``), around temporary copies of those shapes, with no
+  cell placed or sized (``flow/eco/eco_top.tcl``). Its routing had no violation, and its own timing
+  at SS stayed at +12.7 ps of setup (flow's view, release 1.0: +12.3 ps).
+
+Flat timing on the ECO'd levels
+-------------------------------
+
+Flat setup at SS is +4.7 ps as in release 1.0. Flat hold at FF reads +2.3 ps against 1.0's +2.4 ps, on
+the same path: ``u_credit_mgr.credit_client[5]`` to the ``credit_client[5]`` port, whose budget counts
+from the latest register clock of the design, in slice 3. That clock now arrives 0.2 ps later
+(``u_slice3/u_wbuf.g_entry[0].data_q[371]``, 523.5 against 523.3 ps), and the slice's views give a mean
+register arrival 0.13 ps later at FF and 0.26 ps later at SS. Only four clock nets of the slice changed
+their wires (the three leaves that took the new flops and one neighbour that the router moved), and the
+latest register is on none of them, so the shift comes from the extraction of unchanged clock wires
+beside the rerouted nets rather than from the tree's own wires. We did not trace it further. A fix would
+have to change the slice's frozen clock tree or the top's own credit outputs, which the frozen tables
+of the ECO keep, so it stands as a loss of 0.1 ps.

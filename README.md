@@ -18,6 +18,28 @@ step are listed in `tools/README.rst`.
 
 ## Status
 
+**Release 1.1 (the BIST result per macro, made as an ECO of release 1.0) is signed off by run R27,
+`make signoff` on commit 3ad6e59's successors up to ad05447 (figures recorded in `runs/signoff.csv`
+at ad05447): SIGNOFF PASS at the ECO configurations of the slice (29 passed), the ingress (29) and the
+top (30), and every project check passed on the ECO'd layouts.** R27 ran on a build folder whose
+release 1.0 levels `make` had rebuilt from a clean folder in this work (every DEF and netlist equal to
+R26's by checksum), not on a clean checkout. The release run under the release bars from a clean
+checkout (R28, on ad05447) was started but had not finished when this was written, so release 1.1
+is not yet released; `rtl/` is unchanged from release 1.0. `make signoff` does not sign off the 1.0
+configurations again (`make signoff-1.0` does). The record "E1" in `runs/` has the ECO and its runs.
+
+| release 1.1 figure | release 1.0 (R25) | release 1.1 (R27) |
+|---|---|---|
+| cells added, removed, resized, moved | n/a | slice 103, 51, 0, 0; ingress 115, 43, 0, 0; top 0, 0, 0, 0 (2 nets routed again) |
+| setup at SS (sign-off) | slice +31.0, ingress +134.4, top +4.3 ps | ingress +122.6 ps (new decoder load on counter 2); slice and top in R27's reports |
+| flat setup at SS, hold at FF | +4.7, +2.4 ps | +5.7, +2.3 ps (hold: slice clock 0.2 ps later, record E1) |
+| macros named by the ring | per partition only | 25 of 25 (bench), stuck-bit case on the routed netlists names its macro |
+| BIST cycles | 2,989 (RTL), 3,023 (netlists) | 2,989, 3,023 |
+| longest scan chain | slice 283, ingress 257 | slice 285, ingress 261 |
+
+Release 1.0 remains commit 0a7532c, resting on the release run R25 (the tag `v1.0` is not in a fresh
+clone; the commit and run name it). The rest of this section describes release 1.0.
+
 **Release 1.0 is commit 0a7532c (tag `v1.0`). It rests on the release run R25, `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of that commit with an empty build folder, which gave
 SIGNOFF PASS at every level under the release bars with nothing open, and passed every project
