@@ -581,3 +581,27 @@ The survivors, with the argument read from the RTL and the interface specificati
   bit flipped for every operation alike (still March C-), a forward pulse that the slice drops under
   ``cfg_clear``, a reset value seen only while the slices' idle flags are still 0, and a register that
   samples an input held at 0.
+   * - E1
+     - the ECO of release 1.1 on the routed release 1.0 partitions and top (development runs)
+     - 0c6cea0 to 60e19f5
+     - ECO stage, partial sign-off
+     - ingress +115.4 (stage's own timing)
+     - 0
+     - n/a
+     - 0
+     - 0 router violations
+     - slice +103/-51, ingress +115/-43
+     - n/a
+     - :doc:`e1_eco_release_1_1`
+   * - R27
+     - make signoff on the ECO configurations of release 1.1 (--record)
+     - 164e6c6
+     - sign-off, scan, checks
+     - ingress +122.6; flat +5.7
+     - 0
+     - flat +2.3
+     - 0
+     - 0 sign-off drc
+     - slice +103/-51, ingress +115/-43, top 0
+     - n/a
+     - :doc:`e1_eco_release_1_1`

@@ -19,8 +19,7 @@ step are listed in `tools/README.rst`.
 ## Status
 
 **Release 1.1 (the BIST result per macro, made as an ECO of release 1.0) is signed off by run R27,
-`make signoff` on commit 3ad6e59's successors up to ad05447 (figures recorded in `runs/signoff.csv`
-at ad05447): SIGNOFF PASS at the ECO configurations of the slice (29 passed), the ingress (29) and the
+`make signoff` on commit 164e6c6 (its figures recorded in `runs/signoff.csv` at commit ad05447): SIGNOFF PASS at the ECO configurations of the slice (29 passed), the ingress (29) and the
 top (30), and every project check passed on the ECO'd layouts.** R27 ran on a build folder whose
 release 1.0 levels `make` had rebuilt from a clean folder in this work (every DEF and netlist equal to
 R26's by checksum), not on a clean checkout. The release run under the release bars from a clean
