@@ -93,3 +93,26 @@ latest register is on none of them, so the shift comes from the extraction of un
 beside the rerouted nets rather than from the tree's own wires. We did not trace it further. A fix would
 have to change the slice's frozen clock tree or the top's own credit outputs, which the frozen tables
 of the ECO keep, so it stands as a loss of 0.1 ps.
+
+R27: make signoff on the ECO
+----------------------------
+
+R27 is ``make signoff`` (with ``--record``) on commit 164e6c6, on the build folder of these runs. Every
+ECO configuration passed, and every check on the ECO'd layouts::
+
+   SIGNOFF PASS bsar_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bsar_ingress_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bsar_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS scan shift of bsar_slice: 40 chains, 325 cycles a pass, 1 passes
+   PASS scan shift of bsar_ingress: 16 chains, 301 cycles a pass, 1 passes
+   PASS scan shift of bsar_top: 72 chains, 325 cycles a pass, 4 passes
+   FLAT func slow 5.7 0.0 29.0 0.0 | -7.0 +0.0 +0.0 +0.0 PASS
+   FLAT func fast 216.8 0.0 2.3 0.0 | -4.9 +0.0 -3.8 +0.0 PASS
+   checks: 0 failed
+
+The ingress's sign-off setup at SS fell from +134.4 to +122.6 ps: its worst path is now the increment of
+counter 2, whose first bit also drives the copied read decoder. A buffer ahead of the new loads would
+take this back; it was not added, and the figure stays a loss of 11.8 ps with 122.6 ps to spare. The
+frozen tables held (slice and ingress: 6 of 6 with the swept cells listed; top: 8 of 8, two nets routed
+again). Not run: the release bars from a clean checkout (R28 was started on commit ad05447 and had not
+finished when this record was written), and drc reads only the command's sample of windows.
