@@ -27,11 +27,16 @@ foreach part $partitions {
 read_db $::env(BSAR_RESULTS)/6_final.odb
 
 # Partition abstracts
-# The routed top carries the abstracts that it was laid out with, which must be those handed over.
-proc lef_summary {path} {
+# The routed top carries the abstracts that it was laid out with. Their outline and pins must be those
+# handed over. Release 1.1's ECO keeps the frozen abstracts in the top's database and routes the top
+# around the partitions' new obstructions (flow/eco/eco_top.tcl), so an obstruction of a handed-over
+# abstract that the database lacks is added to it here, before the top's abstract is written, and the
+# frozen ones stay: the top's abstract then covers both.
+proc lef_abstract {path dbu} {
   set pins 0
-  set rects 0
+  set rects {}
   set in_obs 0
+  set layer ""
   set size {}
   set file [open $path]
   while {[gets $file line] >= 0} {
@@ -43,8 +48,12 @@ proc lef_summary {path} {
       set in_obs 1
     } elseif {$in_obs && [regexp {^  END\s*$} $line]} {
       set in_obs 0
-    } elseif {$in_obs && [regexp {^\s*RECT } $line]} {
-      incr rects
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      lappend rects [list $layer {*}[lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}]]
+    } elseif {$in_obs && [string trim $line] ne ""} {
+      close $file
+      error "handoff_views: $path: unread line in OBS: $line"
     }
   }
   close $file
@@ -52,6 +61,7 @@ proc lef_summary {path} {
 }
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
 foreach part $partitions {
   set master [[ord::get_db] findMaster $part]
   if {$master eq "NULL"} {
@@ -59,15 +69,36 @@ foreach part $partitions {
     exit 1
   }
   set in_db [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}] \
-    [llength [$master getMTerms]] [llength [$master getObstructions]]]
-  set in_lef [lef_summary $::env(BSAR_BUILD)/$part/views/$part.lef]
-  foreach what {width height pins obstructions} a $in_db b $in_lef {
+    [llength [$master getMTerms]]]
+  lassign [lef_abstract $::env(BSAR_BUILD)/$part/views/$part.lef $dbu] width height pins rects
+  foreach what {width height pins} a $in_db b [list $width $height $pins] {
     if {abs($a - $b) > 1e-6} {
       puts "handoff_views: $part: the routed top's abstract has $what $a, the handed-over LEF $b"
       exit 1
     }
   }
-  puts "abstract $part: [format {%.3f x %.3f um} {*}[lrange $in_db 0 1]], [lindex $in_db 2] pins, [lindex $in_db 3] obstructions, as in its LEF"
+  set frozen [dict create]
+  foreach box [$master getObstructions] {
+    dict set frozen [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+  }
+  set added 0
+  set handed [dict create]
+  foreach rect $rects {
+    dict set handed $rect 1
+    if {![dict exists $frozen $rect]} {
+      lassign $rect layer x1 y1 x2 y2
+      odb::dbBox_create $master [$tech findLayer $layer] $x1 $y1 $x2 $y2
+      incr added
+    }
+  }
+  set kept 0
+  dict for {rect one} $frozen {
+    if {![dict exists $handed $rect]} {
+      incr kept
+    }
+  }
+  puts "abstract $part: [format {%.3f x %.3f um} $width $height], $pins pins as in its LEF;\
+    [llength $rects] obstructions handed over, $added of them added to the top's, $kept of the top's not among them"
 }
 
 # Abstract
