@@ -38,13 +38,6 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/stamps/sources.sha
 	done
 	touch $@
 
-# Load isolation in the ECO stage: a frozen net whose driver's setup slack lies within this much of
-# the level's worst (ps), and which the copied cones now load, drives them through a buffer of this
-# cell (the ECO on the ingress added 12.7 ps to counter 2's increment by one decoder load on its
-# first bit, 3.1 to 5.0 fF)
-ECO_ISOLATION_PS := 50
-ECO_ISOLATION_CELL := BUFx2_ASAP7_75t_R
-
 define eco_level_rules
 $(1)_ECO_DIR := $(ECO_BUILD)/$(1)
 $(1)_ECO_NETLIST := $$($(1)_ECO_DIR)/synth/$(1).v
@@ -106,7 +99,7 @@ $(foreach level,$(LEVELS),$(eval $(call eco_level_rules,$(level))))
 # Partitions: the ECO stage on the routed release database, then views
 define eco_partition_rules
 $$($(1)_ECO_RESULTS)/5_route.odb: $$($(1)_ECO_DIR)/eco_edits.tcl $(BSAR_BUILD)/$(1)/final.gds \
-  $(BSAR_FLOW)/eco/eco_level.tcl $(BSAR_FLOW)/eco.mk $$($(1)_FLOW_SDC)
+  $(BSAR_FLOW)/eco/eco_level.tcl $$($(1)_FLOW_SDC)
 	rm -rf $$($(1)_ECO_DIR)/results $$($(1)_ECO_DIR)/logs $$($(1)_ECO_DIR)/reports
 	mkdir -p $$($(1)_ECO_RESULTS)
 	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_ECO_RESULTS)/0_eco_start.odb
@@ -114,8 +107,6 @@ $$($(1)_ECO_RESULTS)/5_route.odb: $$($(1)_ECO_DIR)/eco_edits.tcl $(BSAR_BUILD)/$
 	$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(BSAR_FLOW)/eco/eco_level.tcl RUN_LOG_NAME_STEM=eco \
 	  BSAR_ECO_EDITS=$$($(1)_ECO_DIR)/eco_edits.tcl BSAR_ECO_CHAINS=$(BSAR_BUILD)/$(1)/scan_chains.txt \
 	  BSAR_ECO_CHAINS_OUT=$$($(1)_ECO_DIR)/scan_chains.txt BSAR_ECO_RECORD=$$($(1)_ECO_DIR)/eco_record.txt \
-	  BSAR_ECO_ISOLATION_PS=$(ECO_ISOLATION_PS) BSAR_ECO_ISOLATION_CELL=$(ECO_ISOLATION_CELL) \
-	  BSAR_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_PS) BSAR_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_PS) \
 	  > $$($(1)_ECO_DIR)/eco.log 2>&1
 	@grep -E '^ECO' $$($(1)_ECO_DIR)/eco.log
 	@test -f $$@ || { grep -E 'ERROR|Error' $$($(1)_ECO_DIR)/eco.log | head; tail -20 $$($(1)_ECO_DIR)/eco.log; exit 1; }

@@ -34,18 +34,18 @@ bsar_ingress_eco,bench_map_write_cycles_idle,77
 bsar_ingress_eco,bench_map_write_cycles_loaded,143
 bsar_ingress_eco,bench_single_client_gbps,100.02
 bsar_ingress_eco,bench_terminate_phase_cases_missing,0
-bsar_ingress_eco,cell_area_um2,2412.49
+bsar_ingress_eco,cell_area_um2,2411.47
 bsar_ingress_eco,core_area_um2,8836.35
 bsar_ingress_eco,die_area_um2,8836.35
 bsar_ingress_eco,excepted_endpoints,0
 bsar_ingress_eco,exceptions,8
-bsar_ingress_eco,hold_slack_ns,0.015973
+bsar_ingress_eco,hold_slack_ns,0.015721
 bsar_ingress_eco,period_ns,0.941
-bsar_ingress_eco,power_mw,67.8619
-bsar_ingress_eco,setup_slack_ns,0.136321
+bsar_ingress_eco,power_mw,67.8618
+bsar_ingress_eco,setup_slack_ns,0.122639
 bsar_ingress_eco,synth_cells,10867
 bsar_ingress_eco,timed_endpoints,30259
-bsar_ingress_eco,wire_length_um,173067
+bsar_ingress_eco,wire_length_um,173016
 bsar_slice,bench_bist_cycles,2989
 bsar_slice,bench_egress_gbps,400.08
 bsar_slice,bench_egress_random_gbps,397.92
@@ -140,7 +140,7 @@ bsar_top_eco,hold_slack_ns,0.012118
 bsar_top_eco,max_delays_ns,12.823
 bsar_top_eco,period_ns,0.941
 bsar_top_eco,power_mw,215.171
-bsar_top_eco,setup_slack_ns,0.004767
+bsar_top_eco,setup_slack_ns,0.00472
 bsar_top_eco,synth_cells,4484
 bsar_top_eco,timed_endpoints,17859
-bsar_top_eco,wire_length_um,226400
+bsar_top_eco,wire_length_um,226403

@@ -26,33 +26,6 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
   dict set slack_before $scene [list [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 
-# Setup slack of the frozen layout's driver pins that lie near the level's worst, for the load
-# isolation after the edits
-set setup_worst [tcl::mathfunc::min {*}[lmap scene [dict keys $slack_before] {
-  lindex [dict get $slack_before $scene] 0}]]
-set isolation_limit [expr {$setup_worst + $::env(BSAR_ECO_ISOLATION_PS)}]
-set near_worst [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "NULL" || $pin eq ""} {
-      utl::error FLW 813 "ECO: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
-    }
-    set slack [get_property $pin slack_max]
-    if {$slack < $isolation_limit} {
-      dict set near_worst [[$iterm getNet] getName] $slack
-    }
-  }
-}
-puts [format "ECO: %d frozen nets within %.1f ps of the worst setup slack (%.1f ps)" \
-  [dict size $near_worst] $::env(BSAR_ECO_ISOLATION_PS) $setup_worst]
-
 # Fillers out, routing kept as the start of an incremental route
 remove_fillers
 global_route -start_incremental
@@ -285,79 +258,13 @@ while {[llength $pending] > 0} {
 }
 puts "ECO: [llength $eco_removed] dead gates swept"
 
-# Load isolation
-# A frozen net whose driver was near the worst setup slack, and which the copied cones now load
-# beside frozen loads, drives the new loads through one buffer of their own, so that they add only
-# the buffer's input to the frozen paths.
-set isolation_master [$db findMaster $::env(BSAR_ECO_ISOLATION_CELL)]
-if {$isolation_master eq "NULL"} {
-  utl::error FLW 814 "ECO isolation cell $::env(BSAR_ECO_ISOLATION_CELL) is not in the libraries"
-}
-set eco_isolated {}
-set eco_buffers {}
-foreach net_name [lsort [dict keys $eco_touched_nets]] {
-  if {![dict exists $near_worst $net_name]} {
-    continue
-  }
-  set net [$block findNet $net_name]
-  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-    continue
-  }
-  set new_loads {}
-  set frozen_loads 0
-  set driven 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      if {[lsearch -exact $eco_added [$iterm getInst]] < 0} {
-        set driven 1
-      }
-    } elseif {[lsearch -exact $eco_added [$iterm getInst]] >= 0} {
-      lappend new_loads $iterm
-    } else {
-      incr frozen_loads
-    }
-  }
-  if {!$driven || $frozen_loads == 0 || [llength $new_loads] == 0} {
-    continue
-  }
-  set index [llength $eco_isolated]
-  set buffer [odb::dbInst_create $block $isolation_master "eco_isolation_$index"]
-  set isolated [eco_new_net "eco_isolated_$index"]
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $net
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $isolated
-    }
-  }
-  foreach iterm $new_loads {
-    $iterm disconnect
-    $iterm connect $isolated
-  }
-  eco_touch $isolated
-  # Beside its driver, so that the frozen net gains no more wire than the buffer's pin needs
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-    }
-  }
-  lappend eco_added $buffer
-  lappend eco_buffers $buffer
-  lappend eco_isolated [list $net_name [llength $new_loads] [dict get $near_worst $net_name]]
-  puts [format "ECO: isolated %d new loads of %s (frozen setup slack %.1f ps)" \
-    [llength $new_loads] $net_name [dict get $near_worst $net_name]]
-}
-puts "ECO: [llength $eco_isolated] frozen nets isolated from the new loads"
-
 # Placement
 # The new cells start beside the cells they connect to, and are legalized with every other cell
 # locked, so that nothing of the frozen layout moves. The rails' blockages come back for the
 # legalization (flow/common/rails.tcl) and go again before the fillers (fill_pre.tcl).
 for {set round 0} {$round < 3} {incr round} {
   foreach inst $eco_added {
-    if {[lsearch -exact $eco_registers $inst] >= 0 || [lsearch -exact $eco_buffers $inst] >= 0} {
+    if {[lsearch -exact $eco_registers $inst] >= 0} {
       continue
     }
     set xs {}
@@ -511,7 +418,6 @@ puts $record "cells_added [llength $eco_added]"
 puts $record "cells_removed [llength $eco_removed]"
 puts $record "registers_added [llength $eco_new_registers]"
 puts $record "nets_rerouted $rerouted"
-puts $record "nets_isolated [llength $eco_isolated]"
 foreach inst $eco_added {
   puts $record "added [$inst getName] [[$inst getMaster] getName]"
 }
