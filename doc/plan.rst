@@ -754,17 +754,23 @@ ECO flow
 The build applies the RTL patch and the testbench patch of eco/ to copies of the RTL and the
 testbench, and every ECO step reads those copies. For each partition it synthesizes the patched RTL
 with the release's synthesis script and compares the new netlist with the release's, end point by
-end point (register, clock gate and macro inputs, and output ports), by the structure of each fan-in
-cone down to register, macro and port outputs, whose names synthesis keeps. The cones that differ
-are copied into the routed release database, and the gates that fed only the old cones are swept.
+end point (register, clock gate and macro inputs, and output ports), by the function of each fan-in
+cone over register, macro and port outputs, whose names synthesis keeps: both netlists are simulated
+on the same random patterns, since a comparison by structure marked thousands of end points that
+synthesis had only restructured (run E1). The cones that differ are copied into the routed release
+database, and the gates that fed only the old cones are swept.
 The new registers are the scan twins of their synthesized flops, on the clock net and scan enable of
 a register of their own cone, and enter that register's chain just ahead of it. The new cells are
 legalized with every other cell locked, the changed nets are routed again incrementally, timing is
-repaired only where it ends below zero, and the fillers go back in. The flow's own final stages then
+repaired only where it ends below zero, and the fillers go back in. A version that also hung the new
+loads of near-critical frozen nets on buffers of their own was tried and taken out again, since it
+moved the flat timing check's reference register (run E1). The flow's own final stages then
 write the database, the GDS and the partition's views.
 
-No partition port changes, so the top keeps its netlist, placement and routing, and takes only the
-partitions' new layouts and views (its GDS is merged again). The top is synthesized again from the
+No partition port changes, so the top keeps its netlist and placement, and takes only the
+partitions' new layouts and views (its GDS is merged again). The partitions' abstracts keep their
+pins, but their obstructions follow the partitions' own wires, which the ECO routed again; the few top
+nets that touch a new obstruction are routed again around it, with no cell placed or sized. The top is synthesized again from the
 patched copy as a check that its own logic is unchanged.
 
 Each level has a sign-off configuration of its own for the ECO, which includes the level's locked

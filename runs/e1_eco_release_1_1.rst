@@ -116,3 +116,95 @@ take this back; it was not added, and the figure stays a loss of 11.8 ps with 12
 frozen tables held (slice and ingress: 6 of 6 with the swept cells listed; top: 8 of 8, two nets routed
 again). Not run: the release bars from a clean checkout (R28 was started on commit ad05447 and had not
 finished when this record was written), and drc reads only the command's sample of windows.
+
+R28: the release run of the ECO
+-------------------------------
+
+R28 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6`` on a clean checkout of commit 8ca27ac
+with an empty build folder (15:14 to 17:10). It rebuilt release 1.0's levels, applied the ECO, and
+passed at every level under the release bars, with every figure equal to R27's record::
+
+   SIGNOFF PASS bsar_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bsar_ingress_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bsar_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS scan shift of bsar_slice: 40 chains, 325 cycles a pass, 1 passes
+   PASS scan shift of bsar_ingress: 16 chains, 301 cycles a pass, 1 passes
+   PASS scan shift of bsar_top: 72 chains, 325 cycles a pass, 4 passes
+   FLAT func slow 5.7 0.0 29.0 0.0 | -7.0 +0.0 +0.0 +0.0 PASS
+   FLAT func fast 216.8 0.0 2.3 0.0 | -4.9 +0.0 -3.8 +0.0 PASS
+   checks: 0 failed
+   make signoff: every level and every check passed
+
+``make handoff`` on R28's layouts then stopped on its own check that the top's database holds the
+partitions' abstracts as handed over: the ECO'd top keeps the frozen abstracts (slice: 49,817
+obstructions) while the ECO'd slice's LEF has 49,814. The check now holds outline and pins to the
+handed-over LEF, and adds each handed-over obstruction that the database lacks before the top's
+abstract is written (commit d8223df); with it, the hand-off of R28's layouts passed, pin orders
+included (slice: 31 obstructions added, 34 frozen ones kept; ingress: 47 and 29).
+
+R29: load isolation, tried and taken out
+----------------------------------------
+
+R27's ingress lost 11.8 ps of setup to one new load on the first bit of counter 2 (QN: 4 loads and
+3.1 fF in release 1.0, 5 loads and 5.0 fF after the ECO, 112.7 against 125.4 ps). Commit 68af40f made
+the ECO stage read the setup slack of every driver of the frozen layout before the edits, and give
+the new loads of each frozen net within 50 ps of the level's worst setup slack a buffer (``BUFx2``) of
+their own, beside the driver. The ingress got 14 such buffers for 26 loads, the slice none, so its ECO
+was R27's byte for byte. A first version placed each buffer among its loads, which left the frozen
+net a longer wire.
+
+R29, ``make signoff`` (recording) on commit 68af40f in the development build, passed every sign-off
+configuration: the ingress's setup at SS rose to +136.3 ps (release 1.0: +134.4) and its hold at FF to
++16.0 ps. The project's flat timing check failed, though::
+
+   FLAT func slow 1.4 0.0 29.0 0.0 | -10.2 +0.0 +0.0 +0.0 PASS
+   FLAT func fast 215.4 0.0 -3.6 -6.6 | -6.3 +0.0 -9.6 -6.6 FAIL
+   checks: 1 failed
+
+The failing path is the one that held flat hold at +2.3 ps, from ``u_credit_mgr.credit_client[5]`` to
+the ``credit_client[5]`` port, with the same data arrival (510.0 ps). The port's budget counts from the
+one register clock pin of the whole design that lies nearest to the mean arrival at every corner. The
+register means per level stayed within 0.1 ps, but the pick moved from
+``u_slice3/u_wbuf.g_entry[0].data_q[371]`` (523.5 ps, 23.8 ps of clock path shared with the credit
+flop) to ``u_slice1/u_prefetch.g_client[5].g_word[2].word_q[68]`` (524.9 ps, 19.3 ps shared), so the
+required time rose by 5.9 ps. Flat setup fell from +5.7 to +1.4 ps with it. A release run on commit
+406abbf, started before the checks had finished, was stopped after ten minutes, and commit c310ffb takes the isolation and R29's
+figures out again: the ECO stage is R27's and R28's.
+
+The ingress's setup loss therefore stays. A fix that keeps flat timing would have to hold the flat
+check's reference register, or give the credit outputs more than the 2.4 ps of flat hold that release
+1.0 left them, and both change the frozen top.
+
+Losses against release 1.0 and their causes
+-------------------------------------------
+
+These figures of R28 (the release run of these layouts) are worse than release 1.0's (R25):
+
+* Ingress setup at SS, +122.6 ps against +134.4: counter 2's increment, loaded by the copied read
+  decoder (above).
+* Flat hold at FF, +2.3 ps against +2.4: slice 3's register that the credit outputs' budget counts
+  from arrives 0.2 ps later (above).
+* Slice setup at SS, +29.3 ps against +31.0, on the same path from ``fwd_data[267]`` to
+  ``u_input.fwdo_data[267]``, whose cells and delays are unchanged. The port's budget counts from the
+  register clock pin that the sign-off command's SDC helper picks as the one nearest to the slice's
+  mean clock arrival at every corner. The mean moved by 0.13 ps at FF and 0.26 ps at SS, and the pick
+  moved from ``u_prefetch.g_client[5].g_word[2].word_q[51]`` (0.3409 ns at SS) to
+  ``u_prefetch.g_client[0].g_word[2].word_q[107]`` (0.3427 ns), so the budget starts 1.8 ps later at
+  SS. The mean moved because the extracted load of 105 unchanged clock nets changed by up to 0.5 fF
+  (the root net ``net6090`` by 0.1 fF), through the rerouted signal nets beside them: the ECO changed
+  the wires of only four clock leaves.
+* Setup into the slice's macro inputs, +58.9 ps against +59.7, on the same path from
+  ``u_wbuf.select[2]`` to ``g_bank[0].u_sram/u_macro/wd_in[14]``: the unchanged OR gate ``_30003_`` is
+  0.7 ps slower and the clock root 0.2 ps, through the extracted load of unchanged nets beside rerouted
+  ones.
+* Setup into the ingress's macro inputs, +193.8 ps against +196.3, on the same path from
+  ``u_map.sweep_pending`` to ``u_map.u_map/u_macro/addr_in[1]``: a copied cone loads the flop's output
+  (by hand on R29's layout, whose cone is the same: the flop is 3.9 ps slower than in release 1.0).
+* Top IR drop, 1.576% against 1.575%, and power on the workload, 215.17 against 215.12 mW, from the
+  partitions' added cells.
+
+We tried to keep the rerouted nets off the clock wires with a non-default rule of twice the layers'
+spacing on the 248 rerouted signal nets of the slice. The router then moved 1,626 nets instead of
+192, among them nine root and trunk nets of the clock tree, whose loads rose by up to 3.5 fF. That is
+worse, and the rule was taken out again before any recorded run. Holding the frozen wires (as special
+nets, in a session of their own) would be the next step; it was not tried.
