@@ -9,16 +9,21 @@ four of them, one for each 400G FlexE group. The ports, formats and registers ar
 Bhaktapur-SAR interface specification, the structure is derived in the Bhaktapur-SAR plan, and the
 budgets of each partition's ports are listed in the Bhaktapur-SAR partition budgets.
 
-The figures below belong to the release run R25 (commit 0a7532c). It rebuilt every level from a
-clean checkout, signed each off with the release bars, and ran the scan shift simulation and the
-project's checks. Its layouts are those of the sign-off run R24 (commit f313dee), whose recorded
-figures it matched at every level.
+These notes describe release 1.1, which adds the BIST result per macro (section "BIST result by
+macro") as an ECO of release 1.0 (commit 0a7532c, release run R25). Its figures belong to the release
+run R30 (commit c310ffb) unless a row names another run. R30 rebuilt release 1.0's levels from a
+clean checkout, applied the ECO, signed off the ECO'd levels with the release bars, and ran the scan
+shift simulation and the project's checks on them; its figures equal those that the run R27 recorded
+and that the release run R28 (commit 8ca27ac, the same layouts) matched.
+The ECO keeps release 1.0's outlines, pins, pin orders and the placement of every cell that it did not
+remove, so the outline and pin figures are R25's as well.
 
 Views
 =====
 
-``make handoff`` (after ``make final``) reads the routed levels and writes every view into
-``build/handoff/``, one folder for each level, and then reads every file back with the open OpenROAD,
+``make handoff`` (after ``make eco-final``, which ``make signoff`` runs) reads the routed levels of
+release 1.1 and writes every view into ``build/handoff/``, one folder for each level
+(``HANDOFF_BUILD=build`` hands off release 1.0's), and then reads every file back with the open OpenROAD,
 as a neighbour's tools will: the abstracts and models, each netlist linked with its SPEF at each
 corner and each mode's constraints, and the pin orders placed by a stand-in neighbour. Nothing is
 rebuilt on the way. ``HANDOFF_RUN`` names the layout run, which the manifest records.
@@ -37,12 +42,14 @@ rebuilt on the way. ``HANDOFF_RUN`` names the layout run, which the manifest rec
    * - LEF abstract
      - ``bsar_top.lef``, ``bsar_slice.lef``, ``bsar_ingress.lef``
      - the routed top, its pin shapes completed from its GDS, and each partition's views from
-       ``make final``
+       ``make eco-final``. The top's database keeps the release 1.0 abstracts of the partitions, which
+       the ECO routed the top around together with the new ones, so the top's abstract covers the
+       obstructions of both
    * - Liberty SS, TT and FF
      - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
      - the routed top, one corner a session with the partitions timed by their own models of that
        corner, from the functional constraints without the input driving cells; each partition's
-       from ``make final``
+       from ``make eco-final``
    * - Verilog netlist
      - ``<level>.v``
      - each level's routed netlist
@@ -139,7 +146,7 @@ Top
        452.03 to 584.08 and 627.13 to 759.18
 
 The committed pin orders in ``handoff/``, which ``make handoff`` regenerated unchanged from R25's
-routed top, hold 558 north pins, all on M5 at x = 356.316 to
+routed top and again from R30's, hold 558 north pins, all on M5 at x = 356.316 to
 431.484 um, and 576 south pins on M5 at x = 28.524 to 759.180 um.
 
 Slice (as placed in R0)
@@ -261,11 +268,13 @@ partition is reused on its own.
      - shift
      - 40% of 10 ns (4,000 ps)
 
-In R25 the top's sign-off, with the partitions timed by their models, met these with +4.3 ps of setup
-at SS (``grant1_client`` into slice 1) and +12.1 ps of hold at FF (a scan path inside the ring
-controller). Flat timing across the levels, every level's routed netlist with its own parasitics, gave
-+4.7 ps of setup at SS on the same grant path, and +2.4 ps of hold at FF on the credit outputs
-(``credit_client``). The neighbours' sides of the grant, cell and credit buses therefore have no
+In R30 the top's sign-off, with the partitions timed by their models, met these with +4.7 ps of setup
+at SS (release 1.0, R25: +4.3 ps, on ``grant1_client`` into slice 1) and +12.1 ps of hold at FF (a
+scan path inside the ring controller). Flat timing across the levels, every level's routed netlist
+with its own parasitics, gave +5.7 ps of setup at SS (R25: +4.7 ps on the grant path), and +2.3 ps of
+hold at FF on the credit outputs (``credit_client[5]``; R25: +2.4 ps). That output's budget counts from
+the one register clock of the whole design nearest to the mean arrival, which the ECO moved 0.2 ps
+later. The neighbours' sides of the grant, cell and credit buses therefore have no
 margin beyond their budgets.
 
 Clocks and resets
@@ -274,7 +283,7 @@ Clocks and resets
 ``core_clk`` (1.0625 GHz, 0.941 ns) and ``ring_clk`` (125 MHz) enter on the west edge and are
 asynchronous to each other. In scan shift both run at 100 MHz. The block has its own clock trees, so
 integration delivers each clock to its pin only. The worst clock-pin slew at TT was 26.3 ps in the top,
-31.4 ps in the slice and 32.0 ps in the ingress in R25.
+31.4 ps in the slice and 32.0 ps in the ingress in R30, as in R25.
 
 Both resets are active low and may be asserted asynchronously, and each is synchronized inside into
 both clock domains. ``core_rst_n`` must stay low for at least 16 core cycles and ``ring_rst_n`` for at
@@ -328,8 +337,8 @@ The block has full scan with clock gating, and ``scan_en`` is also the test enab
 Outside test mode the top holds the partitions' scan inputs and the ``scan_out_slice`` and
 ``scan_out_ingress`` pins at 0. Each level
 has its own chains, stitched by location after placement, and no chain mixes the two clocks. The chain
-figures below come from the chain lists of R25's layouts, whose scan shift R25 simulated on the routed
-netlists.
+figures below come from the chain lists of R30's layouts, whose scan shift R30 simulated on the routed
+netlists. The ECO put each new flop into the chain of a register of its own cone, just ahead of it.
 
 .. list-table::
    :header-rows: 1
@@ -341,20 +350,20 @@ netlists.
      - connection
    * - slice
      - 40
-     - 282 or 283 (11,305 flops)
+     - 282 to 285 (11,309 flops)
      - ``scan_in_slice`` feeds all four slices, so one pattern set serves them; ``scan_sel`` (0 to 3)
        picks the slice that drives ``scan_out_slice``
    * - ingress
      - 16
-     - 256 or 257 (4,111)
+     - 256 to 261 (4,120)
      - ``scan_in_ingress``, ``scan_out_ingress``
    * - top
      - 16
      - 77 or 78 on the 14 ``core_clk`` chains, 49 and 50 on the 2 ``ring_clk`` chains (1,184)
      - ``scan_in_top``, ``scan_out_top``
 
-The tester sees 72 chains at the block's pins, the longest of 283 flops, so a load takes 283 shift
-cycles. It observes one slice at a time through ``scan_sel``, which selects along a mux chain beside
+The tester sees 72 chains at the block's pins, the longest of 285 flops (283 in release 1.0), so a
+load takes 285 shift cycles. It observes one slice at a time through ``scan_sel``, which selects along a mux chain beside
 the slices in the north channel. The asynchronous stages of the reset synchronizers are not on any
 chain, because the kit's flop with an asynchronous clear has no scan twin. Each level's chain list,
 in shift order, is handed over as ``<level>_scan_chains.txt``. Every scan flop passes its inverted
@@ -376,13 +385,15 @@ through these steps:
 #. ``bist_done``, ``bist_fail`` and the top's STATUS show the result until the next accepted run or
    core reset. After a run the queue map is invalid and must be written again.
 
-The readback names the failing partition only, not the macro: the top's STATUS bits 9:5
-(``fail_by_partition``) hold bit 5 for the ingress and bits 6 to 9 for slices 0 to 3. A run takes about
+The top's STATUS bits 9:5 (``fail_by_partition``) name the failing partition, bit 5 for the ingress
+and bits 6 to 9 for slices 0 to 3; in release 1.1 each partition's node also names the macro (next
+section). A run takes about
 3,000 core cycles from the CONTROL write on the ring to the STATUS read that shows done. The RTL bench
-measured 2,989 cycles in R25, and R25's routed netlists took 3,023 cycles, with ``bist_done`` rising
-2,911 cycles after the write and all 25 macros passing. With one data bit of one slice SRAM stuck at 0
-in its model, the same run on the same netlists ends with ``bist_fail`` at 1, the top's STATUS names
-that slice alone (bit 8 for slice 2), and only that macro's compare flops record mismatches.
+measured 2,989 cycles in R25 and in R30, and the routed netlists took 3,023 cycles in both, with
+``bist_done`` rising 2,911 cycles after the write and all 25 macros passing. With one data bit of
+bank 1 of slice 2 stuck at 0 in its model, the same run on R30's netlists ends with ``bist_fail`` at
+1, the top's STATUS names that slice alone (bit 8), slice 2's BIST_MACRO_FAIL reads 0x2 over the ring
+and every other partition's 0x0, and only that macro's compare flops record mismatches.
 
 BIST result by macro
 ====================
@@ -430,7 +441,7 @@ three points, so 126 VDD and 126 VSS feed points.
 ``signoff/bsar_top.toml``, and must run again whenever the outline or the M9 straps move.
 
 The static IR-drop limit is 3% per rail, and the drops of the levels add, so each partition gets 0.5%
-inside and the top 2.5%. The drops below are R25's.
+inside and the top 2.5%. The drops below are R30's.
 
 .. list-table::
    :header-rows: 1
@@ -448,18 +459,18 @@ inside and the top 2.5%. The drops below are R25's.
      - clock buffers at (101.3, 102.3) and (80.7, 118.8)
    * - ingress
      - 0.5%
-     - 0.333%
-     - 0.342%
-     - a clock buffer at (14.1, 109.4)
+     - 0.308%
+     - 0.331%
+     - a clock buffer at (58.6, 75.9) on VDD, the input buffer at (25.1, 137.7) on VSS
    * - top
      - 2.5%
-     - 1.575%
+     - 1.576%
      - 1.413%
      - the ingress at (393.9, 74.6), both rails
    * - top and ingress, summed
      - 3%
-     - 1.91%
-     - 1.76%
+     - 1.88%
+     - 1.74%
      -
    * - top and slice, summed
      - 3%
@@ -467,8 +478,8 @@ inside and the top 2.5%. The drops below are R25's.
      - 1.61%
      -
 
-The block drew 215.1 mW at TT on the bench's workload in R25: 35.7 mW for each slice, 67.8 mW for the
-ingress and 4.5 mW for the top's own cells.
+The block drew 215.2 mW at TT on the bench's workload in R30 (R25: 215.1 mW): 35.7 mW for each slice,
+67.9 mW for the ingress and 4.5 mW for the top's own cells.
 
 Estimates
 =========
@@ -485,6 +496,7 @@ The following figures rest on assumptions and are estimates:
 * Each level is extracted once, and the same SPEF is handed over under the names of all three corners.
 * The top's IR drop counts each partition by the power of its own run, and the partitions' drops come
   from their own runs with ideal supplies at their M6 pins.
-* The drc check runs on a sample of each die's windows (in R25, 48 of 238 windows in the slice, 36 of
-  98 in the ingress and 250 of 1,248 in the top, and the slice and the top on two more draws each),
+* The drc check runs on a sample of each die's windows (in R30, 48 of 238 windows in the slice, 36 of
+  98 in the ingress and 250 of 1,248 in the top; in R25 the slice and the top passed two more draws
+  each, which were not repeated on the ECO'd layouts),
   and the kit has no LVS deck, so lvs traces the metal to the cells' pins and extracts no devices.
