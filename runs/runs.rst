@@ -605,3 +605,27 @@ The survivors, with the argument read from the RTL and the interface specificati
      - slice +103/-51, ingress +115/-43, top 0
      - n/a
      - :doc:`e1_eco_release_1_1`
+   * - R28
+     - make signoff SIGNOFF_FLAGS=--release on a clean checkout (release 1.1 candidate)
+     - 8ca27ac
+     - release 1.0 to GDS, ECO, sign-off, scan, checks, hand-off (with d8223df's check)
+     - ingress +122.6; flat +5.7
+     - 0
+     - flat +2.3
+     - 0
+     - 0 sign-off drc
+     - slice +103/-51, ingress +115/-43, top 0
+     - n/a
+     - :doc:`e1_eco_release_1_1`
+   * - R29
+     - make signoff (--record) with load isolation in the ECO stage; taken out again (c310ffb)
+     - 68af40f
+     - sign-off, scan, checks
+     - ingress +136.3; flat +1.4
+     - 0
+     - flat -3.6 (FAIL)
+     - 0
+     - 0 sign-off drc
+     - slice +103/-51, ingress +129/-43, top 0
+     - n/a
+     - :doc:`e1_eco_release_1_1`
