@@ -14,13 +14,33 @@ that was tried and taken out (R29).
 Verdicts
 --------
 
-R30 started at 18:51. The partitions' verdicts::
+R30 ran from 18:51 to 20:22 and passed at every level under the release bars, with every figure
+equal to the record of R27 (the release bars compare them), and every check of ours::
 
    SIGNOFF PASS bsar_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS bsar_ingress_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bsar_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS scan shift of bsar_slice: 40 chains, 325 cycles a pass, 1 passes
+   PASS scan shift of bsar_ingress: 16 chains, 301 cycles a pass, 1 passes
+   PASS scan shift of bsar_top: 72 chains, 325 cycles a pass, 4 passes
+   FLAT func slow 5.7 0.0 29.0 0.0 | -7.0 +0.0 +0.0 +0.0 PASS
+   FLAT func fast 216.8 0.0 2.3 0.0 | -4.9 +0.0 -3.8 +0.0 PASS
+   checks: 0 failed
+   RING_MACRO_FAIL u_slice2/g_bank[1].u_sram/u_macro (slice2 BIST_MACRO_FAIL bit 1)
+   make signoff: every level and every check passed
 
-The top, the scan shift simulation, the checks and the hand-off had not finished when this was
-written.
+Its ECO'd DEFs equal R28's, apart from the header. ``make handoff HANDOFF_RUN="release 1.1, run R30
+(commit c310ffb)"`` on R30's layouts (started once the top's layout was written, beside the
+sign-off) passed with no failing read-back, and its manifest names release 1.1 and R30::
+
+   abstract bsar_slice: 165.132 x 139.860 um, 1372 pins as in its LEF; 49814 obstructions handed over, 31 of them added to the top's, 34 of the top's not among them
+   abstract bsar_ingress: 63.180 x 139.860 um, 1725 pins as in its LEF; 25103 obstructions handed over, 47 of them added to the top's, 29 of the top's not among them
+   pin_order: npu_north_pins: 558 pins on the north edge (M5), x 356.316 to 431.484 um
+   pin_order: shim_south_pins: 576 pins on the south edge (M5), x 28.524 to 759.180 um
+   make handoff: /var/cache/bsar/r30/build/handoff written and checked
+
+The pin orders regenerated from the routed top equal those committed in ``handoff/``, which the
+hand-off compares.
 
 Before and after, per level
 ---------------------------

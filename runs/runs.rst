@@ -629,3 +629,15 @@ The survivors, with the argument read from the RTL and the interface specificati
      - slice +103/-51, ingress +129/-43, top 0
      - n/a
      - :doc:`e1_eco_release_1_1`
+   * - R30
+     - release run of release 1.1: make signoff SIGNOFF_FLAGS=--release on a clean checkout, then make handoff
+     - c310ffb
+     - release 1.0 to GDS, ECO, sign-off, scan, checks, hand-off
+     - slice +29.3, ingress +122.6, top +4.7; flat +5.7
+     - 0
+     - flat +2.3
+     - 0
+     - 0 sign-off drc
+     - slice +103/-51, ingress +115/-43, top 0
+     - n/a
+     - :doc:`r30_release_1_1`

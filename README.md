@@ -10,7 +10,8 @@ slice (four instances, the east two mirrored), with 25 SRAM macros behind BIST c
 ![Top level, routed (run R24): west channel, slice 0, slice 1, ingress, slice 2 and slice 3 (mirrored), drawn as the partitions' abstracts](doc/images/bsar_top_final.png)
 
 The routed slice and ingress of run R24 are drawn in `doc/images/`, by `flow/common/picture.tcl` during
-`make` and scaled down for the page. The specification is in `doc/`: the plan with its floorplan and
+`make` and scaled down for the page, and the ECO'd ingress of release 1.1 (run R30) in
+`doc/images/bsar_ingress_eco_final.png`. The specification is in `doc/`: the plan with its floorplan and
 clocking (`doc/plan.rst`), the interface (`doc/interface.rst`), the partition budgets
 (`doc/budgets.rst`), the review table (`doc/design_review.rst`), the protocol models
 (`doc/protocol_model.rst`) and the integration notes (`doc/integration.rst`). The tools behind each
@@ -18,28 +19,44 @@ step are listed in `tools/README.rst`.
 
 ## Status
 
-**Release 1.1 (the BIST result per macro, made as an ECO of release 1.0) is signed off by run R27,
-`make signoff` on commit 164e6c6 (its figures recorded in `runs/signoff.csv` at commit ad05447): SIGNOFF PASS at the ECO configurations of the slice (29 passed), the ingress (29) and the
-top (30), and every project check passed on the ECO'd layouts.** R27 ran on a build folder whose
-release 1.0 levels `make` had rebuilt from a clean folder in this work (every DEF and netlist equal to
-R26's by checksum), not on a clean checkout. The release run under the release bars from a clean
-checkout (R28, on ad05447) was started but had not finished when this was written, so release 1.1
-is not yet released; `rtl/` is unchanged from release 1.0. `make signoff` does not sign off the 1.0
-configurations again (`make signoff-1.0` does). The record "E1" in `runs/` has the ECO and its runs.
+**Release 1.1 is commit c310ffb. It adds the BIST result per macro (each partition's BIST_MACRO_FAIL
+register, read over the ring) as an ECO of release 1.0, and rests on the release run R30: `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout with an empty build folder, which rebuilt release
+1.0's levels to GDS, applied the ECO, and gave SIGNOFF PASS at the ECO configurations of the slice,
+the ingress and the top under the release bars, with every project check passing on the ECO'd
+layouts.** R30 ran on commit c310ffb from 18:51 to 20:22 UTC; every figure equalled the record of R27, and its ECO'd layouts are byte for byte those of the earlier release run R28 (commit 8ca27ac). `make handoff` then wrote and read back the views of the ECO'd levels, and the
+pin orders equal those in `handoff/`. `rtl/` is unchanged from release 1.0; the change is the patches
+in `eco/`. `make signoff` does not sign off the 1.0 configurations again (`make signoff-1.0` does). The
+records "R30: release run of release 1.1" and "E1" in `runs/` have the before-and-after table, the
+ECO's runs and the causes of every figure that ended worse.
 
-| release 1.1 figure | release 1.0 (R25) | release 1.1 (R27) |
+Release 1.0 is commit 0a7532c, resting on the release run R25 (described below). The tag `v1.0` is not
+in a fresh clone, so each release is named by its commit and run.
+
+| figure | release 1.0 (R25) | release 1.1 (R30) |
 |---|---|---|
 | cells added, removed, resized, moved | n/a | slice 103, 51, 0, 0; ingress 115, 43, 0, 0; top 0, 0, 0, 0 (2 nets routed again) |
-| setup at SS (sign-off) | slice +31.0, ingress +134.4, top +4.3 ps | ingress +122.6 ps (new decoder load on counter 2); slice and top in R27's reports |
-| flat setup at SS, hold at FF | +4.7, +2.4 ps | +5.7, +2.3 ps (hold: slice clock 0.2 ps later, record E1) |
-| macros named by the ring | per partition only | 25 of 25 (bench), stuck-bit case on the routed netlists names its macro |
-| BIST cycles | 2,989 (RTL), 3,023 (netlists) | 2,989, 3,023 |
-| longest scan chain | slice 283, ingress 257 | slice 285, ingress 261 |
+| setup at SS (sign-off) | slice +31.0, ingress +134.4, top +4.3 ps | slice +29.3, ingress +122.6, top +4.7 ps |
+| hold at FF (sign-off) | slice +12.9, ingress +13.1, top +12.1 ps | slice +12.9, ingress +15.7, top +12.1 ps |
+| flat setup at SS, hold at FF | +4.7, +2.4 ps | +5.7, +2.3 ps |
+| static IR drop | slice 0.203%, ingress 0.342%, top 1.575% | 0.203%, 0.331%, 1.576% |
+| SLVT share | slice 2.2%, ingress 1.5%, top 5.7% | the same |
+| power on the workload | 215.12 mW | 215.17 mW |
+| utilization of the partitions | slice 54.6%, ingress 53.4% | 54.6%, 53.5% |
+| BIST cycles | 2,989 (RTL), 3,023 (netlists) | the same |
+| failing macro named by the ring | no (partition only) | 25 of 25 on the bench; the stuck-bit case on the routed netlists names its macro alone |
+| scan chains, longest | slice 40 / 283, ingress 16 / 257, 72 at the pins | slice 40 / 285, ingress 16 / 261, 72 at the pins |
 
-Release 1.0 remains commit 0a7532c, resting on the release run R25 (the tag `v1.0` is not in a fresh
-clone; the commit and run name it). The rest of this section describes release 1.0.
+Open in release 1.1: the ingress gave up 11.8 ps of setup (counter 2's increment now also drives the
+copied read decoder), flat hold fell by 0.1 ps and the slice's setup by 1.7 ps (the budgets'
+reference registers moved with the extraction of unchanged wires beside the rerouted ones), and the
+setup into the macro inputs by 0.8 ps (slice) and 2.5 ps (ingress). Load isolation in the ECO stage
+took the ingress's loss back (+136.3 ps in run R29) but made flat hold -3.6 ps, so it was taken out.
+Every limit is still met.
 
-**Release 1.0 is commit 0a7532c (tag `v1.0`). It rests on the release run R25, `make signoff
+The rest of this section describes release 1.0.
+
+**Release 1.0 is commit 0a7532c. It rests on the release run R25, `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of that commit with an empty build folder, which gave
 SIGNOFF PASS at every level under the release bars with nothing open, and passed every project
 check.** R25 rebuilt the layouts of the sign-off run R24 (commit f313dee) exactly: its record check
@@ -47,6 +64,7 @@ found every figure of `runs/signoff.csv` equal. The scan shift simulation, the f
 the memory read paths, BIST on the routed netlists, the targets and flat timing all passed, and `make
 handoff` built and read back every view from R25's layouts. The figures below are R25's unless a row
 names another run; the record "R25: release run of release 1.0" in `runs/` has the details.
+
 
 After the release, the bench gained three checks (commit 5b74efa) that catch three more mutants; the
 RTL, the layouts and every recorded figure are unchanged by them. The release run R26 on a clean
@@ -108,8 +126,8 @@ Open items and limits:
   every grant pattern.
 * drc runs on the windows that the command samples; on R25's layouts the slice and the top each
   passed two more draws (seeds 1 and 2, run table D2), but no run read every window.
-* The ring reads the BIST result per partition (top STATUS), not per macro: the register map has
-  no per-macro status.
+* In release 1.0 the ring reads the BIST result per partition (top STATUS), not per macro; release
+  1.1 adds the per-macro result.
 * A BASE or SIZE write that lands four cycles before a re-initialization window closes leaves a
   client's working region and its credits one write apart; the interface asks software to write
   them only while no window is open, and the slice's unit bench pins the outcome.
