@@ -72,7 +72,17 @@ def place(box, origin, orient, size, units):
     fail(f"orientation {orient} is not supported")
 
 
-def top_shapes(text, units, layer_order):
+def via_layers(name, layer, layer_order, exact):
+    """Layers that a via of this name, dropped on this layer, is taken to cover."""
+    match = re.fullmatch(r"VIA(\d)(\d)", name)
+    if exact and match:
+        lower = layer_order.index(f"M{match.group(1)}")
+        return layer_order[lower:lower + 3]
+    index = layer_order.index(layer)
+    return layer_order[max(0, index - 2):index + 3]
+
+
+def top_shapes(text, units, layer_order, exact=False):
     """Each net's wire and via boxes by layer, in um (vias as small boxes on the layers they join)."""
     start = text.index("\nNETS ")
     end = text.index("\nEND NETS", start)
@@ -102,8 +112,7 @@ def top_shapes(text, units, layer_order):
             vias = re.findall(r"\)\s+(\S+)\s*$", statement.strip()) if "(" in statement else []
             if vias and track and vias[0] not in ("RECT",):
                 x, y = track[-1]
-                index = layer_order.index(layer)
-                for other in layer_order[max(0, index - 2):index + 3]:
+                for other in via_layers(vias[0], layer, layer_order, exact):
                     shapes[other].append((net, (x / units - 0.04, y / units - 0.04, x / units + 0.04, y / units + 0.04)))
     return shapes
 
@@ -118,11 +127,13 @@ def main():
     parser.add_argument("--partition", nargs=3, action="append", metavar=("MASTER", "FROZEN_LEF", "NEW_LEF"),
                         required=True)
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--exact-vias", action="store_true",
+                        help="a via of the technology (VIA12 to VIA89) covers only its own two metals and cut")
     args = parser.parse_args()
 
     layer_order = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8"]
     text, units = def_text(args.def_file)
-    wires = top_shapes(text, units, layer_order)
+    wires = top_shapes(text, units, layer_order, args.exact_vias)
 
     boxes = defaultdict(list)
     for master, frozen_lef, new_lef in args.partition:
