@@ -48,6 +48,7 @@ layout_lane() {
   step read-path-bsar_slice make --no-print-directory read-path-check CHECK_LEVELS=bsar_slice \
     CHECKS_DIR="$PWD/$out/checks"
   step read-path-bad-input bash tests/cases/read_path_bad.sh "$out/checks/netlists/bsar_slice.v"
+  step spare-reach-bad-input bash tests/cases/spare_reach_bad.sh
 }
 
 rm -f "$out"/*.result
