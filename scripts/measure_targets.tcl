@@ -52,12 +52,20 @@ proc area {master} {
 
 # Cells by kind
 # Taps count toward utilization but not toward the Vt shares. Fillers and decaps count in neither.
+# Spare cells and their ties are counted apart, as taps are.
 set cell_count 0
 set slvt_count 0
 set used_area 0.0
+set spare_area 0.0
+set spare_count 0
 set blocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [area $master]}]
+    incr spare_count
+    continue
+  }
   if {[$master isBlock]} {
     lappend blocks $inst
     set used_area [expr {$used_area + [area $master]}]
@@ -97,16 +105,17 @@ if {$level in $partitions} {
   set die_area [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]
   set deviation [expr {100.0 * ($die_area - $frozen_area) / $frozen_area}]
   target outline_$level [format %.0f $die_area] [format %.0f(0.5%%) $frozen_area] [expr {abs($deviation) <= 0.5}]
-  set core [$block getCoreArea]
-  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-  puts [format "utilization %s %.1f%% of %.0f um2" $level [expr {100.0 * $used_area / $core_area}] $core_area]
 }
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+puts [format "utilization %s %.1f%% of %.0f um2, %.1f%% with %d spare and tie cells" $level \
+  [expr {100.0 * $used_area / $core_area}] $core_area [expr {100.0 * ($used_area + $spare_area) / $core_area}] $spare_count]
 
 # Cells by kind
 # Logic cells are every standard cell but buffers, delay cells, ties, taps, end caps, fillers and
 # decaps, as the sign-off command counts them after synthesis. Buffers and inverters of the clock
 # nets are counted apart from the other buffers (port, repair and hold buffers).
-set kinds [dict create logic 0 clock_buffers 0 buffers 0 ties 0 taps 0 fillers 0]
+set kinds [dict create logic 0 clock_buffers 0 buffers 0 ties 0 taps 0 fillers 0 spares 0 spare_ties 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -114,7 +123,9 @@ foreach inst [$block getInsts] {
   }
   set name [$master getName]
   set type [$master getType]
-  if {[string match ENDCAP* $type] || $type eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
+  if {[string match spare_* [$inst getName]]} {
+    dict incr kinds [expr {[string match TIE* $name] ? "spare_ties" : "spares"}]
+  } elseif {[string match ENDCAP* $type] || $type eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
     dict incr kinds taps
   } elseif {$type eq "CORE_SPACER" || [string match FILLER* $name] || [string match DECAP* $name]} {
     dict incr kinds fillers
@@ -133,8 +144,8 @@ foreach inst [$block getInsts] {
     dict incr kinds logic
   }
 }
-set placed [expr {[tcl::mathop::+ {*}[dict values $kinds]] - [dict get $kinds fillers]}]
-puts "cells $level placed $placed (fillers and decaps aside) [join [lmap {kind count} $kinds {list $kind $count}] {, }]"
+set placed [expr {[tcl::mathop::+ {*}[dict values $kinds]] - [dict get $kinds fillers] - [dict get $kinds spares] - [dict get $kinds spare_ties]}]
+puts "cells $level placed $placed (fillers, decaps and spares aside) [join [lmap {kind count} $kinds {list $kind $count}] {, }]"
 
 # Channels of the top
 # The partitions stand in one row. The gaps between them, west and east of the row, and between
