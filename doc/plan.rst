@@ -780,6 +780,172 @@ listed with its reason. Its goals are the ECO's own targets (cells added and mov
 count of macros named by the ring). The project's own checks (scan shift, four-state reset, memory
 read paths, BIST on the routed netlists, the targets and flat timing) run on the ECO'd layouts.
 
+Spare cells
+-----------
+
+Release 1.1 has no spare cells, so any later logic fix needs new base-layer masks. Release 1.2 puts
+clusters of spare gates and flops into the base layers of every level, so that a fix of the size that
+the interface specification already lists as a hazard (a BASE or SIZE write whose header reaches
+``cfg_in`` in cycle f-4 before ``cfg_clear`` falls, under Registers and the ring) can be made in the metal
+layers alone. The RTL stays release 1.0's and the patches stay release 1.1's. The spares are added to
+the routed release 1.1 layouts without moving, resizing or removing a cell and without routing an
+existing wire again.
+
+A cluster holds nine spares and two tie cells, all RVT. The types follow the fixes that a metal-only
+change is likely to need in the register nodes, the BIST engines and collar control, the refill,
+calendar and credit logic and the ring controller: small decodes and enables, a mux, a compare bit,
+a polarity fix, a repeater, and one more register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - role
+     - cell
+     - typical use in a fix
+   * - ``inv0``, ``inv1``
+     - ``INVx1_ASAP7_75t_R``
+     - polarity fixes, and with AOI22 a 2:1 mux
+   * - ``buf0``
+     - ``BUFx2_ASAP7_75t_R``
+     - a repeater or a hold delay on a changed net
+   * - ``nand0``, ``nor0``
+     - ``NAND2x1``, ``NOR2x1``
+     - two-input enables and decodes
+   * - ``aoi0``, ``oai0``
+     - ``AOI22x1``, ``OAI22x1``
+     - a mux, a set or clear term of a register bit
+   * - ``xor0``
+     - ``XOR2x1``
+     - a compare or parity bit, a toggle
+   * - ``flop0``
+     - ``SDFHx1``
+     - one more register (a sticky bit, a delayed strobe)
+   * - ``tie0``, ``tie1``
+     - ``TIELOx1``
+     - ``tie0`` holds every gate input low, ``tie1`` the flop's D, SI, SE and CLK
+
+The x1 drives are the smallest in the layout's cell set (the xp cells are barred there), and a fix
+that needs more drive uses ``buf0``.
+
+Reach
+~~~~~
+
+A fix takes a spare out of its cluster and wires it into the changed logic, so the detour to the
+spare and back adds wire to a path. We allow a fifth of the period (188 ps at 0.941 ns) for that wire
+at the slow corner. Each leg of the detour is driven by an x1 cell, whose delay grows by about
+6.5 ps/fF (NAND2x1, rising, at 20 ps of input slew). With the M2 and M3 wire of the platform's RC
+table (about 0.041 kOhm/um and 0.17 fF/um) and a 1 fF pin at the end, a leg of length L adds
+
+    t(L) = 6.5 x 0.17 L + 0.041 L (0.17 L / 2 + 1) ps = 1.15 L + 0.0035 L^2 ps,
+
+and two legs reach 188 ps at L = 66 um. A two-pin net is routed at about its Manhattan length, so no
+logic cell may be farther than 65 um (Manhattan, centre to centre) from the nearest spare of each
+type. The spare reach check measures this on the final layout of every level, and also checks that
+every cluster holds every type and that every spare input is on a tie cell of its own cluster.
+It was seen to fail on a test layout with one cluster taken out (tests/cases, run table).
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+Clusters stand on a square grid over each level, one in every grid square that holds logic, at the
+logic cell nearest the square's centre, so that a cluster always lands among placed logic, in a
+channel or an own-logic region of the top and never on a macro or a partition. One more cluster
+stands at the register centroid of each control block (the register nodes, the BIST engines and
+their collars, the refill stage, the encoder that answers the calendar grants, the release logic,
+the credit manager and the ring controller), unless a grid cluster is within 5 um of it.
+
+The partitions hold most of the control logic and are dense, so their grid is 20 um, which keeps
+every logic cell within about 30 um of a spare, half the reach. The top's logic is thin and spread
+along 760 um of channels, and a 60 um grid is the coarsest that meets the reach there. The counts
+then fall inside 1% to 3% of each level's logic cells (placed cells other than taps, ties, fillers
+and decaps; spares and their ties are counted apart, as taps are, and never in the design's cell
+figures):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 14 12 12 20
+
+   * - level
+     - logic cells
+     - grid (um)
+     - clusters
+     - spares
+     - ties
+     - share of logic
+   * - slice
+     - 37,504
+     - 20
+     - 63 (56 + 7)
+     - 567
+     - 126
+     - 1.51%
+   * - ingress
+     - 15,182
+     - 20
+     - 30 (25 + 5)
+     - 270
+     - 60
+     - 1.78%
+   * - top
+     - 11,546
+     - 60
+     - 37 (33 + 4)
+     - 333
+     - 74
+     - 2.88%
+
+The four slices carry 2,268 spares between them, so a fix inside a slice has four times the spares
+that the table gives.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied low by a tie cell of its own cluster, and every output is left open. The
+spare flop's clock is tied low too, not hung on a clock leaf: a leaf that took a new load would move
+its arrival, and with it hold and the port budgets' reference registers, and the clock tree of
+release 1.1 stays exactly as it is. A fix that claims the flop moves its CLK pin to the nearest leaf
+net of its domain in metal and takes that one load then. The flop has no reset, as no scan flop of
+the kit has one; a fix that needs one builds a synchronous reset from a spare gate on D. The spare
+flops join no scan chain, so the chains keep their lengths (at most 285 flops, in the slice) and the
+stuck-at coverage counts only the design's logic; a spare's faults cannot be seen through its open
+output and are left out of the fault list, as untestable faults are. A claimed flop can enter a chain
+in metal through SI and SE, one flop more in a chain of at most 300.
+
+Names
+~~~~~
+
+Every spare instance is ``spare_c<cluster>_<role>`` (``spare_c012_nand0``), its tie cells
+``spare_c<cluster>_tie0`` and ``tie1``, and the tie nets ``spare_c<cluster>_tie0_net`` and
+``spare_c<cluster>_tie1_net``. Scripts and the sign-off's frozen exceptions find them by the prefix
+``spare_``.
+
+Claiming spares
+~~~~~~~~~~~~~~~
+
+A metal-only fix maps each new gate to the nearest free spare of its type: free means that all its
+inputs are still on its cluster's tie net and its output has no load. It disconnects the inputs it
+uses from the tie net, connects them and the output to the fix's nets, and leaves unused inputs of a
+claimed gate on the tie net. A tie net that loses its last load keeps its tie cell. Only the touched
+nets and the tie nets lose or gain wire; the spare and tie cells keep their places, so the base
+layers do not change. A claimed spare keeps its name, which records the claim in the netlist.
+
+Spare stage
+~~~~~~~~~~~
+
+The stage starts from each level's routed release 1.1 database as make rebuilds it, read from its
+DEF. Every existing wire becomes a fixed shape of its net, so that the router can neither move nor
+rip it, and every existing cell is locked. The fillers come out, the clusters are placed at their
+sites, first the flop and the XOR gate (which have M2 of their own) with the held M2 blocked, then the
+other spares with the held M1 and its vias blocked, and the fillers go back in. A band of 3 um along
+each partition's edge takes no spare. The tie nets are routed on M2 and M3 with the tracks beside
+every clock wire blocked, so that no tie wire runs next to a clock wire. A spare that the router
+cannot enter, or that the design-rule check names after the route, gets a blockage over its site
+and the clusters are placed and routed again. The tie wiring is then spliced into the release 1.1
+DEF, whose other nets are kept line for line, and the flow's final stages write the database, the
+GDS and the partitions' views. The top keeps its wiring: the partitions' new abstracts must keep
+release 1.1's pins, and no top wire may meet an obstruction that the spares added.
+
 Sizes
 =====
 
