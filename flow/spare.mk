@@ -158,10 +158,13 @@ spare-scan-bsar_top: spare-final-bsar_top
 
 spare-reach: $(addprefix spare-reach-,$(LEVELS))
 
-# The project's checks on the spare layouts, run from release 1.1's patched copy
+# The project's checks on the spare layouts, run from release 1.1's patched copy, and the reach
+# check seen to fail on the top without one of its clusters
 spare-checks: spare-final
 	@failed=0; \
 	$(MAKE) --no-print-directory spare-reach || failed=1; \
+	bash $(BSAR_ROOT)/tests/cases/spare_reach_layout_bad.sh $(SPARE_BUILD)/bsar_top/final.def \
+	  $(SPARE_BUILD)/tests/spare_reach_layout_bad || failed=1; \
 	$(MAKE) --no-print-directory -C $(ECO_SRC) BSAR_BUILD=$(SPARE_BUILD) checks || failed=1; \
 	cd $(ECO_SRC) && BIST_STUCK_BUILD=$(SPARE_BUILD)/tests/bist_netlist_stuck \
 	  bash tests/cases/bist_netlist_stuck.sh $(SPARE_BUILD)/checks/netlists || failed=1; \
