@@ -173,3 +173,12 @@ images: $(foreach level,bsar_slice bsar_ingress bsar_top,doc/images/$(level)_fin
 
 doc/images/%_final.png: build/%/final.png
 	convert $< -resize 900x -colors 64 -strip $@
+
+# Spare maps of release 1.2: spares red, their ties orange, other cells grey, macros and partitions blue
+SPARE_MAP_LEFS = $(ECO_LEFS) $(foreach part,$(PARTITIONS),$(SPARE_BUILD)/$(part)/views/$(part).lef)
+images: $(foreach level,bsar_slice bsar_top,doc/images/$(level)_spare_map.png)
+
+doc/images/%_spare_map.png: build/spare/%/final.def $(BSAR_ROOT)/scripts/spare_map.py
+	$(PYTHON_EXE) $(BSAR_ROOT)/scripts/spare_map.py --def $< $(addprefix --lef ,$(SPARE_MAP_LEFS)) --png $@.full.png
+	convert $@.full.png -resize 900x -colors 64 -strip $@
+	rm -f $@.full.png
