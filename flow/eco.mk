@@ -18,7 +18,7 @@ ECO_LIBERTY := $(foreach vt,R L SL,$(wildcard $(addprefix $(ECO_LIBERTY_DIR)/asa
 .PHONY: eco-sources eco-final eco-scan eco-checks $(addprefix eco-final-,$(LEVELS)) $(addprefix eco-scan-,$(LEVELS))
 
 # Sources
-# The copy leaves out the ECO's own sign-off configurations, whose paths count from the project, and
+# The copy leaves out the sign-off configurations of releases 1.1 and 1.2, whose paths count from the project, and
 # its build folder is the ECO's, so that the checks find the ECO'd levels where they look for a
 # level's results.
 eco-sources: $(ECO_SRC)/applied
@@ -30,7 +30,7 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/stamps/sources.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cd $(BSAR_ROOT) && cp -r $(ECO_COPY) $(ECO_SRC)/
-	rm -f $(ECO_SRC)/signoff/*_eco.toml
+	rm -f $(ECO_SRC)/signoff/*_eco.toml $(ECO_SRC)/signoff/*_spare.toml
 	ln -s $(ECO_BUILD) $(ECO_SRC)/build
 	for patch in $(ECO_PATCHES); do \
 	  echo "eco: $$(head -1 $$patch)"; \

@@ -46,6 +46,30 @@ bsar_ingress_eco,setup_slack_ns,0.122639
 bsar_ingress_eco,synth_cells,10867
 bsar_ingress_eco,timed_endpoints,30259
 bsar_ingress_eco,wire_length_um,173016
+bsar_ingress_spare,bench_bist_cycles,2989
+bsar_ingress_spare,bench_bist_macros_named,25
+bsar_ingress_spare,bench_egress_gbps,400.08
+bsar_ingress_spare,bench_egress_random_gbps,397.92
+bsar_ingress_spare,bench_grant_move_idle_in_packet,0
+bsar_ingress_spare,bench_grant_move_packet_blocks,50645
+bsar_ingress_spare,bench_grant_move_paired_blocks,8781
+bsar_ingress_spare,bench_map_load_cell_rate,1
+bsar_ingress_spare,bench_map_write_cycles_idle,77
+bsar_ingress_spare,bench_map_write_cycles_loaded,143
+bsar_ingress_spare,bench_single_client_gbps,100.02
+bsar_ingress_spare,bench_terminate_phase_cases_missing,0
+bsar_ingress_spare,cell_area_um2,2449.09
+bsar_ingress_spare,core_area_um2,8836.35
+bsar_ingress_spare,die_area_um2,8836.35
+bsar_ingress_spare,excepted_endpoints,0
+bsar_ingress_spare,exceptions,8
+bsar_ingress_spare,hold_slack_ns,0.015721
+bsar_ingress_spare,period_ns,0.941
+bsar_ingress_spare,power_mw,67.8624
+bsar_ingress_spare,setup_slack_ns,0.122599
+bsar_ingress_spare,synth_cells,10867
+bsar_ingress_spare,timed_endpoints,30259
+bsar_ingress_spare,wire_length_um,173269
 bsar_slice,bench_bist_cycles,2989
 bsar_slice,bench_egress_gbps,400.08
 bsar_slice,bench_egress_random_gbps,397.92
@@ -95,6 +119,31 @@ bsar_slice_eco,setup_slack_ns,0.029305
 bsar_slice_eco,synth_cells,29595
 bsar_slice_eco,timed_endpoints,72667
 bsar_slice_eco,wire_length_um,430468
+bsar_slice_spare,bench_bist_cycles,2989
+bsar_slice_spare,bench_bist_macros_named,25
+bsar_slice_spare,bench_egress_gbps,400.08
+bsar_slice_spare,bench_egress_random_gbps,397.92
+bsar_slice_spare,bench_grant_move_idle_in_packet,0
+bsar_slice_spare,bench_grant_move_packet_blocks,50645
+bsar_slice_spare,bench_grant_move_paired_blocks,8781
+bsar_slice_spare,bench_map_load_cell_rate,1
+bsar_slice_spare,bench_map_write_cycles_idle,77
+bsar_slice_spare,bench_map_write_cycles_loaded,143
+bsar_slice_spare,bench_single_client_gbps,100.02
+bsar_slice_spare,bench_terminate_phase_cases_missing,0
+bsar_slice_spare,cell_area_um2,6950.65
+bsar_slice_spare,core_area_um2,23095.4
+bsar_slice_spare,die_area_um2,23095.4
+bsar_slice_spare,excepted_endpoints,24
+bsar_slice_spare,exceptions,14
+bsar_slice_spare,hold_slack_ns,0.012914
+bsar_slice_spare,max_delays_ns,21.882
+bsar_slice_spare,period_ns,0.941
+bsar_slice_spare,power_mw,35.705
+bsar_slice_spare,setup_slack_ns,0.029306
+bsar_slice_spare,synth_cells,29595
+bsar_slice_spare,timed_endpoints,72667
+bsar_slice_spare,wire_length_um,431291
 bsar_top,bench_bist_cycles,2989
 bsar_top,bench_egress_gbps,400.08
 bsar_top,bench_egress_random_gbps,397.92
@@ -144,3 +193,28 @@ bsar_top_eco,setup_slack_ns,0.00472
 bsar_top_eco,synth_cells,4484
 bsar_top_eco,timed_endpoints,17859
 bsar_top_eco,wire_length_um,226403
+bsar_top_spare,bench_bist_cycles,2989
+bsar_top_spare,bench_bist_macros_named,25
+bsar_top_spare,bench_egress_gbps,400.08
+bsar_top_spare,bench_egress_random_gbps,397.92
+bsar_top_spare,bench_grant_move_idle_in_packet,0
+bsar_top_spare,bench_grant_move_packet_blocks,50645
+bsar_top_spare,bench_grant_move_paired_blocks,8781
+bsar_top_spare,bench_map_load_cell_rate,1
+bsar_top_spare,bench_map_write_cycles_idle,77
+bsar_top_spare,bench_map_write_cycles_loaded,143
+bsar_top_spare,bench_single_client_gbps,100.02
+bsar_top_spare,bench_terminate_phase_cases_missing,0
+bsar_top_spare,cell_area_um2,1341.86
+bsar_top_spare,core_area_um2,121895
+bsar_top_spare,die_area_um2,121895
+bsar_top_spare,excepted_endpoints,682
+bsar_top_spare,exceptions,30
+bsar_top_spare,hold_slack_ns,0.012119
+bsar_top_spare,max_delays_ns,12.823
+bsar_top_spare,period_ns,0.941
+bsar_top_spare,power_mw,215.177
+bsar_top_spare,setup_slack_ns,0.004726
+bsar_top_spare,synth_cells,4484
+bsar_top_spare,timed_endpoints,17859
+bsar_top_spare,wire_length_um,226643
