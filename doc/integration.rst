@@ -9,6 +9,13 @@ four of them, one for each 400G FlexE group. The ports, formats and registers ar
 Bhaktapur-SAR interface specification, the structure is derived in the Bhaktapur-SAR plan, and the
 budgets of each partition's ports are listed in the Bhaktapur-SAR partition budgets.
 
+Release 1.2, a candidate (run R31, commit 4206633), adds spare cells to the base layers of every
+level and changes nothing else that a neighbour sees: the outlines, pins, pin orders and port timing
+of release 1.1 are kept (the partitions' abstracts keep their pins, and the top's sign-off with the
+partitions' new models read +4.7 ps of setup and +12.1 ps of hold, as with release 1.1's), and ``make handoff`` now hands off the spare levels (``HANDOFF_BUILD=build/eco`` hands
+off release 1.1's). The spares and their use in a metal-only fix are described in the plan, under
+Spare cells. The figures below are release 1.1's.
+
 These notes describe release 1.1, which adds the BIST result per macro (section "BIST result by
 macro") as an ECO of release 1.0 (commit 0a7532c, release run R25). Its figures belong to the release
 run R30 (commit c310ffb) unless a row names another run. R30 rebuilt release 1.0's levels from a
@@ -21,9 +28,9 @@ remove, so the outline and pin figures are R25's as well.
 Views
 =====
 
-``make handoff`` (after ``make eco-final``, which ``make signoff`` runs) reads the routed levels of
-release 1.1 and writes every view into ``build/handoff/``, one folder for each level
-(``HANDOFF_BUILD=build`` hands off release 1.0's), and then reads every file back with the open OpenROAD,
+``make handoff`` (after ``make spare-final``, which ``make signoff`` runs) reads the routed levels of
+release 1.2 and writes every view into ``build/handoff/``, one folder for each level
+(``HANDOFF_BUILD=build/eco`` hands off release 1.1's and ``HANDOFF_BUILD=build`` release 1.0's), and then reads every file back with the open OpenROAD,
 as a neighbour's tools will: the abstracts and models, each netlist linked with its SPEF at each
 corner and each mode's constraints, and the pin orders placed by a stand-in neighbour. Nothing is
 rebuilt on the way. ``HANDOFF_RUN`` names the layout run, which the manifest records.

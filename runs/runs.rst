@@ -641,3 +641,51 @@ The survivors, with the argument read from the RTL and the interface specificati
      - slice +103/-51, ingress +115/-43, top 0
      - n/a
      - :doc:`r30_release_1_1`
+   * - SP1
+     - spare stage trials on the routed release 1.1 levels (held wiring, legalization, fill, edge band)
+     - 5472f8e to 9161b7e
+     - spare stage to GDS, project's own timing
+     - slice 33.0 (own timing, reference moved)
+     - 0
+     - unchanged
+     - n/a
+     - 0 (drt::check_drc on the ties)
+     - +693, +330, +407
+     - n/a
+     - :doc:`sp1_spare_stage`
+   * - R31
+     - make signoff on release 1.2 (--record), then make spare-checks and make handoff
+     - 9161b7e (records 4206633)
+     - release 1.1 to the spare stage, sign-off, scan, checks, hand-off
+     - slice +29.3, ingress +122.6, top +4.7; flat +5.9
+     - 0
+     - flat +12.0
+     - 0
+     - 0 sign-off drc
+     - +693, +330, +407 (spares and ties)
+     - n/a
+     - :doc:`r31_release_1_2`
+   * - D3
+     - drc draws on R31's layouts, seeds 1 and 2 at every level
+     - 4206633
+     - drc
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in the slice and the ingress; top see record
+     - n/a
+     - n/a
+     - :doc:`r31_release_1_2`
+   * - R32
+     - release run of release 1.2: make signoff SIGNOFF_FLAGS=--release on a clean checkout
+     - 4206633
+     - started 01:42 UTC, not ended when recorded
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r31_release_1_2`
