@@ -13,8 +13,8 @@ Release 1.2, a candidate, carries spare cells in the base layers of every level 
 The specification is in `doc/`: the plan with its floorplan, clocking and spare cells
 (`doc/plan.rst`), the interface (`doc/interface.rst`), the partition budgets (`doc/budgets.rst`), the
 review table (`doc/design_review.rst`), the protocol models (`doc/protocol_model.rst`) and the
-integration notes (`doc/integration.rst`). More pictures are in `doc/images/`, among them the slice of
-release 1.2 with its spares (`bsar_slice_spare_final.png`). Run records are in `runs/`, with the run
+integration notes (`doc/integration.rst`). More pictures are in `doc/images/`, among them the spare maps of
+release 1.2's slice and top (`bsar_slice_spare_map.png`, `bsar_top_spare_map.png`). Run records are in `runs/`, with the run
 table in `runs/runs.rst`. The tools behind each step are listed in `tools/README.rst`.
 
 ## Releases
