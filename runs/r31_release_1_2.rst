@@ -12,8 +12,10 @@ model paths for one macro; with the copy leaving them out (4206633) ``make spare
 the same layouts. The release run R32, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
 4206633 with an empty build folder, was started at 01:42 UTC and had not ended when this record was
 written, so release 1.2 rests on no release run yet. By 02:20 R32 had rebuilt releases 1.0 and 1.1
-and the spare stage from the clean checkout, and its three spare DEFs equalled R31's byte for byte;
-its sign-off had begun.
+and the spare stage from the clean checkout, and its three spare DEFs equalled R31's byte for byte.
+By 02:51 its sign-off under the release bars had passed at both partitions, with every recorded
+figure equal (``SIGNOFF PASS bsar_slice_spare: 30 passed`` and ``SIGNOFF PASS bsar_ingress_spare:
+30 passed``, the record check among them); the top, its scan shift and its checks had not ended.
 
 Sign-off
 --------

@@ -26,8 +26,9 @@ table in `runs/runs.rst`. The tools behind each step are listed in `tools/README
 | 1.2 (candidate) | 4206633 | R31; release run R32 not ended | spare clusters added to 1.1's routed layouts (slice 567 spares and 126 ties, ingress 270 and 60, top 333 and 74), no cell moved and no existing wire routed again |
 
 Each release is named by its commit and run; `make signoff` signs off 1.2, `make signoff-1.1` and
-`make signoff-1.0` the earlier ones. Release 1.2 passed sign-off at every level in run R31, but its
-release run from a clean checkout (R32) had not ended when this was written, so 1.1 is the current
+`make signoff-1.0` the earlier ones. Release 1.2 passed sign-off at every level in run R31, and its
+release run from a clean checkout (R32) passed at both partitions under the release bars, but had not
+ended at the top when this was written, so 1.1 is the current
 release. The records "R31" (before-and-after table, figures that moved), "SP1" (the spare stage) and
 "R30" in `runs/` hold the details.
 
