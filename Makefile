@@ -7,8 +7,6 @@ BSAR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(BSAR_ROOT)/flow/flow.mk
 include $(BSAR_ROOT)/flow/handoff.mk
-include $(BSAR_ROOT)/flow/eco.mk
-include $(BSAR_ROOT)/flow/spare.mk
 include $(BSAR_ROOT)/tools/equiv.mk
 
 .PHONY: all place route final scan signoff unit model ci
@@ -26,11 +24,9 @@ final: final-bsar_slice final-bsar_ingress final-bsar_top
 # Scan shift simulation of every routed level
 scan: scan-bsar_slice scan-bsar_ingress scan-bsar_top
 
-# Sign-off of release 1.2: the spare stage on the release 1.1 levels (flow/spare.mk), the two
-# partitions side by side and then the top, each into its own folder and with its figures written to
-# runs/signoff.csv, then the scan shift simulation and the project's own checks on the spare layouts.
-# Every step runs even after a failure, and the target fails if any did. Releases 1.0 and 1.1 are
-# rebuilt to GDS as the stage's start, and signed off again only by signoff-1.0 and signoff-1.1.
+# Sign-off: the two partitions side by side and then the top, each into its own folder and with its
+# figures written to runs/signoff.csv, then the scan shift simulation and the project's own checks.
+# Every step runs even after a failure, and the target fails if any did.
 # SIGNOFF_FLAGS=--release holds every level to the release bars as well, with nothing open, and
 # compares the figures with those recorded in runs/signoff.csv instead of writing them.
 SIGNOFF_JOBS ?= 4
@@ -54,27 +50,15 @@ define signoff_steps
 	echo "make signoff: every level and every check passed"
 endef
 
-.PHONY: signoff-1.0 signoff-1.1 eco-scan-checks spare-scan-checks drc-draws
+.PHONY: drc-draws
 
-signoff: spare-final
-	$(call signoff_steps,_spare,spare-scan-checks)
-
-signoff-1.1: eco-final
-	$(call signoff_steps,_eco,eco-scan-checks)
-
-signoff-1.0: final
+signoff: final
 	$(call signoff_steps,,scan checks)
 
-eco-scan-checks:
-	@failed=0; $(MAKE) eco-scan || failed=1; $(MAKE) eco-checks || failed=1; test $$failed -eq 0
-
-spare-scan-checks:
-	@failed=0; $(MAKE) spare-scan || failed=1; $(MAKE) spare-checks || failed=1; test $$failed -eq 0
-
-# Two more draws of the design-rule windows at every level of release 1.2, after make signoff
+# Two more draws of the design-rule windows at every level, after make signoff
 DRC_SEEDS ?= 1 2
 drc-draws:
-	@failed=""; for seed in $(DRC_SEEDS); do for level in $(addsuffix _spare,$(LEVELS)); do \
+	@failed=""; for seed in $(DRC_SEEDS); do for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/$$level.drc$$seed > build/signoff/$$level.drc$$seed.log 2>&1 || failed="$$failed $$level:$$seed"; \
 	  tail -1 build/signoff/$$level.drc$$seed.log; \
@@ -173,12 +157,3 @@ images: $(foreach level,bsar_slice bsar_ingress bsar_top,doc/images/$(level)_fin
 
 doc/images/%_final.png: build/%/final.png
 	convert $< -resize 900x -colors 64 -strip $@
-
-# Spare maps of release 1.2: spares red, their ties orange, other cells grey, macros and partitions blue
-SPARE_MAP_LEFS = $(ECO_LEFS) $(foreach part,$(PARTITIONS),$(SPARE_BUILD)/$(part)/views/$(part).lef)
-images: $(foreach level,bsar_slice bsar_top,doc/images/$(level)_spare_map.png)
-
-doc/images/%_spare_map.png: build/spare/%/final.def $(BSAR_ROOT)/scripts/spare_map.py
-	$(PYTHON_EXE) $(BSAR_ROOT)/scripts/spare_map.py --def $< $(addprefix --lef ,$(SPARE_MAP_LEFS)) --png $@.full.png
-	convert $@.full.png -resize 900x -colors 64 -strip $@
-	rm -f $@.full.png

@@ -1,4 +1,7 @@
 # Release 1.1: the ECO on the routed release 1.0 levels
+# No longer part of the build: the Makefile does not include this file, since rtl/ now holds the
+# patched RTL and the layout is built again from it. It runs as written at release 1.1's commit
+# (README, Releases).
 # The patches of eco/ are applied to a copy of the sources in the build folder, and every ECO step
 # reads that copy. The frozen levels are the flow's own results (flow.mk), which make rebuilds from
 # the unchanged RTL. Targets: eco-final (every ECO'd level to GDS and views), eco-scan, eco-checks.

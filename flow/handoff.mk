@@ -1,9 +1,7 @@
-# Hand-off of the routed levels to chip integration, after make spare-final
-# Release 1.2 hands off the levels with spares (flow/spare.mk). HANDOFF_BUILD=$(BSAR_BUILD)/eco hands
-# off release 1.1's ECO'd levels, and HANDOFF_BUILD=$(BSAR_BUILD) release 1.0's own.
+# Hand-off of the routed levels to chip integration, after make final
 
 HANDOFF_OUT ?= $(BSAR_BUILD)/handoff
-HANDOFF_BUILD ?= $(BSAR_BUILD)/spare
+HANDOFF_BUILD ?= $(BSAR_BUILD)
 HANDOFF_RUN ?= unnamed
 HANDOFF_PINS := $(BSAR_ROOT)/handoff
 HANDOFF_WORK = $(HANDOFF_OUT)/work
@@ -56,7 +54,7 @@ handoff: handoff-check
 # Fresh folders, and every input present
 handoff-start:
 	@missing=""; for file in $(HANDOFF_INPUTS); do [ -r $$file ] || missing="$$missing $$file"; done; \
-	if [ -n "$$missing" ]; then echo "make handoff: missing inputs (run make spare-final first):$$missing"; exit 1; fi
+	if [ -n "$$missing" ]; then echo "make handoff: missing inputs (run make final first):$$missing"; exit 1; fi
 	rm -rf $(addprefix $(HANDOFF_OUT)/,$(LEVELS) pins work logs MANIFEST.csv)
 	mkdir -p $(addprefix $(HANDOFF_OUT)/,$(LEVELS) pins work logs)
 	: > $(HANDOFF_SOURCES)

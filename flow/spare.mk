@@ -1,4 +1,7 @@
 # Release 1.2: spare clusters in the base layers of the routed release 1.1 levels
+# No longer part of the build: the Makefile does not include this file, since rtl/ now holds the
+# patched RTL and the layout is built again from it. It runs as written at release 1.2's commit
+# (README, Releases).
 # Each level starts from its ECO'd layout (flow/eco.mk). No existing cell moves and no existing wire
 # is routed again. Targets: spare-final (every level to GDS and views), spare-scan, spare-checks.
 
@@ -171,3 +174,12 @@ spare-checks: spare-final
 	test $$failed -eq 0
 
 spare-final: $(addprefix spare-final-,$(LEVELS))
+
+# Spare maps of release 1.2: spares red, their ties orange, other cells grey, macros and partitions blue
+SPARE_MAP_LEFS = $(ECO_LEFS) $(foreach part,$(PARTITIONS),$(SPARE_BUILD)/$(part)/views/$(part).lef)
+spare-images: $(foreach level,bsar_slice bsar_top,doc/images/$(level)_spare_map.png)
+
+doc/images/%_spare_map.png: build/spare/%/final.def $(BSAR_ROOT)/scripts/spare_map.py
+	$(PYTHON_EXE) $(BSAR_ROOT)/scripts/spare_map.py --def $< $(addprefix --lef ,$(SPARE_MAP_LEFS)) --png $@.full.png
+	convert $@.full.png -resize 900x -colors 64 -strip $@
+	rm -f $@.full.png

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Memory BIST on the routed netlists of the top and its partitions.
+"""Memory BIST on the netlists of the top and its partitions, routed or synthesized.
 
-Finds every macro and its engine's compare flop for tb/bist_netlist_tb.sv, and runs the bench through
-tools/netlist-sim with the kit's cell models and the memory models that sign-off names.
+Finds every macro, its engine's compare flop and its bit in the partition's BIST_MACRO_FAIL register for
+tb/bist_netlist_tb.sv, and runs the bench through tools/netlist-sim with the kit's cell models and the
+memory models that sign-off names.
 """
 
 import argparse
+import functools
 import os
 import re
 import subprocess
@@ -36,7 +38,14 @@ ENGINES = {
 }
 PARTITION_INDEX = {"u_ingress": 0, "u_slice0": 1, "u_slice1": 2, "u_slice2": 3, "u_slice3": 4}
 
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+# Bit of each macro in its partition's BIST_MACRO_FAIL (None: the bank number is the bit)
+RING_BITS = {
+    "bsar_slice": [(r"g_bank\[(\d+)\]\.u_sram/u_macro", None)],
+    "bsar_ingress": [(r"u_ebuf\.g_bank\[(\d+)\]\.u_bank/u_macro", None), (r"u_map\.u_map/u_macro", 8)],
+}
+PARTITION_MACROS = {"bsar_slice": 4, "bsar_ingress": 9}
+
+INSTANCE = re.compile(r"^\s*([\w$]+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 
 
 def fail(message):
@@ -44,12 +53,34 @@ def fail(message):
     sys.exit(1)
 
 
-def module_text(netlist, module):
+def partition_name(index):
+    return "ingress" if index == 0 else f"slice{index - 1}"
+
+
+@functools.cache
+def module_texts(netlist):
     text = Path(netlist).read_text()
-    start = re.search(rf"^module {module}\s*\(", text, re.M)
-    if not start:
+    return {start.group(1): text[start.start():text.index("endmodule", start.start())]
+            for start in re.finditer(r"^module ([\w$]+)\s*\(", text, re.M)}
+
+
+def module_text(netlist, module):
+    if module not in module_texts(netlist):
         fail(f"no module {module} in {netlist}")
-    return text[start.start():text.index("endmodule", start.start())]
+    return module_texts(netlist)[module]
+
+
+def macros_under(modules, module, names=()):
+    """Macros below a module, each as its instance names from there down and its cell.
+
+    The routed netlists are flat, and synthesis keeps each memory wrapper as a module of its own."""
+    found = []
+    for cell, name, _ in INSTANCE.findall(modules[module]):
+        if cell in SHAPES:
+            found.append((names + (name.lstrip("\\"),), cell))
+        elif cell in modules and cell != module:
+            found += macros_under(modules, cell, names + (name.lstrip("\\"),))
+    return found
 
 
 def escaped(name):
@@ -101,6 +132,14 @@ def cell_models(work):
     return models
 
 
+def ring_bit(module, macro):
+    for pattern, bit in RING_BITS[module]:
+        match = re.fullmatch(pattern, macro)
+        if match:
+            return int(match.group(1)) if bit is None else bit
+    fail(f"{macro} in {module} has no bit in BIST_MACRO_FAIL")
+
+
 def find_macros(netlists):
     """Every macro under the top with its pins and compare flop, as bench rows."""
     partitions = [(cell, name) for cell, name, _ in INSTANCE.findall(module_text(netlists["bsar_top"], "bsar_top"))
@@ -110,7 +149,8 @@ def find_macros(netlists):
     rows = []
     for module, partition in sorted(partitions, key=lambda item: PARTITION_INDEX[item[1]]):
         cells = INSTANCE.findall(module_text(netlists[module], module))
-        macros = {name.lstrip("\\"): cell for cell, name, _ in cells if cell in SHAPES}
+        macros = {"/".join(names): (names, cell)
+                  for names, cell in macros_under(module_texts(netlists[module]), module)}
         flops = {}
         for cell, name, pins in cells:
             name = name.lstrip("\\")
@@ -123,31 +163,38 @@ def find_macros(netlists):
                     fail(f"compare flop {name} ({cell}) in {module} has no Q or QN")
                 macro = re.sub(r"\\(.)", r"\1", macro_pattern.format(m=match.group(1) or 0))
                 flops.setdefault(macro, []).append((name, output.group(1)))
-        for macro, cell in sorted(macros.items()):
+        for macro, (names, cell) in sorted(macros.items()):
             found = flops.get(macro, [])
             if len(found) != 1:
                 fail(f"{partition}/{macro}: {len(found)} compare flops in {module}")
             flop, pin = found[0]
             words, op_pin, write_pin = SHAPES[cell]
-            path = f"dut.{partition}.{escaped(macro)}"
+            path = f"dut.{partition}." + ".".join(escaped(name) for name in names)
             op = f"{path}.{op_pin}" if op_pin else f"({path}.wen_in | {path}.ren_in)"
             compare = f"dut.{partition}.{escaped(flop)}.{pin}"
-            rows.append({"name": f"{partition}/{macro}", "hier": f"dut.{partition}.{macro}", "words": words,
-                         "partition": PARTITION_INDEX[partition], "op": op, "write": f"{path}.{write_pin}",
-                         "mismatch": compare if pin == "Q" else f"~{compare}"})
+            rows.append({"name": f"{partition}/{macro}", "hier": f"dut.{partition}." + ".".join(names),
+                         "words": words, "partition": PARTITION_INDEX[partition], "op": op,
+                         "write": f"{path}.{write_pin}", "mismatch": compare if pin == "Q" else f"~{compare}",
+                         "ring_bit": ring_bit(module, macro)})
         if len(flops) != len(macros):
             fail(f"{module}: compare flops for {sorted(set(flops) - set(macros))} name no macro")
+        bits = sorted(row["ring_bit"] for row in rows if row["partition"] == PARTITION_INDEX[partition])
+        if bits != list(range(PARTITION_MACROS[module])):
+            fail(f"{partition}: BIST_MACRO_FAIL bits {bits} for its macros, "
+                 f"expected 0 to {PARTITION_MACROS[module] - 1}")
     if len(rows) != MACRO_COUNT:
         fail(f"{len(rows)} macros under the top, expected {MACRO_COUNT}")
     return rows
 
 
 def write_include(work, rows):
-    out = ["// Generated by scripts/bist_netlist.py from the routed netlists: macros, their pins and compare flops",
+    out = ["// Generated by scripts/bist_netlist.py from the netlists: macros, their pins, compare flops",
+           "// and bits in BIST_MACRO_FAIL",
            f"localparam int MACROS = {len(rows)};",
            "string macro_name [MACROS];",
            "int macro_words [MACROS];",
            "int macro_partition [MACROS];",
+           "int macro_ring_bit [MACROS];",
            "logic [MACROS-1:0] macro_op;",
            "logic [MACROS-1:0] macro_write;",
            "logic [MACROS-1:0] macro_mismatch;",
@@ -165,6 +212,7 @@ def write_include(work, rows):
         out.append(f"  macro_name[{number}] = \"{row['name']}\";")
         out.append(f"  macro_words[{number}] = {row['words']};")
         out.append(f"  macro_partition[{number}] = {row['partition']};")
+        out.append(f"  macro_ring_bit[{number}] = {row['ring_bit']};")
     out.append("end")
     (work / "bist_macros.svh").write_text("\n".join(out) + "\n")
 
@@ -219,7 +267,8 @@ def main():
     text = log.read_text() if log.exists() else ""
 
     # Summary
-    keep = ("FIGURE", "READBACK", "PINS", "RING_FAIL", "MACRO_FAIL", "STUCK", "BENCH FAIL", "BIST_NETLIST")
+    keep = ("FIGURE", "READBACK", "PINS", "RING_FAIL", "RING_MACRO_FAIL", "MACRO_FAIL", "STUCK", "BENCH FAIL",
+            "BIST_NETLIST")
     summary = [line for line in text.splitlines() if line.startswith(keep)]
     summary.append(f"simulation {seconds:.0f} s wall, {args.threads} threads, exit {status}, log {log}")
     (work / "summary.txt").write_text("\n".join(summary) + "\n")
@@ -228,8 +277,15 @@ def main():
         fail(f"simulation stopped after the time-out of {args.timeout} s, log {log}")
     if args.stuck and sum(line.startswith("STUCK ") for line in text.splitlines()) != 1:
         fail(f"the stuck bit went into {sum(line.startswith('STUCK ') for line in text.splitlines())} instances")
+
+    # A bench without the per-macro read-back is no pass, and an unknown word counts as missing
+    readback = [line.split()[1] for line in text.splitlines()
+                if re.fullmatch(r"READBACK \w+ BIST_MACRO_FAIL [0-9a-f]{8}", line)]
+    if sorted(readback) != sorted(partition_name(index) for index in PARTITION_INDEX.values()):
+        fail(f"BIST_MACRO_FAIL read back over the ring as a known word for {sorted(readback)}, expected every "
+             f"partition once (simulator exit {status}, log {log})")
     if status == 0 and "BIST_NETLIST PASS" in text and "BENCH FAIL" not in text:
-        print(f"PASS bist netlist: {len(rows)} macros")
+        print(f"PASS bist netlist: {len(rows)} macros, none failing at its compare flop or over the ring")
         return 0
     print(f"FAIL bist netlist: simulator exit {status}, log {log}")
     return 1

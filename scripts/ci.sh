@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Continuous integration: sources, bench, coverage and mutants at every level of release 1.1, the slice of
-# release 1.0 through placement,
+# Continuous integration: sources, bench, coverage and mutants at every level, the slice through placement,
 # equivalence, early constraint checks at every level, the floorplan check and the memory read path check.
 # Run from the project root.
 # Two lanes run side by side: the simulations, and the layout with its checks.
@@ -19,13 +18,11 @@ step() {
   fi
 }
 
-# Simulation lane: bench, coverage and mutants at every level (coverage since the RTL freeze), on the
-# patched sources of release 1.1
+# Simulation lane: bench, coverage and mutants at every level
 simulation_lane() {
-  step eco-sources make eco-sources
   for level in bsar_top bsar_slice bsar_ingress; do
-    step "bench-$level" signoff run "signoff/${level}_eco.toml" --only lock,design,bench,coverage,mutants -j 6 \
-      --out "build/signoff/${level}_eco.bench"
+    step "bench-$level" signoff run "signoff/${level}.toml" --only lock,design,bench,coverage,mutants -j 6 \
+      --out "build/signoff/${level}.bench"
   done
 }
 
@@ -48,7 +45,6 @@ layout_lane() {
   step read-path-bsar_slice make --no-print-directory read-path-check CHECK_LEVELS=bsar_slice \
     CHECKS_DIR="$PWD/$out/checks"
   step read-path-bad-input bash tests/cases/read_path_bad.sh "$out/checks/netlists/bsar_slice.v"
-  step spare-reach-bad-input bash tests/cases/spare_reach_bad.sh
 }
 
 rm -f "$out"/*.result

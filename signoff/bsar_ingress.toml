@@ -159,3 +159,8 @@ reason = "test_mode is in every partition's port list so that the levels keep on
 what = "unread_input"
 names = ["cell_header[22]", "cell_header[23]", "cell_header[24]", "cell_header[25]", "cell_header[26]", "cell_header[27]", "cell_header[28]", "cell_header[29]", "cell_header[30]", "cell_header[31]"]
 reason = "header bits 31:22 are reserved; the interface specification has the NPU keep them at 0 and the bridge ignore them"
+
+# The bench's ring names each of the 25 macros by its BIST result
+[[goal]]
+figure = "bench_bist_macros_named"
+min = 25

@@ -181,3 +181,8 @@ load_ff = 4
 what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode is in every partition's port list so that the levels keep one scan interface; the slice has no logic that changes in test mode"
+
+# The bench's ring names each of the 25 macros by its BIST result
+[[goal]]
+figure = "bench_bist_macros_named"
+min = 25

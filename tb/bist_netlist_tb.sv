@@ -1,5 +1,6 @@
 // March C- on the routed netlists, started and read back over the ring, with every macro's
-// operations and mismatches counted at its pins and its engine's compare flop (bist_macros.svh)
+// operations and mismatches counted at its pins and its engine's compare flop, and its own fail bit
+// read from its partition's BIST_MACRO_FAIL (bist_macros.svh)
 module bist_netlist_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -21,7 +22,9 @@ module bist_netlist_tb;
   localparam int TOP_CONTROL = 'h001;
   localparam int TOP_STATUS = 'h002;
   localparam int INGRESS_STATUS = 'h104;
+  localparam int INGRESS_MACRO_FAIL = 'h105;
   localparam int SLICE_STATUS = 'h060;
+  localparam int SLICE_MACRO_FAIL = 'h061;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -235,15 +238,24 @@ module bist_netlist_tb;
     return p == 0 ? "ingress" : $sformatf("slice%0d", p - 1);
   endfunction
 
+  task automatic read_macro_fail(input int p, output logic [31:0] data);
+    if (p == 0) register_read(CFG_NODE_INGRESS, INGRESS_MACRO_FAIL, data);
+    else register_read(CFG_NODE_SLICE0 + p - 1, SLICE_MACRO_FAIL, data);
+  endtask
+
   // Result
   logic [31:0] top_status = 'x;
   logic [31:0] slice_status [SLICES];
   logic [31:0] ingress_status = 'x;
+  logic [31:0] macro_fail [SLICES+1];
   bit reported = 0;
 
   function automatic void report();
     int expected_ops;
     int named;
+    int ring_named;
+    logic ring_bit;
+    logic [31:0] listed [SLICES+1];
     if (reported) return;
     reported = 1;
     counting = 0;
@@ -283,6 +295,38 @@ module bist_netlist_tb;
         fail($sformatf("%s had unknown pins or compare flop in %0d BIST cycles", macro_name[m], macro_unknown[m]));
     end
 
+    // The ring names the macro: each partition's BIST_MACRO_FAIL, against the compare flops and STATUS
+    for (int p = 0; p <= SLICES; p++) begin
+      $display("READBACK %s BIST_MACRO_FAIL %h", partition_name(p), macro_fail[p]);
+      listed[p] = '0;
+    end
+    ring_named = 0;
+    for (int m = 0; m < MACROS; m++) begin
+      listed[macro_partition[m]][macro_ring_bit[m]] = 1'b1;
+      ring_bit = macro_fail[macro_partition[m]][macro_ring_bit[m]];
+      if (ring_bit === 1'b1) begin
+        $display("RING_MACRO_FAIL %s (%s BIST_MACRO_FAIL bit %0d)", macro_name[m], partition_name(macro_partition[m]),
+                 macro_ring_bit[m]);
+        ring_named++;
+      end
+      if (ring_bit !== (macro_mismatches[m] != 0))
+        fail($sformatf("%s: bit %0d of %s BIST_MACRO_FAIL reads %b, its compare flop saw %0d mismatches",
+                       macro_name[m], macro_ring_bit[m], partition_name(macro_partition[m]), ring_bit,
+                       macro_mismatches[m]));
+    end
+    for (int p = 0; p <= SLICES; p++) begin
+      if ((macro_fail[p] & ~listed[p]) !== 32'b0)
+        fail($sformatf("%s BIST_MACRO_FAIL reads %h, set or unknown outside its macros' bits %h", partition_name(p),
+                       macro_fail[p], listed[p]));
+      if (top_status[5 + p] !== (macro_fail[p] != 0))
+        fail($sformatf("top STATUS bit %0d is %b, %s BIST_MACRO_FAIL reads %h", 5 + p, top_status[5 + p],
+                       partition_name(p), macro_fail[p]));
+      if (p > 0 && slice_status[p - 1][3] !== (macro_fail[p] != 0))
+        fail($sformatf("%s STATUS bit 3 is %b, its BIST_MACRO_FAIL reads %h", partition_name(p),
+                       slice_status[p - 1][3], macro_fail[p]));
+    end
+    $display("FIGURE ring_macros_named %0d", ring_named);
+
     // Verdict
     if (status_cycle < 0 || status_cycle - start_cycle >= CYCLE_LIMIT)
       fail($sformatf("BIST took %0d core cycles to the STATUS read showing done, limit %0d",
@@ -295,6 +339,7 @@ module bist_netlist_tb;
     if (bist_done !== 1'b1 || bist_fail !== 1'b0)
       fail($sformatf("pins after BIST: bist_done %b bist_fail %b", bist_done, bist_fail));
     if (named != 0) fail($sformatf("%0d macros mismatched", named));
+    if (ring_named != 0) fail($sformatf("%0d macros named over the ring", ring_named));
     if (failures == 0) $display("BIST_NETLIST PASS");
     else $error("BIST_NETLIST FAIL: %0d failures", failures);
     $finish;
@@ -305,6 +350,7 @@ module bist_netlist_tb;
     logic [31:0] data;
     int waited;
     for (int s = 0; s < SLICES; s++) slice_status[s] = 'x;
+    for (int p = 0; p <= SLICES; p++) macro_fail[p] = 'x;
     for (int p = 0; p <= SLICES; p++) mode_cycles[p] = 0;
 
     // Both resets together with both clocks running, then the ring and the core released
@@ -366,6 +412,21 @@ module bist_netlist_tb;
     for (int s = 0; s < SLICES; s++)
       register_read(CFG_NODE_SLICE0 + s, SLICE_STATUS, slice_status[s]);
     register_read(CFG_NODE_INGRESS, INGRESS_STATUS, ingress_status);
+
+    // Per-macro result
+    // Read last, so that the start and the polling keep the ring phase they had in release 1.0 and
+    // bist_cycles stays comparable. Three passes, a ring cycle further apart each time, must agree,
+    // because a flag that toggles instead of holding can otherwise pass on one lucky read.
+    for (int pass = 0; pass < 3; pass++) begin
+      repeat (pass) @(posedge ring_clk);
+      for (int p = 0; p <= SLICES; p++) begin
+        read_macro_fail(p, data);
+        if (pass == 0) macro_fail[p] = data;
+        else if (data !== macro_fail[p])
+          fail($sformatf("%s BIST_MACRO_FAIL read %h after the run, then %h in pass %0d", partition_name(p),
+                         macro_fail[p], data, pass));
+      end
+    end
     report();
   end
 

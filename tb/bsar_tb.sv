@@ -41,6 +41,8 @@ module bsar_tb;
   localparam int SLICE_STATUS = 'h060;
   localparam int INGRESS_STATUS = 'h104;
   localparam int TOP_CREDIT_DROP = 'h003;
+  localparam int INGRESS_BIST_MACRO_FAIL = 'h105;
+  localparam int SLICE_BIST_MACRO_FAIL = 'h061;
 
   // Grant modes of the shim model
   localparam int GRANT_OFF = 0;
@@ -1226,7 +1228,7 @@ module bsar_tb;
     $display("FIGURE bist_cycles %0d", ring_response_cycle - start_cycle);
     if (ring_response_cycle - start_cycle >= 20000)
       fail($sformatf("BIST took %0d cycles, limit 20000", ring_response_cycle - start_cycle));
-    if (status[2] !== 1'b0 || status[3] !== 1'b0 || status[0] !== 1'b0)
+    if (status[2] !== 1'b0 || status[3] !== 1'b0 || status[0] !== 1'b0 || status[9:5] !== 5'b0)
       fail($sformatf("STATUS after BIST %h, expected done without fail or refusal", status));
     if (bist_done !== 1'b1 || bist_fail !== 1'b0)
       fail($sformatf("pins after BIST: bist_done %b bist_fail %b", bist_done, bist_fail));
@@ -1237,6 +1239,7 @@ module bsar_tb;
       if (status[3:1] !== 3'b010)
         fail($sformatf("slice %0d STATUS %h after the BIST run, expected the engine done without fail", s, status));
     end
+    check_macro_fails('0, "fault-free BIST run");
 
     // The map is swept, so the cell sent after done is either an initialization drop or an invalid queue
     wait_initialized(credit_init_rise_cycle, "BIST");
@@ -1277,18 +1280,122 @@ module bsar_tb;
     wait_cycles(2000);
     drain("after BIST");
     check_counters("after BIST");
+
+    stuck_walk();
   endtask
 
-  // BIST with faults in the memory models, chosen by plusargs: +fault_slice=S (stuck-at in slice S),
-  // +fault_buffer (coupling fault in the elastic buffer, seen by the first run only) and +fault_map (stuck-at
-  // in the queue map, present from the key write between the two runs on)
   // The map model arms its fault when this word is written to MAP_FAULT_KEY_QUEUE
   localparam logic [31:0] MAP_FAULT_KEY = 32'h5A17_0C8E;
   localparam int MAP_FAULT_KEY_QUEUE = 254;
 
-  task automatic bist_check(input logic [SLICES:0] failing, input string what);
+  // Macros in the order of the BIST_MACRO_FAIL bits: the ingress's register files 0 to 7 and its map are
+  // macros 0 to 8, and bank b of slice s is macro 9 + 4s + b
+  localparam int MACROS = EB_MACROS + 1 + SLICES * BANKS;
+  localparam int MAP_MACRO = EB_MACROS;
+
+  // BIST_MACRO_FAIL of each partition, ingress first
+  typedef logic [SLICES:0][31:0] macro_fails_t;
+
+  int in_run_reads = 0;
+  int in_run_fail_reads = 0;
+
+  function automatic int macro_partition(int m);
+    return (m <= MAP_MACRO) ? 0 : 1 + (m - MAP_MACRO - 1) / BANKS;
+  endfunction
+
+  function automatic int macro_bit(int m);
+    return (m <= MAP_MACRO) ? m : (m - MAP_MACRO - 1) % BANKS;
+  endfunction
+
+  function automatic string macro_name(int m);
+    if (m < MAP_MACRO) return $sformatf("u_ingress.u_ebuf.g_bank[%0d].u_bank.u_macro", m);
+    if (m == MAP_MACRO) return "u_ingress.u_map.u_map.u_macro";
+    return $sformatf("u_slice%0d.g_bank[%0d].u_sram.u_macro", macro_partition(m) - 1, macro_bit(m));
+  endfunction
+
+  function automatic int partition_node(int p);
+    return (p == 0) ? NODE_INGRESS : CFG_NODE_SLICE0 + p - 1;
+  endfunction
+
+  function automatic int macro_fail_offset(int p);
+    return (p == 0) ? INGRESS_BIST_MACRO_FAIL : SLICE_BIST_MACRO_FAIL;
+  endfunction
+
+  function automatic string partition_name(int p);
+    return (p == 0) ? "ingress" : $sformatf("slice %0d", p - 1);
+  endfunction
+
+  // Stuck bits planted in the memory models, one per model kind at a time
+  function automatic void stuck_clear();
+    fakeregfile_64x64_stuck::path = "";
+    fakeregfile_64x64_stuck::taken = 0;
+    fakeregfile_64x64_stuck::serial++;
+    fakeram7_256x32_stuck::path = "";
+    fakeram7_256x32_stuck::taken = 0;
+    fakeram7_256x32_stuck::serial++;
+    fakeram_256x128_stuck::path = "";
+    fakeram_256x128_stuck::taken = 0;
+    fakeram_256x128_stuck::serial++;
+  endfunction
+
+  function automatic void stuck_plant(int m, int word, int bit_index, bit value);
+    if (m < MAP_MACRO) begin
+      fakeregfile_64x64_stuck::path = macro_name(m);
+      fakeregfile_64x64_stuck::word = word;
+      fakeregfile_64x64_stuck::bit_index = bit_index;
+      fakeregfile_64x64_stuck::value = value;
+      fakeregfile_64x64_stuck::taken = 0;
+      fakeregfile_64x64_stuck::serial++;
+    end else if (m == MAP_MACRO) begin
+      fakeram7_256x32_stuck::path = macro_name(m);
+      fakeram7_256x32_stuck::word = word;
+      fakeram7_256x32_stuck::bit_index = bit_index;
+      fakeram7_256x32_stuck::value = value;
+      fakeram7_256x32_stuck::taken = 0;
+      fakeram7_256x32_stuck::serial++;
+    end else begin
+      fakeram_256x128_stuck::path = macro_name(m);
+      fakeram_256x128_stuck::word = word;
+      fakeram_256x128_stuck::bit_index = bit_index;
+      fakeram_256x128_stuck::value = value;
+      fakeram_256x128_stuck::taken = 0;
+      fakeram_256x128_stuck::serial++;
+    end
+  endfunction
+
+  function automatic int stuck_taken();
+    return fakeregfile_64x64_stuck::taken + fakeram7_256x32_stuck::taken + fakeram_256x128_stuck::taken;
+  endfunction
+
+  // A read in mid-run returns a subset of the final result and never fewer bits than the read before
+  task automatic read_in_run(input int p, input logic [31:0] final_fails, input logic [31:0] earlier,
+                             output logic [31:0] data, input string what);
+    register_read(partition_node(p), macro_fail_offset(p), data);
+    in_run_reads++;
+    if (data != 0) in_run_fail_reads++;
+    if ($isunknown(data) || (data & ~final_fails) != 0 || (earlier & ~data) != 0)
+      fail($sformatf("%s: %s BIST_MACRO_FAIL reads %h in the run, after %h and with %h at the end", what,
+                     partition_name(p), data, earlier, final_fails));
+  endtask
+
+  task automatic check_macro_fails(input macro_fails_t expected, input string what);
+    logic [31:0] data;
+    for (int p = 0; p <= SLICES; p++) begin
+      register_read(partition_node(p), macro_fail_offset(p), data);
+      if (data !== expected[p])
+        fail($sformatf("%s: %s BIST_MACRO_FAIL %h, expected %h", what, partition_name(p), data, expected[p]));
+    end
+  endtask
+
+  function automatic logic [SLICES:0] failing_partitions(macro_fails_t fails);
+    logic [SLICES:0] failing;
+    for (int p = 0; p <= SLICES; p++)
+      failing[p] = fails[p] != 0;
+    return failing;
+  endfunction
+
+  task automatic bist_begin(input string what, output int start_cycle);
     logic [31:0] status;
-    int start_cycle;
     int tag;
     ring_request(1, NODE_TOP, TOP_CONTROL, 32'h1, tag);
     start_cycle = ring_accept_cycle;
@@ -1297,7 +1404,25 @@ module bsar_tb;
     register_read(NODE_TOP, TOP_STATUS, status);
     if (status[1:0] !== 2'b01)
       fail($sformatf("%s: STATUS %h after the start, expected busy and not done", what, status));
+  endtask
+
+  // Waits for done, reading the fail bits of the partitions in watch meanwhile, then checks every result
+  task automatic bist_finish(input macro_fails_t expected, input logic [SLICES:0] watch, input int start_cycle,
+                             input string what);
+    logic [SLICES:0] failing;
+    logic [31:0] seen [SLICES + 1];
+    logic [31:0] data;
+    logic [31:0] status;
+    failing = failing_partitions(expected);
+    for (int p = 0; p <= SLICES; p++)
+      seen[p] = '0;
+    status = 0;
     while (status[1] !== 1'b1) begin
+      for (int p = 0; p <= SLICES; p++)
+        if (watch[p]) begin
+          read_in_run(p, expected[p], seen[p], data, what);
+          seen[p] = data;
+        end
       register_read(NODE_TOP, TOP_STATUS, status);
       if (cycle - start_cycle > 40000) begin
         fail($sformatf("%s: BIST not done after %0d cycles, STATUS %h", what, cycle - start_cycle, status));
@@ -1315,29 +1440,163 @@ module bsar_tb;
         fail($sformatf("%s: slice %0d STATUS %h, expected the engine done with fail %b", what, s, status,
                        failing[s + 1]));
     end
+    check_macro_fails(expected, what);
     status_kept = {22'b0, failing, 2'b0, |failing, 2'b0};
     model.sweep_map();
     wait_initialized(credit_init_rise_cycle, what);
   endtask
 
+  task automatic bist_check(input macro_fails_t expected, input logic [SLICES:0] watch, input string what);
+    int start_cycle;
+    bist_begin(what, start_cycle);
+    bist_finish(expected, watch, start_cycle, what);
+  endtask
+
+  // Every macro in turn with one stuck bit, at the first, the last or a middle word and at either value, and
+  // the ring must name exactly that macro
+  task automatic stuck_walk();
+    macro_fails_t expected;
+    int named;
+    int failures_before;
+    int words;
+    int width;
+    int word;
+    named = 0;
+    in_run_reads = 0;
+    in_run_fail_reads = 0;
+    for (int m = 0; m < MACROS; m++) begin
+      words = (m < MAP_MACRO) ? EB_DEPTH : SLOTS;
+      width = (m < MAP_MACRO) ? 64 : (m == MAP_MACRO) ? 32 : BANK_W;
+      word = (m % 3 == 0) ? 0 : (m % 3 == 1) ? words - 1 : (m * 37 + 11) % words;
+      stuck_clear();
+      stuck_plant(m, word, (m * 29 + 3) % width, m % 2);
+      expected = '0;
+      expected[macro_partition(m)] = 32'd1 << macro_bit(m);
+      failures_before = failures;
+      bist_check(expected, failing_partitions(expected), macro_name(m));
+      if (stuck_taken() != 1) fail($sformatf("%s: %0d models took the stuck bit", macro_name(m), stuck_taken()));
+      if (failures == failures_before) named++;
+    end
+    stuck_clear();
+    note($sformatf("%0d reads of BIST_MACRO_FAIL in the runs, %0d of them with a fail", in_run_reads,
+                   in_run_fail_reads));
+    if (in_run_fail_reads == 0 || in_run_fail_reads == in_run_reads)
+      fail("the reads in the runs never saw the fail bit rise");
+    $display("FIGURE bist_macros_named %0d", named);
+    if (named != MACROS) fail($sformatf("%0d of %0d macros named exactly by the ring", named, MACROS));
+  endtask
+
+  // BIST with faults in the memory models, chosen by plusargs: +fault_slice=S (stuck-at in every bank of slice
+  // S), +fault_buffer (coupling fault in every elastic-buffer register file, seen by the first run only) and
+  // +fault_map (stuck-at in the queue map, present from the key write between the two runs on). Then stuck bits
+  // planted at run time, which replace those of the plusargs.
   task automatic run_bist_fault();
-    logic [SLICES:0] first;
-    logic [SLICES:0] second;
+    macro_fails_t first;
+    macro_fails_t second;
+    macro_fails_t expected;
+    logic [31:0] seen;
+    logic [31:0] data;
     int faulty_slice;
+    int start_cycle;
+    int tag;
+    int waited;
+    int errors;
     first = '0;
-    if ($value$plusargs("fault_slice=%d", faulty_slice)) first[faulty_slice % SLICES + 1] = 1'b1;
+    if ($value$plusargs("fault_slice=%d", faulty_slice)) first[faulty_slice % SLICES + 1] = 32'hF;
     second = first;
-    if ($test$plusargs("fault_buffer")) first[0] = 1'b1;
-    if ($test$plusargs("fault_map")) second[0] = 1'b1;
+    if ($test$plusargs("fault_buffer")) first[0] = 32'hFF;
+    if ($test$plusargs("fault_map")) second[0] = 32'h100;
     if (second == '0 && first == '0) fail("bist_fault without a fault plusarg");
     start_bridge();
-    bist_check(first, "first BIST run");
+    bist_check(first, failing_partitions(first), "first BIST run");
     map_write(MAP_FAULT_KEY_QUEUE, MAP_FAULT_KEY);
     register_expect(NODE_INGRESS, MAP_FAULT_KEY_QUEUE, MAP_FAULT_KEY, "map entry written with reserved bits");
-    bist_check(second, "second BIST run");
+    bist_check(second, failing_partitions(second), "second BIST run");
 
-    // The faults sit in words that the default regions and the programmed queues never use
+    // Writes of the inverse leave every BIST_MACRO_FAIL as it was
+    for (int p = 0; p <= SLICES; p++) begin
+      register_write(partition_node(p), macro_fail_offset(p), ~second[p]);
+      register_expect(partition_node(p), macro_fail_offset(p), second[p],
+                      $sformatf("%s BIST_MACRO_FAIL after a write", partition_name(p)));
+    end
+
+    // Two partitions fail in one run, slice 3 in bank 0 and the ingress in register file 5
+    stuck_clear();
+    stuck_plant(MAP_MACRO + 1 + 3 * BANKS, 77, 100, 1'b1);
+    stuck_plant(5, 40, 63, 1'b0);
+    expected = '0;
+    expected[0] = 32'h20;
+    expected[4] = 32'h1;
+    bist_check(expected, failing_partitions(expected), "faults in slice 3 and the ingress");
+    if (stuck_taken() != 2) fail($sformatf("%0d models took the two stuck bits", stuck_taken()));
+
+    // Ring reset in mid-run, once register file 2 has failed and before the map fails in its last word.
+    // The first read after the reset must still hold register file 2, and the run ends with both.
+    stuck_clear();
+    stuck_plant(2, 10, 17, 1'b1);
+    stuck_plant(MAP_MACRO, SLOTS - 1, 20, 1'b0);
+    expected = '0;
+    expected[0] = 32'h104;
+    bist_begin("ring reset in mid-run", start_cycle);
+    seen = '0;
+    for (waited = 0; waited < 40 && seen == 0; waited++) begin
+      read_in_run(0, expected[0], seen, data, "ring reset in mid-run");
+      seen = data;
+    end
+    if (seen != 32'h4)
+      fail($sformatf("ring reset in mid-run: ingress BIST_MACRO_FAIL %h before the reset, expected 004", seen));
+    ring_reset_left = 4;
+    ring_request(0, NODE_INGRESS, INGRESS_BIST_MACRO_FAIL, '0, tag);
+    ring_response(tag, 0, NODE_INGRESS, INGRESS_BIST_MACRO_FAIL);
+    note($sformatf("ring reset %0d cycles into the run: ingress BIST_MACRO_FAIL %h error %0d after it",
+                   ring_accept_cycle - start_cycle, ring_data, ring_error));
+    if (ring_error || (ring_data & ~expected[0]) != 0 || (seen & ~ring_data) != 0)
+      fail($sformatf("first read after a ring reset in mid-run: %h error %0d, expected at least %h and within %h",
+                     ring_data, ring_error, seen, expected[0]));
+    abandoned_tag = -1;
+    bist_finish(expected, 5'b00001, start_cycle, "ring reset in mid-run");
+
+    // Core reset in mid-run, once bank 3 of slice 1 has failed. The first read without error after the reset
+    // returns 0, and so does every other partition's.
+    stuck_clear();
+    stuck_plant(MAP_MACRO + 1 + BANKS + 3, 3, 90, 1'b1);
+    bist_begin("core reset in mid-run", start_cycle);
+    seen = '0;
+    for (waited = 0; waited < 40 && seen == 0; waited++) begin
+      read_in_run(2, 32'h8, seen, data, "core reset in mid-run");
+      seen = data;
+    end
+    if (seen != 32'h8)
+      fail($sformatf("core reset in mid-run: slice 1 BIST_MACRO_FAIL %h before the reset, expected 8", seen));
+    @(negedge core_clk);
+    core_reset_assert();
+    wait_cycles(16);
+    @(negedge core_clk);
+    core_reset_release();
+    stuck_clear();
+    status_kept = '0;
+    note($sformatf("core reset %0d cycles into the run", core_release_cycle - start_cycle));
+    @(posedge ring_clk);
+    errors = 0;
+    ring_error = 1;
+    while (ring_error && errors < 8) begin
+      register_access(0, CFG_NODE_SLICE0 + 1, SLICE_BIST_MACRO_FAIL, '0);
+      if (ring_error) errors++;
+    end
+    note($sformatf("%0d reads answered with error after the core reset", errors));
+    if (ring_error || ring_data !== 0)
+      fail($sformatf("first read after a core reset in mid-run: slice 1 BIST_MACRO_FAIL %h error %0d, expected 0",
+                     ring_data, ring_error));
+    check_macro_fails('0, "after a core reset in mid-run");
+    register_read(NODE_TOP, TOP_STATUS, data);
+    if (data[3:0] !== 4'b0 || data[9:5] !== 5'b0)
+      fail($sformatf("STATUS %h after a core reset in mid-run, expected neither busy nor done nor fail", data));
+    blocks_judged = 1;
+
+    // Traffic again without faults
     program_map();
+    wait_initialized(core_release_cycle, "core reset in mid-run");
+    npu_hold = 0;
     calendar_all();
     traffic_all(64, 600);
     npu_on = 1;
@@ -1706,6 +1965,7 @@ module bsar_tb;
     int window;
     int rises;
     int top_offsets [6];
+    int unlisted [7];
     int stale [8];
     int stale_client [8];
     int probe [6];
@@ -1730,6 +1990,19 @@ module bsar_tb;
     register_expect(NODE_INGRESS, INGRESS_STATUS, 0, "ingress STATUS after a write");
     register_write(CFG_NODE_SLICE0 + 1, SLICE_STATUS, 32'hFFFF_FFFF);
     register_expect(CFG_NODE_SLICE0 + 1, SLICE_STATUS, 1, "slice 1 STATUS after a write");
+
+    // BIST_MACRO_FAIL reads 0 before any run and ignores writes, and the offsets around it read 0
+    for (int p = 0; p <= SLICES; p++) begin
+      register_write(partition_node(p), macro_fail_offset(p), 32'hFFFF_FFFF);
+      register_expect(partition_node(p), macro_fail_offset(p), 0,
+                      $sformatf("%s BIST_MACRO_FAIL after a write", partition_name(p)));
+    end
+    unlisted = '{'h106, 'h1FF, 'hFFF, 'h062, 'h07F, 'h080, 'hFFF};
+    for (int k = 0; k < 7; k++) begin
+      register_write((k < 3) ? NODE_INGRESS : CFG_NODE_SLICE0 + 2, unlisted[k], 32'hFFFF_FFFF);
+      register_expect((k < 3) ? NODE_INGRESS : CFG_NODE_SLICE0 + 2, unlisted[k], 0,
+                      $sformatf("%s offset %h after a write", (k < 3) ? "ingress" : "slice 2", unlisted[k]));
+    end
 
     // Valid entries in both halves of the map, then a core reset, which must sweep them all
     stale = '{64, 77, 101, 127, 128, 130, 200, 255};
@@ -2159,7 +2432,7 @@ module bsar_tb;
     case (test_name)
       "workload": max_cycles = 30000;
       "single": max_cycles = 30000;
-      "bist": max_cycles = 30000;
+      "bist": max_cycles = 120000;
       "core_reset": max_cycles = 30000;
       "ring_reset": max_cycles = 20000;
       "errors": max_cycles = 25000;

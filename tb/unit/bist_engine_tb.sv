@@ -26,6 +26,7 @@ module bist_engine_tb;
   logic                      rf_busy;
   logic                      rf_done;
   logic                      rf_fail;
+  logic [RF_MACROS-1:0]      rf_fail_macro;
   int                        rf_fault = -1;
 
   bsar_bist_engine #(
@@ -46,7 +47,8 @@ module bist_engine_tb;
     .rdata      (rf_rdata),
     .busy       (rf_busy),
     .done       (rf_done),
-    .fail       (rf_fail)
+    .fail       (rf_fail),
+    .fail_macro (rf_fail_macro)
   );
 
   for (genvar i = 0; i < RF_MACROS; i++) begin : gen_rf
@@ -87,6 +89,7 @@ module bist_engine_tb;
   logic                      wide_busy;
   logic                      wide_done;
   logic                      wide_fail;
+  logic [WIDE_MACROS-1:0]    wide_fail_macro;
   int                        wide_fault = -1;
 
   bsar_bist_engine #(
@@ -107,7 +110,8 @@ module bist_engine_tb;
     .rdata      (wide_rdata),
     .busy       (wide_busy),
     .done       (wide_done),
-    .fail       (wide_fail)
+    .fail       (wide_fail),
+    .fail_macro (wide_fail_macro)
   );
 
   for (genvar i = 0; i < WIDE_MACROS; i++) begin : gen_wide
@@ -146,6 +150,7 @@ module bist_engine_tb;
   logic        map_busy;
   logic        map_done;
   logic        map_fail;
+  logic        map_fail_macro;
   int          map_fault = -1;
 
   bsar_bist_engine #(
@@ -166,7 +171,8 @@ module bist_engine_tb;
     .rdata      (map_rdata),
     .busy       (map_busy),
     .done       (map_done),
-    .fail       (map_fail)
+    .fail       (map_fail),
+    .fail_macro (map_fail_macro)
   );
 
   bsar_sram_256x32 u_map (
@@ -194,6 +200,36 @@ module bist_engine_tb;
     end
   end
 
+  // The fail flags of the macros rise in the same cycle as the engine's fail, and only start or reset clears them
+  logic [RF_MACROS-1:0]   rf_flags_last = '0;
+  logic [WIDE_MACROS-1:0] wide_flags_last = '0;
+  logic                   map_flags_last = 1'b0;
+  logic                   start_taken = 1'b0;
+
+  always @(posedge clk) start_taken <= start;
+
+  always @(negedge clk) begin
+    if (rst_n && ((rf_fail_macro != '0) !== rf_fail || (wide_fail_macro != '0) !== wide_fail
+                  || map_fail_macro !== map_fail)) begin
+      $error("fail flags %b %b %b against fail %b %b %b", rf_fail_macro, wide_fail_macro, map_fail_macro, rf_fail,
+             wide_fail, map_fail);
+      errors++;
+    end
+    if (rst_n && !start_taken && ((rf_flags_last & ~rf_fail_macro) != '0 || (wide_flags_last & ~wide_fail_macro) != '0
+                                  || (map_flags_last && !map_fail_macro))) begin
+      $error("fail flags fell within a run: %b %b %b after %b %b %b", rf_fail_macro, wide_fail_macro, map_fail_macro,
+             rf_flags_last, wide_flags_last, map_flags_last);
+      errors++;
+    end
+    rf_flags_last = rf_fail_macro;
+    wide_flags_last = wide_fail_macro;
+    map_flags_last = map_fail_macro;
+  end
+
+  function automatic logic [31:0] named(input int fault);
+    return (fault < 0) ? 32'd0 : 32'd1 << fault;
+  endfunction
+
   // Run all three engines and check cycles and verdicts
   task automatic run_engines(input bit rf_expect_fail, input bit wide_expect_fail, input bit map_expect_fail);
     int cycles = 0;
@@ -211,6 +247,10 @@ module bist_engine_tb;
     end
     if (rf_busy !== 1'b1 || wide_busy !== 1'b1 || map_busy !== 1'b1) begin
       $error("busy not set after start");
+      errors++;
+    end
+    if (rf_fail_macro !== '0 || wide_fail_macro !== '0 || map_fail_macro !== 1'b0) begin
+      $error("fail flags %b %b %b not cleared by start", rf_fail_macro, wide_fail_macro, map_fail_macro);
       errors++;
     end
     cycles = 0;
@@ -257,6 +297,12 @@ module bist_engine_tb;
       $error("256x32 engine fail=%b, expected %b", map_fail, map_expect_fail);
       errors++;
     end
+    if (rf_fail_macro !== RF_MACROS'(named(rf_fault)) || wide_fail_macro !== WIDE_MACROS'(named(wide_fault))
+        || map_fail_macro !== map_expect_fail) begin
+      $error("fail flags %b %b %b, expected register file %0d, 256x128 macro %0d and map %b", rf_fail_macro,
+             wide_fail_macro, map_fail_macro, rf_fault, wide_fault, map_expect_fail);
+      errors++;
+    end
 
     // Results hold until the next start
     repeat (20) @(negedge clk);
@@ -264,7 +310,13 @@ module bist_engine_tb;
       $error("done or fail did not hold");
       errors++;
     end
-    $display("BIST run: %0d, %0d and %0d cycles, fail %b %b %b", rf_cycles, wide_cycles, map_cycles, rf_fail, wide_fail, map_fail);
+    if (rf_fail_macro !== RF_MACROS'(named(rf_fault)) || wide_fail_macro !== WIDE_MACROS'(named(wide_fault))
+        || map_fail_macro !== map_expect_fail) begin
+      $error("fail flags did not hold");
+      errors++;
+    end
+    $display("BIST run: %0d, %0d and %0d cycles, fail %b %b %b, macros %b %b %b", rf_cycles, wide_cycles, map_cycles,
+             rf_fail, wide_fail, map_fail, rf_fail_macro, wide_fail_macro, map_fail_macro);
   endtask
 
   initial begin
@@ -273,6 +325,10 @@ module bist_engine_tb;
     @(negedge clk);
     if (rf_busy !== 1'b0 || rf_done !== 1'b0 || rf_fail !== 1'b0 || wide_busy !== 1'b0 || wide_done !== 1'b0 || wide_fail !== 1'b0 || map_busy !== 1'b0 || map_done !== 1'b0 || map_fail !== 1'b0) begin
       $error("status outputs not cleared by reset");
+      errors++;
+    end
+    if (rf_fail_macro !== '0 || wide_fail_macro !== '0 || map_fail_macro !== 1'b0) begin
+      $error("fail flags %b %b %b not cleared by reset", rf_fail_macro, wide_fail_macro, map_fail_macro);
       errors++;
     end
 
@@ -290,6 +346,31 @@ module bist_engine_tb;
       map_fault = (round % 2 == 0) ? 0 : -1;
       run_engines(1'b1, 1'b1, round % 2 == 0);
     end
+
+    // A reset in mid-run clears the fail flags
+    rf_fault = 1;
+    wide_fault = 2;
+    map_fault = 0;
+    @(negedge clk);
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+    for (int cycles = 0; cycles < 4000 && !(rf_fail_macro != '0 && wide_fail_macro != '0 && map_fail_macro); cycles++)
+      @(negedge clk);
+    if (rf_fail_macro !== 8'b0000_0010 || wide_fail_macro !== 4'b0100 || map_fail_macro !== 1'b1) begin
+      $error("fail flags %b %b %b in mid-run, expected register file 1, 256x128 macro 2 and the map", rf_fail_macro,
+             wide_fail_macro, map_fail_macro);
+      errors++;
+    end
+    rst_n = 1'b0;
+    @(negedge clk);
+    @(negedge clk);
+    if (rf_fail_macro !== '0 || wide_fail_macro !== '0 || map_fail_macro !== 1'b0) begin
+      $error("fail flags %b %b %b after a reset in mid-run", rf_fail_macro, wide_fail_macro, map_fail_macro);
+      errors++;
+    end
+    rst_n = 1'b1;
+    @(negedge clk);
 
     // Faults removed: the next run passes again
     rf_fault = -1;

@@ -1,6 +1,7 @@
 // The fakeram_256x128 model with bit 77 of word 0xA5 stuck at 0, in the one instance that
 // +stuck_macro=PATH names (PATH is the end of its hierarchical name, such as
-// dut.u_slice2.g_bank[1].u_sram/u_macro). Every other instance behaves as tb/models/fakeram_256x128.v.
+// dut.u_slice2.g_bank[1].u_sram/u_macro in a routed netlist and dut.u_slice2.g_bank[1].u_sram.u_macro in a
+// synthesized one). Every other instance behaves as tb/models/fakeram_256x128.v.
 module fakeram_256x128 (
   input  wire         clk,
   input  wire         ce_in,
