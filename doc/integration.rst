@@ -313,9 +313,10 @@ clocks running. Either reset can be asserted alone, at any time, also in mid-tra
        ``ring_in_ready`` stays 1, and every request from two ring edges after the fall until four after
        the rise is answered at once with an error
    * - ``ring_rst_n``
-     - the ring half of the controller is cleared. ``ring_in_ready`` and ``ring_out_valid`` are 0 from
-       the assertion until four ring edges after the release, and a response that was offered is lost.
-       An access already in the core chain completes there and its response is dropped. Traffic,
+     - the ring half of the controller is cleared. ``ring_in_ready`` and ``ring_out_valid`` can still be
+       1 at the first two ring edges after the fall and are 0 from the second edge until four ring edges
+       after the release, and a response that was offered is lost. A request taken at those two edges,
+       and an access already in the core chain, complete there and their responses are dropped. Traffic,
        credits and every register of the core domain are not affected
 
 ``bist_start`` is synchronized inside and acts on a rising edge, so a pin held high through a core

@@ -860,9 +860,11 @@ data 0.
 Ring reset alone
 ----------------
 
-A ring reset clears the ring half of the controller. ``ring_in_ready`` and ``ring_out_valid`` are 0 from
-the assertion (asynchronously) until four ring edges after ``ring_rst_n`` rises, so no request is taken
-and a response that was offered is withdrawn and lost. The core domain, traffic and credits are not affected. An access that
+A ring reset clears the ring half of the controller. ``ring_in_ready`` and ``ring_out_valid`` follow the
+synchronized ring reset, so they can still be 1 at the first two ``ring_clk`` edges after ``ring_rst_n``
+falls, and are 0 from the second edge until four ring edges after ``ring_rst_n`` rises. A request taken
+at those two edges is taken whole. It may still be carried out in the core chain, and its response is
+lost like that of any access left there. A response that was offered is withdrawn and lost. The core domain, traffic and credits are not affected. An access that
 is already in the chain completes there (a write takes effect) and its response is dropped. A request
 taken after the ring reset enters the chain only after that old access has come back, so a response
 always answers its own request.
@@ -969,12 +971,15 @@ No port takes a transfer while the logic behind it is in reset:
    * - grant ports
      - grants give no block, and ``block<s>_valid`` is 0
    * - credit port
-     - ``credit_valid`` and ``credit_buf`` are 0, ``credit_init`` is 1
+     - ``credit_init`` is 1, and ``credit_valid``, ``credit_buf``, ``credit_client`` and ``credit_count``
+       are 0 in every cycle in which ``credit_init`` is 1
    * - ``ring_in``
-     - ``ring_in_ready`` is 0 during a ring reset. During a core reset requests are taken by the ring
-       half, which is not in reset, and answered with an error
+     - ``ring_in_ready`` is 0 during a ring reset from the second ``ring_clk`` edge after ``ring_rst_n``
+       falls. During a core reset requests are taken by the ring half, which is not in reset, and
+       answered with an error
    * - ``ring_out``
-     - ``ring_out_valid`` is 0 during a ring reset
+     - ``ring_out_valid`` is 0 during a ring reset from the second ``ring_clk`` edge after ``ring_rst_n``
+       falls
 
 The partitions see the reset at their ports seven core cycles after ``core_rst_n`` falls and nine cycles
 after it rises, through the synchronizer and the channel pipeline, and each registers it once more inside.

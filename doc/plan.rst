@@ -269,7 +269,11 @@ synchronizers in the west channel take them into the domains: the core reset int
 an asynchronous clear followed by two plain flops. The distributed reset comes from the last plain flop,
 so both of its edges are clocked and timed (an asynchronous assertion that reached synchronous-reset flops
 directly would be an untimed path). The early output of the core synchronizer feeds only the
-``credit_init`` flop, so that ``credit_init`` rises at the first core edge of a reset.
+``credit_init`` flop, so that ``credit_init`` rises at the first core edge of a reset. The credit port's
+other outputs come from flops cleared by the synchronous window and are gated by ``credit_init``, so no
+credit shows in a cycle in which ``credit_init`` is 1. No other flop takes an early output. The ring
+half's ``ring_in_ready`` and ``ring_out_valid`` follow the distributed ring reset, and so fall two ring
+edges after ``ring_rst_n``.
 
 All other flops reset synchronously, because the ASAP7 scan flops have no reset pin. Data registers whose
 contents are qualified by a reset valid bit (forward data, prefetch words, descriptor slots, wrapper read

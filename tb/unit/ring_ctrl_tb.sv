@@ -49,7 +49,7 @@ module ring_ctrl_tb;
   logic [CFG_W-1:0]  cfg_in_data;
 
   bsar_ring_ctrl dut (
-    .ring_clk, .ring_rst_n_early, .ring_rst_n, .ring_core_rst_n,
+    .ring_clk, .ring_rst_n, .ring_core_rst_n,
     .core_clk, .core_rst_n, .core_ring_rst_n,
     .ring_in_valid, .ring_in_data, .ring_in_ready,
     .ring_out_valid, .ring_out_data, .ring_out_ready,
@@ -170,12 +170,19 @@ module ring_ctrl_tb;
     if (random_ready)
       ring_out_ready <= 1'($urandom_range(0, 3) != 0);
 
+  // Ready and valid follow the synchronized ring reset, so they may still be 1 at the first two
+  // ring edges after ring_rst_n falls. A request taken there is forgotten like the others.
+  int ring_edges_in_reset = 0;
+
+  always @(posedge ring_clk)
+    ring_edges_in_reset <= ring_rst_pin ? 0 : ring_edges_in_reset + 1;
+
   always @(posedge ring_clk) begin
-    if (!ring_rst_pin && (ring_in_ready || ring_out_valid)) begin
-      $error("ring handshake active while ring_rst_n is low");
+    if (!ring_rst_pin && ring_edges_in_reset >= 2 && (ring_in_ready || ring_out_valid)) begin
+      $error("ring handshake active two ring edges after ring_rst_n fell");
       errors++;
     end
-    if (ring_in_valid && ring_in_ready) begin
+    if (ring_in_valid && ring_in_ready && ring_rst_pin) begin
       request_t r;
       r.tag = ring_in_data[63:56];
       r.write = ring_in_data[48];
