@@ -20,7 +20,12 @@ Every port except those of the ring is sampled or driven at the rising edge of `
 (0.941 ns, 1.0625 GHz). "Cycle n" is the core cycle in which a signal is 1 at a port, that is, it
 is sampled by the edge that ends cycle n. A valid signal is a one-cycle strobe per transfer unless
 a handshake is stated. Data and head fields that travel with a valid are don't-care while the
-valid is 0. The ring ports use ``ring_clk`` (8 ns, 125 MHz), which is asynchronous to ``core_clk``.
+valid is 0. The ring ports use ``ring_clk`` (8 ns, 125 MHz), which is asynchronous to ``core_clk``. The
+ring paths are timed at 125 MHz, and the controller works at any lower ring frequency. Its handshake
+holds the request until the core half has answered, so it needs no ratio of the clocks. A ring reset
+clears the request word at the second ring edge after ``ring_rst_n`` falls, and a request taken at the
+first edge is copied by the core half within five core cycles, so the ring period must be at least
+five core periods (4.7 ns at 1.0625 GHz), which 125 MHz meets.
 
 Byte i of a cell is ``cell_data[8i+7:8i]``. A packet of L bytes is carried in ceil(L/64) cells,
 all full except the last, which carries ((L-1) mod 64)+1 bytes.
@@ -43,7 +48,7 @@ Ports of the top
    * - ``ring_clk``
      - in
      - 1
-     - ring clock, 125 MHz, asynchronous to ``core_clk`` (100 MHz in scan shift)
+     - ring clock, asynchronous to ``core_clk``, any frequency up to 125 MHz (100 MHz in scan shift)
    * - ``core_rst_n``
      - in
      - 1
@@ -355,9 +360,13 @@ credits on ``credit_buf``. A message (``credit_valid``) adds ``credit_count`` cr
 ``credit_client``, and each cycle with ``credit_buf`` adds one elastic-buffer credit. Both can come in
 one cycle. The credit manager picks the clients with credits waiting in round-robin order over the
 client number ``slice*CLIENTS + local client``, at most one message a cycle and at most one message to a
-client every two cycles. Credits that reach the credit manager in cycle a can leave on ``credit_valid``
-in cycle a+3 at the earliest and always within ``4*CLIENTS`` + 2 cycles, and an elastic-buffer credit on
-``credit_buf`` in cycle a+2 at the earliest. Measured from the partition ports, a slice release adds the
+client every two cycles. A message sent in cycle m carries the credits of its client that reached the
+credit manager by cycle m-2 (at most 15), and only a client that had credits waiting there by cycle m-3
+is sent. While a client has at most 15 credits waiting, they leave within ``4*CLIENTS`` + 2 cycles. After
+a window each client has its whole region size waiting (42 at the default sizes), which takes three
+rounds of the round robin, and in the RTL the last of these credits leave 79 cycles after
+``credit_init`` falls. An elastic-buffer credit leaves on ``credit_buf`` in cycle a+2 at the earliest
+when it reaches the credit manager in cycle a. Measured from the partition ports, a slice release adds the
 channel pipeline (one cycle for slices 1 and 2, two for slices 0 and 3) and an ingress refund adds one.
 No credit is ever advertised for a client that does not exist.
 
@@ -435,7 +444,9 @@ behind it, also those for other slices.
 Each slice has six write-buffer cells (``WB_CELLS``), and a credit takes 11 to 13 cycles to come
 back, so one slice takes at most about one cell every two cycles. An NPU that spreads consecutive cells
 over the four slices, for example client 0 of every slice, then client 1 of every slice, and so on,
-reaches the full rate (400.08 Gb/s in the testbench's workload). A scheduler that takes its 256 queues
+reaches the full rate (400.08 Gb/s in the testbench's workload). Throughput counts the non-idle blocks
+at 64 bits each, per second, over the four slices, with every slice granted at its PHY's rate of 25
+blocks in 17 cycles. A scheduler that takes its 256 queues
 in a random order reaches 397.92 Gb/s in the testbench (run ``random_queues``, seed 11). Sending many
 cells of one slice in a row holds the rate near that slice's own limit of about 272 Gb/s. The order is
 a matter of rate only and never of correctness.
@@ -484,8 +495,10 @@ order their eop cells arrived.
 Errors
 ======
 
-The bridge keeps the credit invariant through every error below. A verification model must apply
-them in this order: the ingress checks first, then the slice.
+The bridge keeps the credit invariant through every error below, with two exceptions. A mismatch
+cell that meets a full elastic buffer returns an elastic-buffer credit, and an orphan cell into a full
+region returns a client credit, each of which the NPU never spent on that cell. A verification model
+must apply the errors in this order: the ingress checks first, then the slice.
 
 .. list-table::
    :header-rows: 1
@@ -495,10 +508,10 @@ them in this order: the ingress checks first, then the slice.
      - action
      - credits returned
    * - queue entry invalid, entry client differs from the charged client, or charged local client
-       ``CLIENTS`` or above
+       ``CLIENTS`` or above, also when the elastic buffer is full
      - ingress drops the cell, counts ``DROP_MISMATCH`` and sets the lost flag of the charged client
-     - elastic-buffer credit and one credit of the charged client (none if that client does not
-       exist)
+     - elastic-buffer credit and one credit of the charged client. A cell of a client that does not
+       exist returns no client credit and is not counted in CREDIT_DROP
    * - elastic buffer full (the NPU sent without a buffer credit)
      - ingress drops the cell, counts ``DROP_OVERFLOW`` and sets the lost flag of the charged client
      - one credit of the charged client, on ``rel_valid``. No elastic-buffer credit, because the cell
@@ -522,7 +535,8 @@ them in this order: the ingress checks first, then the slice.
      - slice drops the cell and counts ``DROP_FULL``. An open packet is closed as errored and no new
        packet opens, so the packet's later cells are orphans
      - none for the sop
-   * - non-sop cell with no packet open (orphan), for example after a lost sop
+   * - non-sop cell with no packet open (orphan), for example after a lost sop, also when the region is
+       full
      - slice drops the cell and counts ``DROP_ORPHAN``
      - the cell's client credit
    * - the packet's cell count reaches the region size without eop
@@ -539,7 +553,8 @@ Registers
 =========
 
 Software reaches the registers by ring requests whose address is ``{node, offset}``. Offsets that no
-table lists read 0 and ignore writes, and the access still completes without error. A counter is
+table lists read 0 and ignore writes, and the access still completes without error. Bits above a
+register's listed fields (BASE, SIZE, STATUS) also read 0 and ignore writes. A counter is
 32 bits and is reset only by a core reset, never by a re-initialization or a BIST run. Every counter
 is cleared by a write of any value.
 
@@ -615,8 +630,8 @@ Top, node 0
      - 31:0
      - read, write clears
      - 0
-     - client credits discarded by the credit manager (arriving while ``credit_init`` is 1, or refunds
-       for a client that does not exist), saturating, counted three cycles after arrival.
+     - client credits that arrive at the credit manager while ``credit_init`` is 1, which it discards,
+       saturating, counted three cycles after arrival.
        Elastic-buffer credits are not counted. A clearing write loses the credits of its own cycle.
 
 Ingress, node 1
@@ -733,7 +748,7 @@ Slice s, node 2+s
      - 31:0
      - read, write clears
      - 0
-     - grants to client ``CLIENTS`` or above, outside BIST
+     - grants to client ``CLIENTS`` or above, except while the slice sees ``bist_mode``
    * - 0x044
      - ERROR_PACKETS
      - 31:0
@@ -763,13 +778,13 @@ Slice s, node 2+s
      - 2
      - read
      - 0
-     - slice BIST engine done
+     - slice BIST engine done, held until the next run starts or a core reset, as at the top
    * -
      -
      - 3
      - read
      - 0
-     - slice BIST engine fail
+     - slice BIST engine fail, held until the next run starts or a core reset, as at the top
    * - 0x061
      - BIST_MACRO_FAIL
      - 3:0
@@ -817,7 +832,7 @@ Initialization and credit_init
 Three events open the initialization window: a core reset, a BIST run and a re-initialization
 (CONTROL bit 1). While the window is open ``credit_init`` is 1 and every partition sees ``cfg_clear``.
 The window stays open for ``CREDIT_INIT_CYCLES`` (320) core cycles after the event ends, then
-``credit_init`` falls. After a core reset this is 328 core cycles after ``core_rst_n`` rises (one more
+``credit_init`` falls. At a re-initialization ``credit_init`` is 1 at the pin for 321 cycles in the RTL. After a core reset this is 328 core cycles after ``core_rst_n`` rises (one more
 when the synchronizer resolves late). The partitions see ``cfg_clear`` fall two cycles after
 ``credit_init`` falls, and at a BIST run or re-initialization they see it rise two cycles after
 ``credit_init`` rises.
@@ -882,11 +897,13 @@ BIST
 
 A write of 1 to CONTROL bit 0, or a rising edge on ``bist_start``, requests a run. The run is accepted
 only when every partition reports that it is empty (elastic buffer and ingress pipeline, write
-buffers, regions and prefetch FIFOs). Otherwise it is refused: STATUS bit 3 is set, done and fail keep
+buffers, regions and prefetch FIFOs, and the encoder, so a packet that still owes its terminate refuses
+the start). Otherwise it is refused: STATUS bit 3 is set, done and fail keep
 their values, and traffic goes on untouched. A request while a run or its closing window is in progress
 is ignored and not refused. The NPU must stop traffic and let the bridge drain before it starts a run.
 
-An accepted run sets STATUS busy and clears done, fail and refused. It opens the initialization window
+An accepted run sets STATUS busy and clears done, fail and refused. In the RTL ``bist_done`` falls four
+cycles before ``credit_init`` rises at the pin. It opens the initialization window
 and holds it open for the whole run, and raises ``bist_mode`` to every partition, so the collars select
 the BIST engines. Every partition runs March C- on all its macros in parallel, 10N+4 cycles for N
 words (2,564 for a 256-word macro, 644 for a 64-word one). When every partition is done, ``bist_mode``
@@ -1103,9 +1120,6 @@ Credits
    * - a credit message and an elastic-buffer credit
      - independent, both can come in one cycle
      - ``credit_mgr_tb``
-   * - a refund for a client that does not exist
-     - discarded and counted in CREDIT_DROP
-     - ``credit_mgr_tb``
 
 Cells and grants
 ----------------
@@ -1133,8 +1147,10 @@ Cells and grants
    * - grant during ``cfg_clear`` or ``bist_mode``
      - idle block, the client state is not touched. A grant at the slice port in the cycle that
        ``cfg_clear`` or ``bist_mode`` rises there, or later, gets an idle block, and one a cycle earlier
-       still gets its block. A packet being sent is cut off there and gets neither a terminate nor an
-       E block
+       still gets its block. The grant pins reach the slice ports in the same cycle, so at a
+       re-initialization or an accepted BIST start the grants from two cycles after ``credit_init``
+       rises at the pins get idle blocks. A packet being sent is cut off there and gets neither a
+       terminate nor an E block
      - ``slice_tb`` (a window in mid-packet), full bench ``bist``
    * - cell for a full region and a grant that frees a slot of the same client
      - a cell at ``fwd_valid`` in cycle n finds the slot free only if the grant was at the grant port in
