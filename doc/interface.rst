@@ -879,8 +879,9 @@ A ring reset clears the ring half of the controller. ``ring_in_ready`` and ``rin
 synchronized ring reset, so they can still be 1 at the first two ``ring_clk`` edges after ``ring_rst_n``
 falls, and are 0 from the second edge until four ring edges after ``ring_rst_n`` rises. A request taken
 at those two edges is taken whole. It may still be carried out in the core chain, and its response is
-lost like that of any access left there. A response that was offered is withdrawn and lost. The core domain, traffic and credits are not affected. An access that
-is already in the chain completes there (a write takes effect) and its response is dropped. A request
+lost like that of any access left there. A response that was offered is withdrawn and lost. The core domain, traffic and credits are not
+affected. An access that is already in the chain completes there (a write takes effect) and its
+response is dropped. A request
 taken after the ring reset enters the chain only after that old access has come back, so a response
 always answers its own request.
 
@@ -1080,7 +1081,8 @@ Registers and the ring
      - error response at once. The access may or may not have taken effect
      - ``ring_ctrl_tb``, full bench ``core_reset``
    * - ring access during a ring reset
-     - not taken (``ring_in_ready`` is 0)
+     - taken whole at the first two ring edges after ``ring_rst_n`` falls, and its response is dropped.
+       Not taken from the second edge on (``ring_in_ready`` is 0)
      - ``ring_ctrl_tb``
    * - ring reset while an access is in the chain
      - the access completes in the chain (a write takes effect) and its response is dropped. The next
