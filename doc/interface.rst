@@ -243,8 +243,8 @@ bits unchanged.
 66b blocks
 ----------
 
-Bits 1:0 of a block are the sync header: ``2'b01`` for a data block and ``2'b10`` for a control
-block. Payload byte j is ``block[8j+9:8j+2]``. In a control block payload byte 0 is the block type.
+Bits 1:0 of a block are the sync header: ``2'b10`` for a data block and ``2'b01`` for a control
+block, so bit 0 (sent first) is 0 for data and 1 for control as in IEEE 802.3 clause 49. Payload byte j is ``block[8j+9:8j+2]``. In a control block payload byte 0 is the block type.
 
 .. list-table::
    :header-rows: 1

@@ -44,8 +44,8 @@ package bsar_ref_pkg;
   endfunction
 
   // 66b blocks
-  localparam logic [1:0] SYNC_DATA = 2'b01;
-  localparam logic [1:0] SYNC_CONTROL = 2'b10;
+  localparam logic [1:0] SYNC_DATA = 2'b10;
+  localparam logic [1:0] SYNC_CONTROL = 2'b01;
   localparam logic [7:0] TYPE_IDLE = 8'h1E;
   localparam logic [7:0] TYPE_START = 8'h78;
   localparam logic [55:0] ERROR_CHARACTERS = 56'h3C78F1E3C78F1E;

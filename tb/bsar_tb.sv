@@ -400,7 +400,7 @@ module bsar_tb;
           fail($sformatf("slice %0d lane %0d, grant in cycle %0d: %s", s, l, cycle - GRANT_TO_BLOCK, message));
         if (block !== idle_block()) model.sent_block(s);
         if (history_window[old] && block !== idle_block()) window_nonidle[s]++;
-        if (cover_on && block[1:0] == 2'b10 && block !== idle_block() && block !== start_block()
+        if (cover_on && block[1:0] == SYNC_CONTROL && block !== idle_block() && block !== start_block()
             && block !== error_block())
           for (int k = 0; k < 8; k++)
             if (block[9:2] == terminate_type(k)) cover_terminate[k][history_phase[old]] = 1;

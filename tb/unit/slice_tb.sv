@@ -301,7 +301,7 @@ module slice_tb;
     logic [7:0] kind;
     int         bytes;
     kind = block[9:2];
-    if (block[1:0] == 2'b01) begin
+    if (block[1:0] == 2'b10) begin
       data_blocks_seen++;
       if (decode_state[client] != IN_PACKET) begin
         $error("client %0d: data block outside a packet", client);
@@ -312,7 +312,7 @@ module slice_tb;
       end
       return;
     end
-    if (block[1:0] != 2'b10) begin
+    if (block[1:0] != 2'b01) begin
       $error("client %0d: sync header %b", client, block[1:0]);
       errors++;
       return;
@@ -400,7 +400,7 @@ module slice_tb;
           block = block_data[l * BLOCK_W +: BLOCK_W];
           if (client >= CLIENTS || bist_mode) begin
             bad_grants += (client >= CLIENTS) ? 1 : 0;
-            if (block !== {56'h0, 8'h1E, 2'b10}) begin
+            if (block !== {56'h0, 8'h1E, 2'b01}) begin
               $error("lane %0d: grant to client %0d did not give an idle block", l, client);
               errors++;
             end
@@ -413,7 +413,7 @@ module slice_tb;
   end
 
   // Every block in cycles idle_from to idle_until - 1 must be idle
-  localparam logic [BLOCK_W-1:0] IDLE_BLOCK = {56'h0, 8'h1E, 2'b10};
+  localparam logic [BLOCK_W-1:0] IDLE_BLOCK = {56'h0, 8'h1E, 2'b01};
 
   int idle_from = -1;
   int idle_until = -1;
