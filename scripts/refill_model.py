@@ -1,94 +1,422 @@
 #!/usr/bin/env python3
-"""Cycle model of a slice's refill against its two grant lanes.
+"""Cycle model of a slice's refill, prefetch FIFOs and encoder against every grant pattern.
 
-Each client holds words of four half words in a four-word FIFO. A lane grant inside a packet takes one
-half word, a pick adds a word two cycles later, and the refill picks once a cycle among clients with
-room. We start every client inside a packet at a random low level and look for a grant pattern that
-runs a FIFO dry. The model leaves out packet ends, starts and the descriptor lookups.
-
-Exit status 1 when the design's order ('fewest') runs a FIFO dry within the PHY's rate, or when the
-round robin alone ('named') never does, since the model would then show nothing.
+Cycles count from a grant's read-modify-write (RMW), two cycles after the grant pins. A pick in cycle p
+drives its bank address in p+1, the bank data is registered in p+2 and stored in p+3, where the lane
+read of an RMW in p+2 takes it through the bypass, so the word counts in the encoder's FIFO level from
+the RMW of p+2. The refill sees the grants of the RMW in its own cycle, the pops of the previous RMW
+through a register and, in the mended design, the pop that the RMW's grants finish. The search covers
+every pattern of up to two grants a cycle (a superset of the PHY's 25 blocks in 17 cycles), packet
+lengths and ends, commits and pick ties, and looks for a started packet that finds its FIFO empty.
+Exit status 1 when the mended refill runs a packet dry, or when the previous refill or either weaker
+variant does not, since the search would then show nothing.
 """
 
 import argparse
-import random
 import sys
+import time
+from collections import deque
 
-CLIENTS = 6
-FIFO_HALVES = 8
-PHY_BLOCKS = 25
-PHY_CYCLES = 17
+IDLE = 0
+PACKET = 1
 
-
-def run(policy, pattern, levels):
-    held = list(levels)
-    arriving = [[] for _ in range(CLIENTS)]
-    pointer = 0
-    for cycle, named in enumerate(pattern):
-        for client in range(CLIENTS):
-            held[client] += 2 * arriving[client].count(cycle)
-            arriving[client] = [due for due in arriving[client] if due > cycle]
-        for client in named:
-            if held[client] == 0:
-                return False
-            held[client] -= 1
-
-        level = [held[c] + 2 * len(arriving[c]) for c in range(CLIENTS)]
-        room = [level[c] <= FIFO_HALVES - 2 for c in range(CLIENTS)]
-        candidates = [c for c in set(named) if room[c]]
-        if policy == "fewest" and candidates:
-            lowest = min(level[c] for c in candidates)
-            candidates = [c for c in candidates if level[c] == lowest]
-        if not candidates:
-            candidates = [c for c in range(CLIENTS) if room[c]]
-        if candidates:
-            pick = min(candidates, key=lambda c: (c - pointer) % CLIENTS)
-            pointer = (pick + 1) % CLIENTS
-            arriving[pick].append(cycle + 2)
-    return True
+# Word kinds: halves of the packet in the word and grants that follow its last half
+#   N: not the packet's last word
+#   (halves, tail): last word, with tail 0 for T_k, 1 for D + T_0 or E + T_0, 2 for D + E + T_0
+NOT_LAST = 0
 
 
-def grants(rng, cycles, bounded, active):
-    pattern = []
-    history = []
-    for _ in range(cycles):
-        count = rng.choice([0, 1, 2, 2, 2])
-        if bounded:
-            while count and sum(history[-(PHY_CYCLES - 1):]) + count > PHY_BLOCKS:
-                count -= 1
-        history.append(count)
-        pattern.append([rng.randrange(active) for _ in range(count)])
-    return pattern
+def kinds(tails):
+    table = [None]
+    for halves in (1, 2):
+        for tail in range(tails + 1):
+            table.append((halves, tail))
+    return table
+
+
+class Design:
+    def __init__(self, name, order, depth, start, early_room, round_robin):
+        self.name = name
+        self.order = order
+        self.depth = depth
+        self.start = start
+        self.early_room = early_room
+        self.round_robin = round_robin
+
+
+# Client state, packed as a tuple:
+#   (enc, half, fifo, flight, popped, source)
+#   enc     0 idle, 1 in packet, 2 + k tail grants still to come
+#   half    the head word's first half is sent
+#   fifo    kinds of the words the encoder counts, head first
+#   flight  kind of the word picked in the previous cycle (counted at the end of this one), or -1
+#   popped  words popped in the previous RMW, the refill's returned room
+#   source  the client has a committed word not yet picked
+
+
+def grant(design, table, state, count_lanes):
+    """Apply count_lanes grants (1 or 2) to one client. Returns (state, pops, dry)."""
+    enc, half, fifo, flight, popped, source = state
+    fifo = list(fifo)
+    pops = 0
+    for _ in range(count_lanes):
+        if enc == IDLE:
+            whole = any(table[k] is not None for k in fifo)
+            if len(fifo) >= design.start or whole:
+                enc = PACKET
+        elif enc == PACKET:
+            if not fifo:
+                return None, pops, True
+            head = table[fifo[0]]
+            last_half = head is not None and (half or head[0] == 1)
+            if not last_half:
+                if half:
+                    fifo.pop(0)
+                    pops += 1
+                half ^= 1
+            else:
+                fifo.pop(0)
+                pops += 1
+                half = 0
+                enc = IDLE if head[1] == 0 else 1 + head[1]
+        else:
+            enc = IDLE if enc == 2 else enc - 1
+    return (enc, half, tuple(fifo), flight, popped, source), pops, False
+
+
+def pick_set(design, states, named, estimate, pointer):
+    """Clients that the pick may choose, before the tie-break."""
+    room = []
+    eligible = []
+    for c, (enc, half, fifo, flight, popped, source) in enumerate(states):
+        # space register plus the returned pops equals the depth less the counted and in-flight words
+        r = design.depth - len(fifo) - (flight >= 0)
+        if design.early_room:
+            r += estimate[c]
+        room.append(r)
+        eligible.append(source and r > 0)
+    clients = range(len(states))
+    if design.order == "needy":
+        # in a packet whose last word the refill has not picked yet
+        urgent = [c for c in clients if eligible[c] and states[c][0] == PACKET
+                  and not any(k != NOT_LAST for k in states[c][2] + (states[c][3],) if k >= 0)]
+    else:
+        urgent = [c for c in clients if eligible[c] and states[c][0] != IDLE]
+    if design.order == "named":
+        served = [c for c in clients if eligible[c] and named[c]]
+        if served:
+            best = max(room[c] for c in served)
+            return [c for c in served if room[c] == best]
+        return urgent or [c for c in clients if eligible[c]]
+    if urgent:
+        best = max(room[c] for c in urgent)
+        return [c for c in urgent if room[c] == best]
+    return [c for c in clients if eligible[c]]
+
+
+def arbiter(request, mask, count):
+    masked = [c for c in request if mask >> c & 1]
+    pool = masked or request
+    winner = min(pool)
+    above = sum(1 << c for c in range(winner + 1, count))
+    return winner, above
+
+
+def successors(design, table, node, clients, lanes_pairs):
+    states, mask = node
+    out = []
+    for pair in lanes_pairs:
+        lanes = [0] * clients
+        for c in pair:
+            lanes[c] += 1
+        after = []
+        pops = []
+        dry = False
+        estimate = []
+        for c in range(clients):
+            enc, half = states[c][0], states[c][1]
+            # Room seen ahead of the pop: a packet's half word ends with every second grant
+            estimate.append(1 if enc == PACKET and (lanes[c] == 2 or (lanes[c] == 1 and half)) else 0)
+            if lanes[c]:
+                s, p, d = grant(design, table, states[c], lanes[c])
+                if d:
+                    dry = True
+                    break
+                after.append(s)
+                pops.append(p)
+            else:
+                after.append(states[c])
+                pops.append(0)
+        if dry:
+            out.append((None, pair))
+            continue
+        named = [lanes[c] > 0 for c in range(clients)]
+        request = pick_set(design, states, named, estimate, mask)
+        if request and design.round_robin:
+            winner, next_mask = arbiter(request, mask, clients)
+            choices = [winner]
+        else:
+            choices = request or [None]
+            next_mask = mask
+        for chosen in choices:
+            words = [NOT_LAST] + list(range(1, len(table))) if chosen is not None else [None]
+            for word in words:
+                ends = (True, False) if word not in (None, NOT_LAST) else (True,)
+                for keep_source in ends:
+                    base = []
+                    for c in range(clients):
+                        enc, half, fifo, flight, popped, source = after[c]
+                        if flight >= 0:
+                            fifo = fifo + (flight,)
+                        if len(fifo) > design.depth:
+                            raise RuntimeError(f"{design.name}: FIFO of client {c} over {design.depth} words")
+                        new_flight = -1
+                        new_source = source
+                        if c == chosen:
+                            new_flight = word
+                            new_source = 1 if keep_source else 0
+                        base.append((enc, half, fifo, new_flight, pops[c], new_source))
+                    # A commit can make one client without a committed word eligible from the next cycle
+                    waiting = [c for c in range(clients) if not base[c][5]]
+                    for commit in [None] + waiting:
+                        nxt = list(base)
+                        if commit is not None:
+                            nxt[commit] = nxt[commit][:5] + (1,)
+                        out.append(((tuple(nxt), next_mask), pair))
+    return out
+
+
+def canonical(node, symmetric):
+    states, mask = node
+    if symmetric:
+        return (tuple(sorted(states)), 0)
+    return node
+
+
+def explore(design, clients, tails, limit):
+    table = kinds(tails)
+    empty = (IDLE, 0, (), -1, 0, 0)
+    start = (tuple([empty] * clients), 0)
+    symmetric = not design.round_robin
+    pairs = [()] + [(a,) for a in range(clients)]
+    pairs += [(a, b) for a in range(clients) for b in range(a, clients)]
+    seen = {canonical(start, symmetric): None}
+    frontier = deque([canonical(start, symmetric)])
+    while frontier:
+        node = frontier.popleft()
+        for successor, pair in successors(design, table, node, clients, pairs):
+            if successor is None:
+                trace = [(pair, node)]
+                back = seen[node]
+                while back is not None:
+                    previous, previous_pair = back
+                    trace.append((previous_pair, previous))
+                    back = seen[previous]
+                return False, len(seen), list(reversed(trace))
+            key = canonical(successor, symmetric)
+            if key not in seen:
+                seen[key] = (node, pair)
+                frontier.append(key)
+                if len(seen) > limit:
+                    raise RuntimeError(f"{design.name}: more than {limit} states")
+    return True, len(seen), None
+
+
+def explore_packets(design, clients, limit):
+    """Search over the packets in progress only, for an order that serves them ahead of every other client.
+
+    Under that order a client takes a pick from a packet in progress only when that packet's FIFO is
+    full, so the other clients only matter while they are in a packet themselves. A client enters with
+    the words that the start rule lets it start with, its packet's end is picked when the search
+    chooses, and it leaves when its last half is sent. Each entry is (half, fifo, flight) with words
+    0 (not last), 1 (last, one half) or 2 (last, two halves).
+    """
+    entries = []
+    for count in range(design.start, design.depth + 1):
+        for flight in ([-1] if count == design.depth else [-1, 0, 1, 2]):
+            entries.append((0, (0,) * count, flight))
+    seen = {(): None}
+    frontier = deque([()])
+    while frontier:
+        node = frontier.popleft()
+        active = len(node)
+        options = [None] + list(range(active)) + ["new", "other"]
+        pairs = []
+        for i, a in enumerate(options):
+            for b in options[i:]:
+                if a == "other" and b != "other":
+                    continue
+                if "other" in (a, b) and "new" not in (a, b):
+                    continue
+                pairs.append((a, b))
+        for a, b in pairs:
+            lanes = [0] * active
+            starts = []
+            if a == "new" and b == "new":
+                starts = [1]
+            elif a == "new" and b == "other":
+                starts = [0, 0]
+            elif "new" in (a, b):
+                starts = [0]
+            for lane in (a, b):
+                if isinstance(lane, int):
+                    lanes[lane] += 1
+            after = []
+            dry = False
+            estimate = []
+            for c, (half, fifo, flight) in enumerate(node):
+                estimate.append(1 if lanes[c] == 2 or (lanes[c] == 1 and half) else 0)
+                fifo = list(fifo)
+                done = False
+                for _ in range(lanes[c]):
+                    if done:
+                        break
+                    if not fifo:
+                        dry = True
+                        break
+                    head = fifo[0]
+                    if head == 1 or (head == 2 and half):
+                        fifo.pop(0)
+                        done = True
+                    elif half:
+                        fifo.pop(0)
+                        half = 0
+                    else:
+                        half = 1
+                if dry:
+                    break
+                after.append(None if done else (half, tuple(fifo), flight))
+            if dry:
+                trace = [((a, b), node)]
+                back = seen[node]
+                while back is not None:
+                    trace.append((back[1], back[0]))
+                    back = seen[back[0]]
+                return False, len(seen), list(reversed(trace))
+
+            # A client whose packet ends on lane 0 may start its next one on lane 1
+            if sum(entry is not None for entry in after) + len(starts) > clients:
+                continue
+
+            # Pick among the packets still being read, the most room first
+            request = []
+            room = []
+            for c, (half, fifo, flight) in enumerate(node):
+                needy = not any(fifo) and flight <= 0
+                r = design.depth - len(fifo) - (flight >= 0) + (estimate[c] if design.early_room else 0)
+                room.append(r)
+                if needy and r > 0:
+                    request.append(c)
+            if request:
+                best = max(room[c] for c in request)
+                choices = [c for c in request if room[c] == best]
+            else:
+                choices = [None]
+
+            # New packets and the words that land at the end of the cycle
+            for chosen in choices:
+                for word in ((0, 1, 2) if chosen is not None else (None,)):
+                    kept = []
+                    for c, entry in enumerate(after):
+                        if entry is None:
+                            continue
+                        half, fifo, flight = entry
+                        if flight >= 0:
+                            fifo = fifo + (flight,)
+                        if len(fifo) > design.depth:
+                            raise RuntimeError(f"{design.name}: FIFO over {design.depth} words")
+                        kept.append((half, fifo, word if c == chosen else -1))
+                    for combo in combinations(entries, starts):
+                        # A client that starts is not yet in a packet, so it takes only a pick that no
+                        # packet in progress can use
+                        gifts = [None]
+                        if chosen is None:
+                            gifts += [(j, k) for j, entry in enumerate(combo) for k in (0, 1, 2)
+                                      if len(entry[1]) + (entry[2] >= 0) < design.depth]
+                        for gift in gifts:
+                            nxt = list(kept)
+                            for j, (entry, grants) in enumerate(zip(combo, starts)):
+                                half, fifo, flight = entry
+                                if grants:
+                                    half = 1
+                                if flight >= 0:
+                                    fifo = fifo + (flight,)
+                                nxt.append((half, fifo, gift[1] if gift and gift[0] == j else -1))
+                            key = tuple(sorted(nxt))
+                            if key not in seen:
+                                seen[key] = (node, (a, b))
+                                frontier.append(key)
+                                if len(seen) > limit:
+                                    raise RuntimeError(f"{design.name}: more than {limit} states")
+    return True, len(seen), None
+
+
+def combinations(entries, starts):
+    if not starts:
+        return [()]
+    if len(starts) == 1:
+        return [(e,) for e in entries]
+    return [(e, f) for i, e in enumerate(entries) for f in entries[i:]]
+
+
+def show(trace, table):
+    names = {IDLE: "idle", PACKET: "packet"}
+    for cycle, (pair, (states, mask)) in enumerate(trace):
+        lanes = " ".join("ABCDEF"[c] for c in pair) or "-"
+        text = []
+        for c, (enc, half, fifo, flight, popped, source) in enumerate(states):
+            kind = names.get(enc, f"tail{enc - 1}")
+            text.append(f"{'ABCDEF'[c]}:{kind} half {half} count {len(fifo)} flight {int(flight >= 0)}")
+        print(f"  RMW {cycle:3d} grants {lanes:4s} | " + ", ".join(text))
+
+
+def report(design, method, clients, tails, limit, want_safe, show_trace):
+    began = time.time()
+    if method == "packets":
+        safe, states, trace = explore_packets(design, clients, limit)
+    else:
+        safe, states, trace = explore(design, clients, tails, limit)
+    verdict = "no packet runs dry" if safe else f"a packet runs dry in RMW cycle {len(trace) - 1}"
+    print(f"{design.name:34s} {clients} clients, {states:9d} states: {verdict} ({time.time() - began:.0f} s)")
+    if trace and (show_trace or want_safe):
+        if method == "packets":
+            for cycle, (pair, node) in enumerate(trace):
+                print(f"  RMW {cycle:3d} grants {pair} | {node}")
+        else:
+            show(trace, kinds(tails))
+    if safe != want_safe:
+        print(f"  expected {'no packet' if want_safe else 'a packet'} to run dry")
+    return safe == want_safe
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patterns", type=int, default=3000)
-    parser.add_argument("--cycles", type=int, default=150)
-    parser.add_argument("--seed", type=int, default=2)
+    parser.add_argument("--clients", type=int, default=6)
+    parser.add_argument("--previous-clients", type=int, default=2)
+    parser.add_argument("--tails", type=int, default=2, help="most grants after a packet's last half")
+    parser.add_argument("--limit", type=int, default=20_000_000)
+    parser.add_argument("--cross-check", action="store_true",
+                        help="also search the mended design with every client state in full")
+    parser.add_argument("--trace", action="store_true")
     args = parser.parse_args()
 
-    dry = {}
-    for bounded in (True, False):
-        for policy in ("named", "fewest"):
-            rng = random.Random(args.seed)
-            failures = 0
-            for _ in range(args.patterns):
-                levels = [rng.choice([4, 6, 8]) for _ in range(3)] + [8] * (CLIENTS - 3)
-                if not run(policy, grants(rng, args.cycles, bounded, 3), levels):
-                    failures += 1
-            dry[(bounded, policy)] = failures
-            rate = "within the PHY rate" if bounded else "two lanes unbounded"
-            print(f"{policy:7s} {rate:20s} {failures} of {args.patterns} patterns ran a FIFO dry")
+    previous = Design("previous (named first, start 2)", order="named", depth=4, start=2, early_room=False,
+                      round_robin=True)
+    mended = Design("mended (packets first, start 3)", order="needy", depth=4, start=3, early_room=True,
+                    round_robin=False)
+    start_two = Design("mended order, start 2", order="needy", depth=4, start=2, early_room=True,
+                       round_robin=False)
+    late_room = Design("mended order, room a cycle late", order="needy", depth=4, start=4, early_room=False,
+                       round_robin=False)
 
-    if dry[(True, "fewest")] != 0:
-        print("FAIL: the fewest-first order runs a FIFO dry within the PHY rate")
-        return 1
-    if dry[(True, "named")] == 0:
-        print("FAIL: the round robin alone never fails, so the model shows nothing")
-        return 1
-    print("PASS")
-    return 0
+    good = report(previous, "full", args.previous_clients, 0, args.limit, False, args.trace)
+    good &= report(start_two, "packets", args.clients, 0, args.limit, False, args.trace)
+    good &= report(late_room, "packets", args.clients, 0, args.limit, False, args.trace)
+    good &= report(mended, "packets", args.clients, 0, args.limit, True, args.trace)
+    if args.cross_check:
+        good &= report(mended, "full", args.previous_clients, args.tails, args.limit, True, args.trace)
+    print("PASS" if good else "FAIL")
+    return 0 if good else 1
 
 
 if __name__ == "__main__":
