@@ -194,9 +194,8 @@ credit invariant.
        the started packet ran dry (the encoder's assertion, seed 13). A packet that starts with two words
        in the cycle after its client's previous packet ended failed the same way (seed 30).
      - high
-     - The refill serves first the clients that the grants name in the current read-modify-write
-       cycle, then in-packet clients, then the rest. The grant-to-block latency and the start rule
-       (two words or the whole packet) stay as they were.
+     - The refill serves packets in progress first, in the order and with the start rule of row
+       C-01. The grant-to-block latency stays as it was.
      - run ``burst``, which now ends with four moves a slice of both lanes onto one client right after a
        calendar grant of that client, with a check at the block ports that no idle block falls inside a
        started packet. In the RTL copies, 240 seeds of ``burst`` without the moves and 220 seeds of the
@@ -206,12 +205,14 @@ credit invariant.
        lanes pairing three in-packet clients in turn ({A,B}, then {A,C}), a round robin among the named
        clients never lets B win while A and C have room, and B runs dry in about eight cycles.
      - high
-     - The named client with the fewest words held and in flight goes first, round robin among equals.
-       In a cycle model of the refill, 3,000 random grant patterns within a 100G PHY's rate ran no FIFO
-       dry with that order and 9 with the round robin alone. Grants above the PHY's rate (two lanes every
-       cycle on several clients) still ran 3 of 3,000 dry in the model, a weakness kept in view.
-     - ``scripts/refill_model.py`` (exits 1 if the order runs a FIFO dry within the PHY's rate, or if
-       the round robin never does); run ``burst``
+     - Clients inside a packet whose last word has not been picked go first, the one with the most
+       room ahead, round robin among equals. The word that the current grants finish counts as room in
+       the same cycle, and a packet starts only with its first three words, or the whole packet, in its
+       FIFO. The refill's cycle model searches every pattern of up to two grants a cycle on six clients
+       and finds no started packet that runs dry (612,210 states). It finds one for the previous order,
+       for a start with two words and for room counted a cycle after the pop.
+     - ``scripts/refill_model.py`` (exits 1 if the mended refill runs a packet dry, or if the previous
+       order or either weaker variant does not); run ``burst``
    * - C-02
      - Reading of the changed plan: a cell dropped at classification takes no entry and so returns no
        write-buffer credit, so six drops in one slice stop the ingress.

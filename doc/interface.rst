@@ -461,7 +461,7 @@ client c gives:
 
    * - client state
      - block
-   * - no packet started, a complete packet stored and its first two 16-byte words (or the whole
+   * - no packet started, a complete packet stored and its first three 16-byte words (or the whole
        packet, if shorter) prefetched
      - S, and the packet is started
    * - no packet started, otherwise

@@ -135,9 +135,11 @@ and a size register, which are loaded into working copies during the initializat
   closing cell carries the packet's commit to the read path, so the read side sees a packet only when all
   its cells are in the banks.
 * Refill: each cycle one client is picked among those with a committed word not yet read and room in
-  their prefetch FIFO. Clients that a lane's grant names in this cycle's read-modify-write go first,
-  the one with the fewest words held and in flight ahead, then the other clients inside a packet, then
-  the rest, round robin within each group. The pick is registered with its slot and bank,
+  their prefetch FIFO. Clients inside a packet whose last word has not been picked yet go first, the
+  one with the most room ahead, then the rest, round robin within each group. Room is the FIFO depth
+  less the words held and in flight. A word that this cycle's grants finish (the second half of a
+  word, from registered state and grants) already counts as room, because the pick's word lands two
+  cycles later, after that word has been read. The pick is registered with its slot and bank,
   and the next cycle only drives that address through the collar mux to the bank. The read data is
   registered in the wrapper and written into the client's prefetch FIFO (four 16-byte words in flops).
   The descriptors of a client's current and next cell are looked up ahead, so words past the packet end are
@@ -145,11 +147,10 @@ and a size register, which are loaded into working copies during the initializat
 * Encoder: the grant is registered (g+1), decoded (g+2) and meets the client state in one read-modify-write
   cycle (g+2), where lane 1 continues from lane 0's result when both name the same client. The half words
   are read from the prefetch FIFO (g+3), the block is built (g+4) and registered at the pins (g+5). A client
-  starts a packet only when its first two words, or the whole packet, are prefetched. Two lanes on one client
-  take a word a cycle, the whole refill rate, and the refill loop from a pick to a counted word is two
-  cycles. A packet that starts with two words needs its third word picked in its start cycle and its
-  fourth in the next, so the clients that the grants name in a cycle get that cycle's pick, the
-  emptiest first.
+  starts a packet only when its first three words, or the whole packet, are prefetched. Two lanes on one
+  client take a word a cycle, the whole refill rate, and a pick counts in the encoder's FIFO level two
+  cycles later. Why this start rule and the refill's order suffice is given under Refill priority in
+  Changes after RTL freeze.
 * Releases: a slot is freed when the half word holding the cell's last byte is sent, or at the E block of
   an errored packet. Up to two lane frees and one write-path free (orphan, discarded cell or a whole
   discarded packet) can come in one cycle. Each client has a release counter, and one client a cycle sends
@@ -314,8 +315,8 @@ with the rate in cells a core cycle. A 100G client takes 25 blocks in 17 cycles,
      - 8
    * - slice input, classification, bank writes and commit
      - about 5
-   * - refill of the packet's first two words
-     - about 3
+   * - refill of the packet's first three words
+     - about 4
 
 That is about 25 cycles, and the NPU's own time from a credit to the cell at the pins comes on top. For
 example, if the NPU answers in 50 cycles, a 100G client with 2,000-byte frames (32 cells) needs
@@ -535,26 +536,18 @@ head-of-line wait as well, at the cost of rewriting the elastic buffer's control
 outline instead of 52%. After the freeze the 52% stands for the outline, which the floorplan check
 holds, and the placed utilization is reported beside it. The longest chain holds 283 flops.
 
-Refill priority. A ``burst`` run with seed 13 stopped on the encoder's check that a started packet never
-runs dry. All six clients of slice 3 were inside packets under the shared calendar when the grants moved
-to both lanes of client 0. That client then needed a word every cycle, but the round robin over the
-in-packet clients gave it one pick in six while the others still had room, and its FIFO ran empty after
-four cycles. The interface promises a block of the packet for every grant once it has started, so this
-was a fault of the design, reached by any calendar that moves slots between clients. A first fix, which
-served first the clients popped in the previous cycle, still failed at seed 30: a client ended one
-packet and started the next with two words in the same grant burst, and lost the pick of its start
-cycle to another in-packet client. Starting only from a full FIFO cured that but cost the single-client
-run a slot at every packet start (99.05 Gb/s against 100). The refill now serves first the clients that
-the grants name in the current read-modify-write cycle, which the encoder's decode register already
-holds, so the pick stays one register away from the grant. A reading of this change showed that a
-round robin among the named clients can still starve one of them when the two lanes pair three
-clients in turn ({A,B}, then {A,C}), so the named client with the fewest words held and in flight goes
-first. In a cycle model of the refill and the encoder (``scripts/refill_model.py``), 3,000 random grant
-patterns from low FIFO levels, within a 100G PHY's 25 blocks in 17 cycles, ran no FIFO dry with that
-order, against 9 with the round robin alone. Grants above the PHY's rate, two lanes every cycle on
-several clients, still ran 3 of 3,000 patterns dry. The bench's ``burst`` run now ends with four
-such moves on every slice, right after a calendar grant of the client, and checks at the block ports that
-no idle block falls inside a started packet.
+Refill priority. Two lanes on one client take a word a cycle, the whole refill rate, and a pick counts
+in the FIFO two cycles later, so a packet in progress cannot give up a pick to a client that can wait.
+The refill order, the room counted in the pop's own cycle and the start with three words, described
+for the slice's refill and encoder above, hold every started packet supplied under any pattern of up to
+two grants a cycle. The refill's cycle model (``scripts/refill_model.py``) searches all such patterns on
+six clients, with any packet lengths, commits and pick ties, and reaches 612,210 states without a
+packet running dry. The model also runs a packet dry with the previous order (named clients first,
+start with two words, on two clients with the round robin in full), with a start of two words, or with
+room counted a cycle after the pop. The start with three words leaves the bench's throughput as it was
+(run ``workload`` 400.08 Gb/s, run ``random_queues`` 397.97 Gb/s). The bench's ``burst`` run ends with
+four moves of both lanes onto one client on every slice, right after a calendar grant of the client,
+and checks at the block ports that no idle block falls inside a started packet.
 
 Inside the partitions
 ---------------------
