@@ -87,11 +87,11 @@ check_def = $(or $(lastword $(wildcard $(BSAR_BUILD)/$(1)/placed.def $(BSAR_BUIL
 check_spef = $(if $(filter %/final.def,$(call check_def,$(1))),$($(1)_RESULTS)/6_final.spef)
 CHECK_LEVELS = $(foreach level,$(LEVELS),$(if $(call check_db,$(level)),$(level)))
 
-.PHONY: checks check-netlists reset-check read-path-check flat-timing bist-netlist $(addprefix targets-,$(LEVELS))
+.PHONY: checks check-netlists reset-check reset-loads read-path-check flat-timing bist-netlist $(addprefix targets-,$(LEVELS))
 
 checks:
 	@failed=0; \
-	for check in reset-check read-path-check bist-netlist $(addprefix targets-,$(LEVELS)) flat-timing; do \
+	for check in reset-check reset-loads read-path-check bist-netlist $(addprefix targets-,$(LEVELS)) flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "checks: $$failed failed"; \
@@ -110,6 +110,14 @@ reset-check: check-netlists
 	RESET_CHECK_BUILD=$(CHECKS_DIR)/reset_four_state $(BSAR_ROOT)/scripts/reset_four_state.sh
 	$(if $(CHECK_LEVELS),RESET_CHECK_BUILD=$(CHECKS_DIR)/reset_four_state_netlist $(BSAR_ROOT)/scripts/reset_four_state.sh \
 	  $(foreach level,$(CHECK_LEVELS),$(CHECKS_DIR)/netlists/$(level).v))
+
+# The asynchronous stages of every reset synchronizer into their next stage only, on the synthesized top,
+# then the same check on a copy with a planted load
+reset-loads: $(bsar_top_NETLIST)
+	python3 $(BSAR_ROOT)/scripts/check_reset_loads.py --platform $(FLOW_HOME)/platforms/asap7 $(bsar_top_NETLIST); \
+	status=$$?; \
+	bash $(BSAR_ROOT)/tests/cases/reset_loads_bad.sh $(bsar_top_NETLIST) $(CHECKS_DIR)/reset_loads_bad || status=1; \
+	exit $$status
 
 # Every memory's read data into a single flop, with the partitions' netlists beside the top's
 read-path-check: check-netlists

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Continuous integration: sources, bench, coverage and mutants at every level, the slice through placement,
-# equivalence, early constraint checks at every level, the floorplan check and the memory read path check.
+# equivalence, early constraint checks at every level, the floorplan check, the memory read path check and the
+# reset synchronizers' loads.
 # Run from the project root.
 # Two lanes run side by side: the simulations, and the layout with its checks.
 set -u -o pipefail
@@ -26,13 +27,15 @@ simulation_lane() {
   done
 }
 
-# Layout lane: the slice through placement, equivalence, early runs, floorplan and read path checks
+# Layout lane: the slice through placement, equivalence, early runs, floorplan, read path and reset load checks
 layout_lane() {
   step place-bsar_slice make place-bsar_slice
   step equiv-bsar_slice make equiv-bsar_slice
   step equiv-bad-input bash tests/cases/equiv_bad_gate.sh
   step synth-bsar_ingress make synth-bsar_ingress
   step synth-bsar_top make synth-bsar_top
+  step reset-loads-bsar_top python3 scripts/check_reset_loads.py build/bsar_top/synth/bsar_top.v
+  step reset-loads-bad-input bash tests/cases/reset_loads_bad.sh build/bsar_top/synth/bsar_top.v
   step early-bsar_slice signoff run signoff/bsar_slice.toml --early build/bsar_slice/placed.def -j 4 \
     --out build/signoff/bsar_slice.early
   step early-bsar_ingress signoff run signoff/bsar_ingress.toml --early build/bsar_ingress/synth/bsar_ingress.v -j 4 \
