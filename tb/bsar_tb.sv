@@ -50,6 +50,18 @@ module bsar_tb;
   localparam int GRANT_SINGLE = 2;
   localparam int GRANT_BOTH = 3;
   localparam int GRANT_UNUSED = 4;
+  localparam int GRANT_FRAME = 5;
+  localparam int GRANT_PAIRS = 6;
+
+  // Lane grants of GRANT_FRAME that name the first client of the list, in percent
+  localparam int FRAME_FIRST_PERCENT = 70;
+  localparam int DRY_FILL_CYCLES = 300;
+  localparam int DRY_FRAME_CYCLES = 4000;
+  localparam int DRY_PAIR_CYCLES = 2000;
+
+  // Sync headers of IEEE 802.3 clause 49, bit 0 first
+  localparam logic [1:0] HEADER_DATA = 2'b10;
+  localparam logic [1:0] HEADER_CONTROL = 2'b01;
 
   // Clocks and resets
   real period_ns = 0.941;
@@ -248,6 +260,19 @@ module bsar_tb;
   int paired_blocks = 0;
   int idle_in_packet = 0;
 
+  // Blocks whose sync header does not match their place in the packet
+  int header_errors = 0;
+  bit header_reported [SLICES] = '{default: 0};
+
+  // One packet cut by a re-initialization, judged block by block apart from the reference model
+  bit cut_watch = 0;
+  int cut_slice = 0;
+  int cut_rise = -1;
+  int cut_next = 0;
+  int cut_idle = 0;
+  block_t cut_blocks[$];
+  byte unsigned cut_bytes[$];
+
   // Fail bits that the last BIST run left in the top STATUS
   logic [31:0] status_kept = '0;
 
@@ -331,6 +356,7 @@ module bsar_tb;
   function automatic void credit_init_rose();
     credit_init_rises++;
     credit_init_rise_cycle = cycle;
+    if (cut_watch && cut_rise < 0) cut_rise = cycle;
     npu.void_credits();
     npu.drop_queued();
     model.clear_datapath();
@@ -369,6 +395,23 @@ module bsar_tb;
     end
   endfunction
 
+  // The kind of block follows from its place in the packet, so the header is judged without the model's values
+  function automatic void check_header(int s, int l, int c, block_t block);
+    bit data;
+    logic [1:0] want;
+    block_t error;
+    error = error_block();
+    data = c >= 0 && egress.in_packet[c] && egress.remaining[c].size() > 1
+           && egress.remaining[c][0][BLOCK_W-1:2] != error[BLOCK_W-1:2];
+    want = data ? HEADER_DATA : HEADER_CONTROL;
+    if (block[1:0] === want) return;
+    header_errors++;
+    if (header_reported[s]) return;
+    header_reported[s] = 1;
+    fail($sformatf("slice %0d lane %0d: %s block %h with sync header %b, expected %b", s, l,
+                   data ? "data" : "control", block, block[1:0], want));
+  endfunction
+
   function automatic void check_blocks();
     logic [2:0] old;
     int local_client;
@@ -377,6 +420,7 @@ module bsar_tb;
     old = 3'(cycle - GRANT_TO_BLOCK);
     for (int s = 0; s < SLICES; s++) begin
       if (!history_judged[s][old]) continue;
+      if (cut_watch && s == cut_slice) continue;
       if (block_valid[s] !== history_valid[s][old]) begin
         fail($sformatf("slice %0d: block_valid %b in cycle %0d, grant_valid was %b in cycle %0d",
                        s, block_valid[s], cycle, history_valid[s][old], cycle - GRANT_TO_BLOCK));
@@ -387,6 +431,7 @@ module bsar_tb;
         block = block_data[s][BLOCK_W*l +: BLOCK_W];
         local_client = history_client[s][old][l];
         if (local_client >= CLIENTS) begin
+          check_header(s, l, -1, block);
           if (count_bad_grants) model.bad_grant(s);
           if (block !== idle_block())
             fail($sformatf("slice %0d lane %0d: grant to unused client %0d gave %s %h, expected idle",
@@ -395,12 +440,13 @@ module bsar_tb;
         end
         if (s * CLIENTS + local_client == trace_client)
           note($sformatf("block for client %0d: %s %h", trace_client, block_name(block), block));
+        check_header(s, l, s * CLIENTS + local_client, block);
         message = egress.check(s * CLIENTS + local_client, block);
         if (message != "")
           fail($sformatf("slice %0d lane %0d, grant in cycle %0d: %s", s, l, cycle - GRANT_TO_BLOCK, message));
         if (block !== idle_block()) model.sent_block(s);
         if (history_window[old] && block !== idle_block()) window_nonidle[s]++;
-        if (cover_on && block[1:0] == 2'b10 && block !== idle_block() && block !== start_block()
+        if (cover_on && block[1:0] == SYNC_CONTROL && block !== idle_block() && block !== start_block()
             && block !== error_block())
           for (int k = 0; k < 8; k++)
             if (block[9:2] == terminate_type(k)) cover_terminate[k][history_phase[old]] = 1;
@@ -441,6 +487,55 @@ module bsar_tb;
           fail($sformatf("slice %0d lane %0d: client %0d gave %s %h inside its packet, expected D, T or E", s, l, c,
                          name, block));
         end
+      end
+    end
+  endfunction
+
+  function automatic string cut_contents(block_t block);
+    int whole;
+    bit same;
+    whole = cut_bytes.size() / 8;
+    if (block === idle_block()) return "idle";
+    for (int k = 0; k < whole; k++) begin
+      same = 1;
+      for (int j = 0; j < 8; j++)
+        if (block[8*j+2 +: 8] !== cut_bytes[8*k+j]) same = 0;
+      if (same) return $sformatf("%s with bytes %0d to %0d", block_name(block), 8 * k, 8 * k + 7);
+    end
+    return $sformatf("%s %h", block_name(block), block);
+  endfunction
+
+  // Grants up to the cycle after credit_init rises get the packet's blocks in order, later ones idle blocks
+  function automatic void watch_cut();
+    logic [2:0] old;
+    int grant_cycle;
+    block_t block;
+    old = 3'(cycle - GRANT_TO_BLOCK);
+    grant_cycle = cycle - GRANT_TO_BLOCK;
+    if (!history_judged[cut_slice][old]) return;
+    if (block_valid[cut_slice] !== history_valid[cut_slice][old])
+      fail($sformatf("cut: slice %0d block_valid %b, grant_valid was %b", cut_slice, block_valid[cut_slice],
+                     history_valid[cut_slice][old]));
+    for (int l = 0; l < LANES; l++) begin
+      if (!history_valid[cut_slice][old][l]) continue;
+      block = block_data[cut_slice][BLOCK_W*l +: BLOCK_W];
+      if (cut_rise >= 0 && grant_cycle >= cut_rise + 2) begin
+        if (block !== idle_block())
+          fail($sformatf("cut: slice %0d lane %0d, grant in cycle %0d, %0d after credit_init rose: %s, expected idle",
+                         cut_slice, l, grant_cycle, grant_cycle - cut_rise, cut_contents(block)));
+        cut_idle++;
+      end else if (cut_next == 0 && block === idle_block()) begin
+        // The packet has not started yet
+      end else if (cut_next >= cut_blocks.size()) begin
+        if (block !== idle_block())
+          fail($sformatf("cut: slice %0d lane %0d, grant in cycle %0d: %s after the packet's terminate", cut_slice, l,
+                         grant_cycle, cut_contents(block)));
+      end else begin
+        if (block !== cut_blocks[cut_next])
+          fail($sformatf("cut: slice %0d lane %0d, grant in cycle %0d (credit_init rose in %0d): %s, expected %s",
+                         cut_slice, l, grant_cycle, cut_rise, cut_contents(block), cut_contents(cut_blocks[cut_next])));
+        if (block !== idle_block()) model.sent_block(cut_slice);
+        cut_next++;
       end
     end
   endfunction
@@ -489,6 +584,18 @@ module bsar_tb;
             valid = 2'b11;
             client[0] = grant_list[s][0];
             client[1] = grant_list[s][1 % grant_list[s].size()];
+          end
+          GRANT_FRAME: begin
+            // 8 cycles with both lanes, then 9 with one lane, alternating: 25 blocks in 17 cycles
+            if (phase < PATTERN_BLOCKS - PATTERN_CYCLES) valid = 2'b11;
+            else valid = (phase % 2 == 0) ? 2'b10 : 2'b01;
+            for (int l = 0; l < LANES; l++)
+              if (valid[l]) client[l] = grant_list[s][random.chance(FRAME_FIRST_PERCENT) ? 0 : 1];
+          end
+          GRANT_PAIRS: begin
+            valid = 2'b11;
+            for (int l = 0; l < LANES; l++)
+              client[l] = grant_list[s][random.range(0, grant_list[s].size() - 1)];
           end
           default: ;
         endcase
@@ -655,6 +762,7 @@ module bsar_tb;
     record_grants();
     if (judge) check_blocks();
     if (judge && watch_packets) watch_blocks();
+    if (judge && cut_watch) watch_cut();
 
     drive_npu();
     drive_grants();
@@ -1665,6 +1773,9 @@ module bsar_tb;
     wait_cycles(1500);
     drain("core reset");
     check_counters("core reset");
+
+    // Re-initialization in mid-packet
+    clear_cut();
   endtask
 
   task automatic run_ring_reset();
@@ -2234,6 +2345,9 @@ module bsar_tb;
     drain("burst");
     check_counters("burst");
 
+    // Started packets at the PHY's rate and at two grants every cycle
+    dry_runs();
+
     // Grants that move to both lanes of one client while every client is inside a packet
     grant_moves();
 
@@ -2357,6 +2471,100 @@ module bsar_tb;
       fail($sformatf("only %0d blocks inside packets came from both lanes on one client", paired_blocks));
   endtask
 
+  // Slice 2 at the PHY's rate, 70% of lane grants on client 5 with long stored packets and the rest on client 1
+  // with short ones, then two grants every cycle over all its clients. No started packet may get an idle block.
+  task automatic dry_runs();
+    localparam int DRY_SLICE = 2;
+    localparam int LONG_CLIENT = 5;
+    localparam int SHORT_CLIENT = 1;
+    int idle_before;
+    idle_before = idle_in_packet;
+    calendar_all();
+    watch_packets = 1;
+    grant_mode[DRY_SLICE] = GRANT_OFF;
+    traffic(DRY_SLICE * CLIENTS + LONG_CLIENT, 300, REGION_DEFAULT * CELL_BYTES);
+    traffic(DRY_SLICE * CLIENTS + SHORT_CLIENT, 1, 24);
+    npu_on = 1;
+    wait_cycles(DRY_FILL_CYCLES);
+
+    grant_list[DRY_SLICE].delete();
+    grant_list[DRY_SLICE].push_back(LONG_CLIENT);
+    grant_list[DRY_SLICE].push_back(SHORT_CLIENT);
+    grant_mode[DRY_SLICE] = GRANT_FRAME;
+    wait_cycles(DRY_FRAME_CYCLES);
+
+    // The same two clients with two grants every cycle
+    grant_mode[DRY_SLICE] = GRANT_PAIRS;
+    wait_cycles(DRY_PAIR_CYCLES);
+    traffic_stop();
+    calendar_all();
+    drain("PHY-rate frames");
+
+    // Every client inside long packets, two grants every cycle
+    for (int l = 0; l < CLIENTS; l++)
+      traffic(DRY_SLICE * CLIENTS + l, 1000, 2500);
+    grant_mode[DRY_SLICE] = GRANT_OFF;
+    wait_cycles(DRY_FILL_CYCLES);
+    grant_mode[DRY_SLICE] = GRANT_PAIRS;
+    wait_cycles(DRY_PAIR_CYCLES);
+    traffic_stop();
+    calendar_all();
+    drain("two grants every cycle");
+    check_counters("dry runs");
+    $display("FIGURE dry_run_idle_in_packet %0d", idle_in_packet - idle_before);
+  endtask
+
+  // One stored packet of client 1 of slice 1 on both lanes, cut by a re-initialization
+  task automatic clear_cut();
+    localparam int CUT_BYTES = 2406;
+    localparam int CUT_CLIENT = 1;
+    localparam int CUT_DELAY = 60;
+    ref_packet packet;
+    int c;
+    int waited;
+    cut_slice = 1;
+    c = cut_slice * CLIENTS + CUT_CLIENT;
+    for (int s = 0; s < SLICES; s++)
+      grant_mode[s] = GRANT_OFF;
+    npu.add_packet(c, c, CUT_BYTES, random);
+    npu_on = 1;
+    for (waited = 0; waited < 2000 && model.expected[c].size() == 0; waited++)
+      @(posedge core_clk);
+    if (model.expected[c].size() == 0) begin
+      fail("cut: the packet was never stored");
+      return;
+    end
+    packet = model.expected[c][0];
+    packet.blocks(cut_blocks);
+    cut_bytes = packet.data;
+    cut_rise = -1;
+    cut_next = 0;
+    cut_idle = 0;
+    cut_watch = 1;
+    grant_list[cut_slice].delete();
+    grant_list[cut_slice].push_back(CUT_CLIENT);
+    grant_mode[cut_slice] = GRANT_BOTH;
+
+    // The write reaches credit_init about 20 cycles after it starts, so the cut falls near the packet's middle
+    for (waited = 0; waited < 2000 && cut_next == 0; waited++)
+      @(posedge core_clk);
+    wait_cycles(CUT_DELAY);
+    register_write(NODE_TOP, TOP_CONTROL, 32'h2);
+    for (waited = 0; waited < 2000 && cut_rise < 0; waited++)
+      @(posedge core_clk);
+    wait_cycles(GRANT_TO_BLOCK + 4);
+    grant_mode[cut_slice] = GRANT_OFF;
+    wait_cycles(GRANT_TO_BLOCK + 2);
+    cut_watch = 0;
+    note($sformatf("cut: credit_init rose in cycle %0d, after %0d of the packet's %0d blocks", cut_rise, cut_next,
+                   cut_blocks.size()));
+    if (cut_rise < 0) fail("cut: credit_init never rose");
+    else if (cut_next >= cut_blocks.size()) fail("cut: the packet ended before credit_init rose");
+    if (cut_idle == 0) fail("cut: no grant after the cut");
+    wait_initialized(credit_init_rise_cycle, "the re-initialization that cut a packet");
+    calendar_all();
+  endtask
+
   // Regions kept full while every slot of every region is written, closed and read
   task automatic run_full();
     int waited;
@@ -2469,6 +2677,7 @@ module bsar_tb;
                    egress.idle));
     note($sformatf("NPU waited %0d cycles for elastic-buffer credits and %0d for client credits", stall_buffer,
                    stall_client));
+    if (header_errors != 0) fail($sformatf("%0d blocks with a wrong sync header", header_errors));
     finished = 1;
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures", failures);
