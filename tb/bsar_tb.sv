@@ -784,7 +784,9 @@ module bsar_tb;
         fail($sformatf("unknown ring output: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
       if (ring_out_valid === 1'b1 && $isunknown(ring_out_data))
         fail($sformatf("unknown ring_out_data %h", ring_out_data));
-      if (!ring_up && ring_reset_edges >= 2 && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0))
+      // Ready and valid follow the synchronized ring reset, so they may still be 1 up to the second
+      // ring edge after the pin falls
+      if (!ring_up && ring_reset_edges >= 3 && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0))
         fail($sformatf("ring in reset: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
 
       // Ready comes back exactly at the fourth ring edge after the release
