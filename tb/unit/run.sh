@@ -141,6 +141,10 @@ run_simulator ingress pass "$build/ingress.f" ingress_tb
 write_list "$build/slice.f" $partition_common "$root/rtl/bsar_sram_256x128.sv" \
   $(ls "$root"/rtl/bsar_slice*.sv) "$root/tb/unit/slice_tb.sv"
 run_simulator slice pass "$build/slice.f" slice_tb
+write_list "$build/slice_dry.f" $partition_common "$root/rtl/bsar_sram_256x128.sv" \
+  $(ls "$root"/rtl/bsar_slice*.sv) "$root/tb/unit/slice_dry_tb.sv"
+run_simulator slice_dry pass "$build/slice_dry.f" slice_dry_tb
+run_verilator slice_dry pass "$build/slice_dry.f" slice_dry_tb
 
 if [ "$failed" -ne 0 ]; then
   echo "unit benches: FAIL"
