@@ -8,7 +8,10 @@ the RMW of p+2. The refill sees the grants of the RMW in its own cycle, the pops
 through a register and, in the mended design, the pop that the RMW's grants finish. The search covers
 every pattern of up to two grants a cycle (a superset of the PHY's 25 blocks in 17 cycles), packet
 lengths and ends, commits and pick ties, and looks for a started packet that finds its FIFO empty.
-Exit status 1 when the mended refill runs a packet dry, or when the previous refill or either weaker
+The descriptor lookup (current and next cell of each client, one lookup a cycle) is searched as well,
+with the lookups of packets in progress served first and a start that needs the cell after the next
+pick to be known.
+Exit status 1 when the mended refill runs a packet dry, or when the previous refill or a weaker
 variant does not, since the search would then show nothing.
 """
 
@@ -16,6 +19,7 @@ import argparse
 import sys
 import time
 from collections import deque
+from itertools import product
 
 IDLE = 0
 PACKET = 1
@@ -35,13 +39,15 @@ def kinds(tails):
 
 
 class Design:
-    def __init__(self, name, order, depth, start, early_room, round_robin):
+    def __init__(self, name, order, depth, start, early_room, round_robin, lookup=None, gate=False):
         self.name = name
         self.order = order
         self.depth = depth
         self.start = start
         self.early_room = early_room
         self.round_robin = round_robin
+        self.lookup = lookup
+        self.gate = gate
 
 
 # Client state, packed as a tuple:
@@ -222,15 +228,72 @@ def explore(design, clients, tails, limit):
     return True, len(seen), None
 
 
+NO_LOOKUP = (0, 0, 0, 0, 0)
+
+
+def entry_lookups(design, fifo, flight):
+    """Descriptor states that a starting client can hold: (word, current, next, pending, final)."""
+    if design.lookup is None or any(fifo) or flight > 0:
+        return [NO_LOOKUP]
+    word = (len(fifo) + (flight >= 0)) % 4
+    # With the gate the start needs the current cell, and when the next pick is that cell's last word also the
+    # next cell or a current cell that ends the packet. Three or four words are picked at the start, so the
+    # next pick is word 3 of the first cell or word 0 of the second.
+    held = [(word, 1, 1, 0, 0), (word, 1, 1, 0, 1), (word, 1, 0, 0, 1), (word, 1, 0, 1, 1)]
+    if design.gate and word == 0:
+        return held + [(0, 1, 0, 0, 0), (0, 1, 0, 1, 0)]
+    if design.gate:
+        return held
+    states = held + [(word, 1, 0, 0, 0), (word, 1, 0, 1, 0)]
+    if word == 0:
+        states += [(0, 0, 0, 0, 0), (0, 0, 0, 1, 0)]
+    return states
+
+
+def pick_words(lookup):
+    """Word kinds that a pick can read: a cell that does not end the packet holds no last word."""
+    position, current, following, pending, final = lookup
+    if not final:
+        return (NOT_LAST,)
+    return (1, 2) if position == 3 else (NOT_LAST, 1, 2)
+
+
+def settle(lookup, word, granted):
+    """Descriptor state after a cycle with a pick of kind word (or None) and a lookup grant."""
+    position, current, following, pending, final = lookup
+    if word is not None and word != NOT_LAST:
+        return [NO_LOOKUP]
+    if word is not None and position == 3:
+        # The descriptor that now becomes current says whether its cell ends the packet
+        current = int(following or pending)
+        return [(0, current, 0, int(granted), end) for end in ((0, 1) if current else (0,))]
+    if word is not None:
+        position += 1
+    if pending and not current:
+        return [(position, 1, following, int(granted), end) for end in (0, 1)]
+    if pending:
+        following = 1
+    return [(position, current, following, int(granted), final)]
+
+
 def explore_packets(design, clients, limit):
     """Search over the packets in progress only, for an order that serves them ahead of every other client.
 
     Under that order a client takes a pick from a packet in progress only when that packet's FIFO is
     full, so the other clients only matter while they are in a packet themselves. A client enters with
     the words that the start rule lets it start with, its packet's end is picked when the search
-    chooses, and it leaves when its last half is sent. Each entry is (half, fifo, flight) with words
-    0 (not last), 1 (last, one half) or 2 (last, two halves).
+    chooses, and it leaves when its last half is sent. Each entry is (half, fifo, flight, lookup) with
+    words 0 (not last), 1 (last, one half) or 2 (last, two halves).
+
+    With design.lookup set, lookup holds the word of the next pick in its cell and the current, next and
+    pending flags of the descriptor lookup, and a pick also needs the current cell. A packet still being
+    read asks for a lookup whenever its current or next cell is missing (a request for a cell past its
+    end only takes a lookup cycle from the others). The lookups of packets in progress go first, so the
+    other clients never delay them, and the search tries every order among them, which covers the
+    round robin. A starting client may hold any descriptor state that its picked words allow.
     """
+    if design.lookup not in (None, "packets"):
+        raise ValueError(f"{design.name}: the packet search needs packet lookups first")
     entries = []
     for count in range(design.start, design.depth + 1):
         for flight in ([-1] if count == design.depth else [-1, 0, 1, 2]):
@@ -264,7 +327,7 @@ def explore_packets(design, clients, limit):
             after = []
             dry = False
             estimate = []
-            for c, (half, fifo, flight) in enumerate(node):
+            for c, (half, fifo, flight, lookup) in enumerate(node):
                 estimate.append(1 if lanes[c] == 2 or (lanes[c] == 1 and half) else 0)
                 fifo = list(fifo)
                 done = False
@@ -285,7 +348,7 @@ def explore_packets(design, clients, limit):
                         half = 1
                 if dry:
                     break
-                after.append(None if done else (half, tuple(fifo), flight))
+                after.append(None if done else (half, tuple(fifo), flight, lookup))
             if dry:
                 trace = [((a, b), node)]
                 back = seen[node]
@@ -300,13 +363,17 @@ def explore_packets(design, clients, limit):
 
             # Pick among the packets still being read, the most room first
             request = []
+            asking = []
             room = []
-            for c, (half, fifo, flight) in enumerate(node):
+            for c, (half, fifo, flight, lookup) in enumerate(node):
                 needy = not any(fifo) and flight <= 0
                 r = design.depth - len(fifo) - (flight >= 0) + (estimate[c] if design.early_room else 0)
                 room.append(r)
-                if needy and r > 0:
+                _, current, following, pending, _ = lookup
+                if needy and r > 0 and (current or design.lookup is None):
                     request.append(c)
+                if design.lookup and needy and not (current and following) and not pending:
+                    asking.append(c)
             if request:
                 best = max(room[c] for c in request)
                 choices = [c for c in request if room[c] == best]
@@ -315,39 +382,155 @@ def explore_packets(design, clients, limit):
 
             # New packets and the words that land at the end of the cycle
             for chosen in choices:
-                for word in ((0, 1, 2) if chosen is not None else (None,)):
-                    kept = []
+                if chosen is None:
+                    words = (None,)
+                elif design.lookup:
+                    words = pick_words(node[chosen][3])
+                else:
+                    words = (0, 1, 2)
+                for word, served in product(words, asking or [None]):
+                    staying = []
                     for c, entry in enumerate(after):
                         if entry is None:
                             continue
-                        half, fifo, flight = entry
+                        half, fifo, flight, lookup = entry
                         if flight >= 0:
                             fifo = fifo + (flight,)
                         if len(fifo) > design.depth:
                             raise RuntimeError(f"{design.name}: FIFO over {design.depth} words")
-                        kept.append((half, fifo, word if c == chosen else -1))
-                    for combo in combinations(entries, starts):
-                        # A client that starts is not yet in a packet, so it takes only a pick that no
-                        # packet in progress can use
-                        gifts = [None]
-                        if chosen is None:
-                            gifts += [(j, k) for j, entry in enumerate(combo) for k in (0, 1, 2)
-                                      if len(entry[1]) + (entry[2] >= 0) < design.depth]
-                        for gift in gifts:
-                            nxt = list(kept)
-                            for j, (entry, grants) in enumerate(zip(combo, starts)):
-                                half, fifo, flight = entry
-                                if grants:
-                                    half = 1
-                                if flight >= 0:
-                                    fifo = fifo + (flight,)
-                                nxt.append((half, fifo, gift[1] if gift and gift[0] == j else -1))
-                            key = tuple(sorted(nxt))
-                            if key not in seen:
-                                seen[key] = (node, (a, b))
-                                frontier.append(key)
-                                if len(seen) > limit:
-                                    raise RuntimeError(f"{design.name}: more than {limit} states")
+                        flight = word if c == chosen else -1
+                        if design.lookup:
+                            lookups = settle(lookup, word if c == chosen else None, c == served)
+                        else:
+                            lookups = [lookup]
+                        staying.append([(half, fifo, flight, state) for state in lookups])
+                    for kept in product(*staying):
+                        kept = list(kept)
+                        for combo in combinations(entries, starts):
+                            # A client that starts is not yet in a packet, so it takes only a pick that no
+                            # packet in progress can use
+                            gifts = [None]
+                            if chosen is None:
+                                gifts += [(j, k) for j, entry in enumerate(combo) for k in (0, 1, 2)
+                                          if len(entry[1]) + (entry[2] >= 0) < design.depth]
+                            for gift in gifts:
+                                joined = []
+                                for j, (entry, grants) in enumerate(zip(combo, starts)):
+                                    half, fifo, flight = entry
+                                    if grants:
+                                        half = 1
+                                    if flight >= 0:
+                                        fifo = fifo + (flight,)
+                                    flight = gift[1] if gift and gift[0] == j else -1
+                                    joined.append([(half, fifo, flight, lookup)
+                                                   for lookup in entry_lookups(design, fifo, flight)])
+                                for picked in product(*joined):
+                                    key = tuple(sorted(kept + list(picked)))
+                                    if key not in seen:
+                                        seen[key] = (node, (a, b))
+                                        frontier.append(key)
+                                        if len(seen) > limit:
+                                            raise RuntimeError(f"{design.name}: more than {limit} states")
+    return True, len(seen), None
+
+
+def explore_lookup(design, clients, limit, lanes_choices=(0, 1, 2)):
+    """Search the descriptor lookup with every client state in full, the round robins exact.
+
+    Client 0 (A) holds a packet of endless cells and takes lanes_choices grants a cycle. The
+    other clients are never granted: each cycle one of them may get a commit of one cell or of more,
+    each of their picks may end its cell (a packet end), and they take the picks and lookups that the
+    refill's and the lookup's order give them. Each client is (state, half, count, flight, word, cells,
+    current, next, pending), with cells 2 standing for two or more and count the words that the
+    encoder counts.
+    """
+    empty = (IDLE, 0, 0, -1, 0, 0, 0, 0, 0)
+    start = ((IDLE, 0, 0, -1, 0, 2, 0, 0, 0),) + (empty,) * (clients - 1)
+    commits = [None] + [(c, cells) for c in range(1, clients) for cells in (1, 2)]
+    root = (start, 0, 0)
+    seen = {root: None}
+    frontier = deque([root])
+    while frontier:
+        node = frontier.popleft()
+        states, pick_mask, lookup_mask = node
+        for lanes in lanes_choices:
+            enc, half, count, flight, position, cells, current, following, pending = states[0]
+            packet = enc == PACKET
+            estimate = 1 if packet and (lanes == 2 or (lanes == 1 and half)) else 0
+            dry = False
+            for _ in range(lanes):
+                if enc == IDLE:
+                    if count >= design.start and (not design.gate or (current and following)):
+                        enc = PACKET
+                elif not count:
+                    dry = True
+                elif half:
+                    count -= 1
+                    half = 0
+                else:
+                    half = 1
+            if dry:
+                trace = [(lanes, node)]
+                back = seen[node]
+                while back is not None:
+                    trace.append((back[1], back[0]))
+                    back = seen[back[0]]
+                return False, len(seen), list(reversed(trace))
+            granted = (enc, half, count) + states[0][3:]
+
+            # Pick: A first while in its packet, else round robin over the eligible clients
+            eligible = []
+            for c, (_, _, held, flying, _, left, valid, _, _) in enumerate(states):
+                room = design.depth - held - (flying >= 0) + (estimate if c == 0 else 0)
+                if left and valid and room > 0:
+                    eligible.append(c)
+            request = [0] if packet and 0 in eligible else eligible
+            pick, next_pick_mask = arbiter(request, pick_mask, clients) if request else (None, pick_mask)
+
+            # Lookup: round robin over the requests, or A first while in its packet
+            asking = [c for c, (_, _, _, _, _, left, valid, ahead, waiting) in enumerate(states)
+                      if not waiting and ((not valid and left) or (valid and not ahead and left > 1))]
+            if design.lookup == "packets" and packet and 0 in asking:
+                asking = [0]
+            served, next_lookup_mask = arbiter(asking, lookup_mask, clients) if asking else (None, lookup_mask)
+
+            options = []
+            for c in range(clients):
+                enc, half, count, flight, position, cells, current, following, pending = \
+                    granted if c == 0 else states[c]
+                if flight >= 0:
+                    count += 1
+                picked = c == pick
+                ends = [position == 3]
+                if picked and c and position < 3:
+                    ends = [False, True]
+                choices = []
+                for advance in (ends if picked else [False]):
+                    if advance:
+                        remaining = [2] if c == 0 else ([1, 2] if cells == 2 else [cells - 1])
+                        for left in remaining:
+                            choices.append((enc, half, count, 0, 0, left, int(following or pending), 0,
+                                            int(c == served)))
+                    else:
+                        word = position + 1 if picked else position
+                        valid, ahead = current, following
+                        if pending:
+                            valid, ahead = 1, current
+                        choices.append((enc, half, count, 0 if picked else -1, word, cells, valid, ahead,
+                                        int(c == served)))
+                options.append(choices)
+            for combination in product(*options):
+                for commit in commits:
+                    after = list(combination)
+                    if commit is not None:
+                        c, cells = commit
+                        after[c] = after[c][:5] + (min(2, after[c][5] + cells),) + after[c][6:]
+                    key = (tuple(after), next_pick_mask, next_lookup_mask)
+                    if key not in seen:
+                        seen[key] = (node, lanes)
+                        frontier.append(key)
+                        if len(seen) > limit:
+                            raise RuntimeError(f"{design.name}: more than {limit} states")
     return True, len(seen), None
 
 
@@ -374,12 +557,14 @@ def report(design, method, clients, tails, limit, want_safe, show_trace):
     began = time.time()
     if method == "packets":
         safe, states, trace = explore_packets(design, clients, limit)
+    elif method == "lookup":
+        safe, states, trace = explore_lookup(design, clients, limit)
     else:
         safe, states, trace = explore(design, clients, tails, limit)
     verdict = "no packet runs dry" if safe else f"a packet runs dry in RMW cycle {len(trace) - 1}"
     print(f"{design.name:34s} {clients} clients, {states:9d} states: {verdict} ({time.time() - began:.0f} s)")
     if trace and (show_trace or want_safe):
-        if method == "packets":
+        if method in ("packets", "lookup"):
             for cycle, (pair, node) in enumerate(trace):
                 print(f"  RMW {cycle:3d} grants {pair} | {node}")
         else:
@@ -393,6 +578,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--clients", type=int, default=6)
     parser.add_argument("--previous-clients", type=int, default=2)
+    parser.add_argument("--lookup-clients", type=int, default=3,
+                        help="clients of the packet search with the descriptor lookup")
     parser.add_argument("--tails", type=int, default=2, help="most grants after a packet's last half")
     parser.add_argument("--limit", type=int, default=20_000_000)
     parser.add_argument("--cross-check", action="store_true",
@@ -413,8 +600,17 @@ def main():
     good &= report(start_two, "packets", args.clients, 0, args.limit, False, args.trace)
     good &= report(late_room, "packets", args.clients, 0, args.limit, False, args.trace)
     good &= report(mended, "packets", args.clients, 0, args.limit, True, args.trace)
+
+    # Descriptor lookup: lookups of packets in progress first, and a start that needs the next cell
+    looked_up = Design("lookup, packets first, start gated", order="needy", depth=4, start=3, early_room=True,
+                       round_robin=False, lookup="packets", gate=True)
+    ungated = Design("lookup, packets first, start ungated", order="needy", depth=4, start=3, early_room=True,
+                     round_robin=False, lookup="packets", gate=False)
+    good &= report(ungated, "packets", args.lookup_clients, 0, args.limit, False, args.trace)
+    good &= report(looked_up, "packets", args.lookup_clients, 0, args.limit, True, args.trace)
     if args.cross_check:
         good &= report(mended, "full", args.previous_clients, args.tails, args.limit, True, args.trace)
+        good &= report(looked_up, "lookup", 3, 0, args.limit, True, args.trace)
     print("PASS" if good else "FAIL")
     return 0 if good else 1
 
