@@ -207,10 +207,12 @@ credit invariant.
      - high
      - Clients inside a packet whose last word has not been picked go first, the one with the most
        room ahead, round robin among equals. The word that the current grants finish counts as room in
-       the same cycle, and a packet starts only with its first three words, or the whole packet, in its
-       FIFO. The refill's cycle model searches every pattern of up to two grants a cycle on six clients
-       and finds no started packet that runs dry (612,210 states). It finds one for the previous order,
-       for a start with two words and for room counted a cycle after the pop.
+       the same cycle. Descriptor lookups of those clients go first as well, and a packet starts with
+       its first three words only once the refill holds the descriptor of its next pick, else with the
+       whole packet. The refill's cycle model searches every pattern of up to two grants a cycle on six
+       clients and finds no started packet that runs dry (612,210 states), and on three clients with
+       the lookup (101,762 states). It finds one for the previous order, for a start with two words,
+       for room counted a cycle after the pop and for a start without the next descriptor.
      - ``scripts/refill_model.py`` (exits 1 if the mended refill runs a packet dry, or if the previous
        order or either weaker variant does not); run ``burst``
    * - C-02

@@ -472,8 +472,9 @@ client c gives:
 
    * - client state
      - block
-   * - no packet started, a complete packet stored and its first three 16-byte words (or the whole
-       packet, if shorter) prefetched
+   * - no packet started, a complete packet stored, its first three 16-byte words prefetched and the
+       descriptor of the cell that the refill reads after them looked up (or the whole packet, if
+       shorter, prefetched)
      - S, and the packet is started
    * - no packet started, otherwise
      - I

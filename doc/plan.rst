@@ -142,12 +142,15 @@ and a size register, which are loaded into working copies during the initializat
   cycles later, after that word has been read. The pick is registered with its slot and bank,
   and the next cycle only drives that address through the collar mux to the bank. The read data is
   registered in the wrapper and written into the client's prefetch FIFO (four 16-byte words in flops).
-  The descriptors of a client's current and next cell are looked up ahead, so words past the packet end are
-  never read and a new cell starts without a bubble.
+  The descriptors of a client's current and next cell are looked up ahead, one client a cycle, so words past
+  the packet end are never read and a new cell starts without a bubble. Lookups of clients inside a packet
+  whose last word has not been picked go first, round robin within each group, because a packet under two
+  grants a cycle reads a cell in four cycles and its next lookup must land within three.
 * Encoder: the grant is registered (g+1), decoded (g+2) and meets the client state in one read-modify-write
   cycle (g+2), where lane 1 continues from lane 0's result when both name the same client. The half words
   are read from the prefetch FIFO (g+3), the block is built (g+4) and registered at the pins (g+5). A client
-  starts a packet only when its first three words, or the whole packet, are prefetched. Two lanes on one
+  starts a packet only when the whole packet is prefetched, or its first three words are and the refill holds the
+  descriptor of the cell it reads next (or knows that the current cell ends the packet). Two lanes on one
   client take a word a cycle, the whole refill rate, and a pick counts in the encoder's FIFO level two
   cycles later. Why this start rule and the refill's order suffice is given under Refill priority in
   Changes after RTL freeze.
@@ -542,13 +545,15 @@ holds, and the placed utilization is reported beside it. The longest chain holds
 
 Refill priority. Two lanes on one client take a word a cycle, the whole refill rate, and a pick counts
 in the FIFO two cycles later, so a packet in progress cannot give up a pick to a client that can wait.
-The refill order, the room counted in the pop's own cycle and the start with three words, described
-for the slice's refill and encoder above, hold every started packet supplied under any pattern of up to
-two grants a cycle. The refill's cycle model (``scripts/refill_model.py``) searches all such patterns on
-six clients, with any packet lengths, commits and pick ties, and reaches 612,210 states without a
+The refill order, the room counted in the pop's own cycle, the start with three words and a known next
+cell, and the lookup order, described for the slice's refill and encoder above, hold every started
+packet supplied under any pattern of up to two grants a cycle. The refill's cycle model
+(``scripts/refill_model.py``) searches all such patterns on six clients, with any packet lengths, commits and pick ties, and reaches 612,210 states without a
 packet running dry. The model also runs a packet dry with the previous order (named clients first,
 start with two words, on two clients with the round robin in full), with a start of two words, or with
-room counted a cycle after the pop. The start with three words leaves the bench's throughput as it was
+room counted a cycle after the pop. With the descriptor lookup in the model as well, three clients give
+101,762 states and no packet running dry, while a start that does not wait for the descriptor of the
+next pick runs a packet dry in RMW cycle 4 (``scripts/refill_model.py``). The start with three words leaves the bench's throughput as it was
 (run ``workload`` 400.08 Gb/s, run ``random_queues`` 397.97 Gb/s). The bench's ``burst`` run ends with
 four moves of both lanes onto one client on every slice, right after a calendar grant of the client,
 and checks at the block ports that no idle block falls inside a started packet.
