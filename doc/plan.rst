@@ -149,8 +149,9 @@ and a size register, which are loaded into working copies during the initializat
 * Encoder: the grant is registered (g+1), decoded (g+2) and meets the client state in one read-modify-write
   cycle (g+2), where lane 1 continues from lane 0's result when both name the same client. The half words
   are read from the prefetch FIFO (g+3), the block is built (g+4) and registered at the pins (g+5). A client
-  starts a packet only when the whole packet is prefetched, or its first three words are and the refill holds the
-  descriptor of the cell it reads next (or knows that the current cell ends the packet). Two lanes on one
+  starts a packet only when the whole packet is prefetched, or its first three words are and the refill
+  holds the descriptors that its next pick needs (the current cell, and the next cell as well when the
+  next pick is the last word of a cell that does not end the packet). Two lanes on one
   client take a word a cycle, the whole refill rate, and a pick counts in the encoder's FIFO level two
   cycles later. Why this start rule and the refill's order suffice is given under Refill priority in
   Changes after RTL freeze.
