@@ -473,7 +473,7 @@ client c gives:
    * - client state
      - block
    * - no packet started, a complete packet stored, its first three 16-byte words prefetched and the
-       descriptor of the cell that holds the packet's next word looked up (or the whole packet, if
+       descriptors of the cells that hold its next two unread words looked up (or the whole packet, if
        shorter, prefetched)
      - S, and the packet is started
    * - no packet started, otherwise
