@@ -472,8 +472,9 @@ client c gives:
 
    * - client state
      - block
-   * - no packet started, a complete packet stored and its first three 16-byte words (or the whole
-       packet, if shorter) prefetched
+   * - no packet started, a complete packet stored, its first three 16-byte words prefetched and the
+       descriptors of the cells that hold its next two unread words looked up (or the whole packet, if
+       shorter, prefetched)
      - S, and the packet is started
    * - no packet started, otherwise
      - I
