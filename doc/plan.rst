@@ -701,9 +701,10 @@ Changes after release 1.0
 Release 1.0 gives the BIST result per partition only: the top's STATUS has one fail bit per
 partition, and a slice's STATUS one fail bit for its four banks. Production test and failure analysis
 need the failing macro, so release 1.1 adds one fail bit per macro to each partition's register node
-(BIST_MACRO_FAIL, specified in the interface specification under BIST). It is made as an ECO on the
-routed release 1.0 databases, and the RTL of release 1.0 stays as it is. The change is a patch that
-the build applies to a copy of the RTL.
+(BIST_MACRO_FAIL, specified in the interface specification under BIST). Release 1.1 made it as an ECO
+on the routed release 1.0 databases, from a patch that its build applied to a copy of the RTL. Release
+2.0 holds the change in the RTL and lays every level out again, so the ECO described here runs only at
+release 1.1's commit.
 
 Each engine already reduces every read word to one mismatch bit per macro in a register and ORs those
 bits into its fail flop. The patch adds one sticky flop per macro beside the fail flop, set by that
@@ -785,6 +786,9 @@ read paths, BIST on the routed netlists, the targets and flat timing) run on the
 
 Spare cells
 -----------
+
+Release 2.0 is laid out again from the mended RTL and carries no spare cells. The spares below are
+release 1.2's, and the stage that adds them runs only at that release's commit.
 
 Release 1.1 has no spare cells, so any later logic fix needs new base-layer masks. Release 1.2 puts
 clusters of spare gates and flops into the base layers of every level, so that a fix of the size that
