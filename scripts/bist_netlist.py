@@ -91,9 +91,10 @@ def escaped(name):
 def signoff_models():
     """Model files that the sign-off configurations name for each macro."""
     models = {}
-    for config in sorted((ROOT / "signoff").glob("bsar_*.toml")):
-        if config.name.endswith(".limits.toml"):
-            continue
+    # The build's own configurations only: those of the release 1.1 ECO and the 1.2 spare stage
+    # name the models of a patched copy
+    for level in ("bsar_slice", "bsar_ingress", "bsar_top"):
+        config = ROOT / "signoff" / f"{level}.toml"
         for macro in tomllib.loads(config.read_text()).get("macro", []):
             if "model" in macro:
                 models.setdefault(macro["name"], set()).add(tuple(macro["model"]))
