@@ -1,27 +1,29 @@
 name,figure,value
 bsar_ingress,bench_bist_cycles,2989
+bsar_ingress,bench_bist_macros_named,25
+bsar_ingress,bench_dry_run_idle_in_packet,0
 bsar_ingress,bench_egress_gbps,400.08
-bsar_ingress,bench_egress_random_gbps,397.92
+bsar_ingress,bench_egress_random_gbps,397.97
 bsar_ingress,bench_grant_move_idle_in_packet,0
-bsar_ingress,bench_grant_move_packet_blocks,50645
-bsar_ingress,bench_grant_move_paired_blocks,8781
+bsar_ingress,bench_grant_move_packet_blocks,68408
+bsar_ingress,bench_grant_move_paired_blocks,13265
 bsar_ingress,bench_map_load_cell_rate,1
 bsar_ingress,bench_map_write_cycles_idle,77
 bsar_ingress,bench_map_write_cycles_loaded,143
 bsar_ingress,bench_single_client_gbps,100.02
 bsar_ingress,bench_terminate_phase_cases_missing,0
-bsar_ingress,cell_area_um2,2403.34
+bsar_ingress,cell_area_um2,2437.78
 bsar_ingress,core_area_um2,8836.35
 bsar_ingress,die_area_um2,8836.35
 bsar_ingress,excepted_endpoints,0
 bsar_ingress,exceptions,8
-bsar_ingress,hold_slack_ns,0.013064
+bsar_ingress,hold_slack_ns,0.013739
 bsar_ingress,period_ns,0.941
-bsar_ingress,power_mw,67.8427
-bsar_ingress,setup_slack_ns,0.134405
-bsar_ingress,synth_cells,10824
-bsar_ingress,timed_endpoints,30205
-bsar_ingress,wire_length_um,171405
+bsar_ingress,power_mw,67.9311
+bsar_ingress,setup_slack_ns,0.091034
+bsar_ingress,synth_cells,10867
+bsar_ingress,timed_endpoints,30259
+bsar_ingress,wire_length_um,173302
 bsar_ingress_eco,bench_bist_cycles,2989
 bsar_ingress_eco,bench_bist_macros_named,25
 bsar_ingress_eco,bench_egress_gbps,400.08
@@ -71,29 +73,31 @@ bsar_ingress_spare,synth_cells,10867
 bsar_ingress_spare,timed_endpoints,30259
 bsar_ingress_spare,wire_length_um,173269
 bsar_slice,bench_bist_cycles,2989
+bsar_slice,bench_bist_macros_named,25
+bsar_slice,bench_dry_run_idle_in_packet,0
 bsar_slice,bench_egress_gbps,400.08
-bsar_slice,bench_egress_random_gbps,397.92
+bsar_slice,bench_egress_random_gbps,397.97
 bsar_slice,bench_grant_move_idle_in_packet,0
-bsar_slice,bench_grant_move_packet_blocks,50645
-bsar_slice,bench_grant_move_paired_blocks,8781
+bsar_slice,bench_grant_move_packet_blocks,68408
+bsar_slice,bench_grant_move_paired_blocks,13265
 bsar_slice,bench_map_load_cell_rate,1
 bsar_slice,bench_map_write_cycles_idle,77
 bsar_slice,bench_map_write_cycles_loaded,143
 bsar_slice,bench_single_client_gbps,100.02
 bsar_slice,bench_terminate_phase_cases_missing,0
-bsar_slice,cell_area_um2,6865.98
+bsar_slice,cell_area_um2,6981.22
 bsar_slice,core_area_um2,23095.4
 bsar_slice,die_area_um2,23095.4
 bsar_slice,excepted_endpoints,24
 bsar_slice,exceptions,14
-bsar_slice,hold_slack_ns,0.012914
+bsar_slice,hold_slack_ns,0.009465
 bsar_slice,max_delays_ns,21.882
 bsar_slice,period_ns,0.941
-bsar_slice,power_mw,35.6949
-bsar_slice,setup_slack_ns,0.031013
-bsar_slice,synth_cells,29580
-bsar_slice,timed_endpoints,72643
-bsar_slice,wire_length_um,428646
+bsar_slice,power_mw,35.9994
+bsar_slice,setup_slack_ns,0.041363
+bsar_slice,synth_cells,29843
+bsar_slice,timed_endpoints,72811
+bsar_slice,wire_length_um,453984
 bsar_slice_eco,bench_bist_cycles,2989
 bsar_slice_eco,bench_bist_macros_named,25
 bsar_slice_eco,bench_egress_gbps,400.08
