@@ -1,5 +1,5 @@
-R31: release 1.2 candidate, spare cells in the base layers
-===========================================================
+R31 and R33: release 1.2, spare cells in the base layers
+========================================================
 
 Release 1.2 adds spare clusters to the base layers of the routed release 1.1 levels (plan, "Spare
 cells"). Run R31 was ``make signoff`` in the project's working tree at commit 9161b7e and the
@@ -10,12 +10,22 @@ ran the scan shift simulation and the project's checks. The BIST netlist check f
 the patched copy of the sources held the spare configurations as well as release 1.0's and named two
 model paths for one macro; with the copy leaving them out (4206633) ``make spare-checks`` passed on
 the same layouts. The release run R32, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
-4206633 with an empty build folder, was started at 01:42 UTC and had not ended when this record was
-written, so release 1.2 rests on no release run yet. By 02:20 R32 had rebuilt releases 1.0 and 1.1
-and the spare stage from the clean checkout, and its three spare DEFs equalled R31's byte for byte.
-By 02:51 its sign-off under the release bars had passed at both partitions, with every recorded
-figure equal (``SIGNOFF PASS bsar_slice_spare: 30 passed`` and ``SIGNOFF PASS bsar_ingress_spare:
-30 passed``, the record check among them); the top, its scan shift and its checks had not ended.
+4206633 with an empty build folder, was started at 01:42 UTC. It rebuilt releases 1.0 and 1.1 and the
+spare stage, its three spare DEFs equalled R31's byte for byte, and its sign-off under the release
+bars passed at both partitions with every recorded figure equal, but the session ended before the
+top's sign-off did. The release run R33 repeated it on a clean checkout of 8c8d4b2 (records and
+documents only beyond 4206633) with an empty build folder on another machine, from 09:40 to 12:11
+UTC, and passed at every level and in every check::
+
+    SIGNOFF PASS bsar_slice_spare: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bsar_ingress_spare: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bsar_top_spare: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    make signoff: every level and every check passed
+
+The record check passed at each level (27, 26 and 27 figures within 2% of ``runs/signoff.csv``), and
+the figures of R33 equal R31's in the table below (setup +29.3, +122.6 and +4.7 ps, hold +12.9, +15.7
+and +12.1 ps, flat +5.9 and +12.0 ps). The lock check had nothing to compare in the clean checkout (N/A);
+R31 ran it in the working tree.
 
 Sign-off
 --------
@@ -130,6 +140,7 @@ its own session, read the same +29.3 ps as release 1.1.
 Not run or not read
 -------------------
 
-* No run read every drc window; the top's extra draws had not ended when this was written.
-* R32, the release run from a clean checkout, had not ended when this was written. Release 1.2 is a
-  candidate, and ``make handoff`` on R31's layouts stands in for the release run's hand-off.
+* No run read every drc window. The top's two extra draws (D3) did not end in their session and were
+  not run again.
+* ``make handoff`` ran on R31's layouts, not on R33's; the layouts are the same by the byte-equal DEFs
+  of R32.

@@ -680,12 +680,24 @@ The survivors, with the argument read from the RTL and the interface specificati
    * - R32
      - release run of release 1.2: make signoff SIGNOFF_FLAGS=--release on a clean checkout
      - 4206633
-     - started 01:42 UTC, not ended when recorded
+     - layouts byte-equal to R31's, partitions signed off; the top's sign-off did not end in its session
+     - slice +29.3, ingress +122.6
+     - 0
+     - slice +12.9, ingress +15.7
+     - 0
+     - 0 sign-off drc (partitions)
+     - +693, +330 (spares and ties)
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - :doc:`r31_release_1_2`
+   * - R33
+     - release run of release 1.2: make signoff SIGNOFF_FLAGS=--release on a clean checkout, empty build
+     - 8c8d4b2
+     - releases 1.0 and 1.1 to GDS, spare stage, sign-off, scan, checks
+     - slice +29.3, ingress +122.6, top +4.7; flat +5.9
+     - 0
+     - slice +12.9, ingress +15.7, top +12.1; flat +12.0
+     - 0
+     - 0 sign-off drc
+     - +693, +330, +407 (spares and ties)
      - n/a
      - :doc:`r31_release_1_2`

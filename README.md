@@ -23,7 +23,7 @@ table in `runs/runs.rst`. The tools behind each step are listed in `tools/README
 |---|---|---|---|
 | 1.0 | 0a7532c | R25 | the design, signed off under the release bars |
 | 1.1 | c310ffb | R30 | the BIST result per macro (BIST_MACRO_FAIL), an ECO of 1.0's routed layouts; `rtl/` unchanged, the change is `eco/` |
-| 1.2 (candidate) | 4206633 | R31; release run R32 not ended | spare clusters added to 1.1's routed layouts (slice 567 spares and 126 ties, ingress 270 and 60, top 333 and 74), no cell moved and no existing wire routed again |
+| 1.2 | 8c8d4b2 | R33 (release run; R31 recorded) | spare clusters added to 1.1's routed layouts (slice 567 spares and 126 ties, ingress 270 and 60, top 333 and 74), no cell moved and no existing wire routed again |
 
 Each release is named by its commit and run; `make signoff` signs off 1.2, `make signoff-1.1` and
 `make signoff-1.0` the earlier ones. Release 1.2 passed sign-off at every level in run R31, and its
