@@ -149,29 +149,31 @@ bsar_slice_spare,synth_cells,29595
 bsar_slice_spare,timed_endpoints,72667
 bsar_slice_spare,wire_length_um,431291
 bsar_top,bench_bist_cycles,2989
+bsar_top,bench_bist_macros_named,25
+bsar_top,bench_dry_run_idle_in_packet,0
 bsar_top,bench_egress_gbps,400.08
-bsar_top,bench_egress_random_gbps,397.92
+bsar_top,bench_egress_random_gbps,397.97
 bsar_top,bench_grant_move_idle_in_packet,0
-bsar_top,bench_grant_move_packet_blocks,50645
-bsar_top,bench_grant_move_paired_blocks,8781
+bsar_top,bench_grant_move_packet_blocks,68408
+bsar_top,bench_grant_move_paired_blocks,13265
 bsar_top,bench_map_load_cell_rate,1
 bsar_top,bench_map_write_cycles_idle,77
 bsar_top,bench_map_write_cycles_loaded,143
 bsar_top,bench_single_client_gbps,100.02
 bsar_top,bench_terminate_phase_cases_missing,0
-bsar_top,cell_area_um2,1295.46
+bsar_top,cell_area_um2,1280.66
 bsar_top,core_area_um2,121895
 bsar_top,die_area_um2,121895
 bsar_top,excepted_endpoints,682
 bsar_top,exceptions,30
-bsar_top,hold_slack_ns,0.012118
+bsar_top,hold_slack_ns,0.010552
 bsar_top,max_delays_ns,12.823
 bsar_top,period_ns,0.941
-bsar_top,power_mw,215.116
-bsar_top,setup_slack_ns,0.004343
-bsar_top,synth_cells,4484
+bsar_top,power_mw,216.513
+bsar_top,setup_slack_ns,0.041506
+bsar_top,synth_cells,4487
 bsar_top,timed_endpoints,17859
-bsar_top,wire_length_um,226404
+bsar_top,wire_length_um,225976
 bsar_top_eco,bench_bist_cycles,2989
 bsar_top_eco,bench_bist_macros_named,25
 bsar_top_eco,bench_egress_gbps,400.08
