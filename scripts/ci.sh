@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Continuous integration: sources, bench, coverage and mutants at every level, the slice through placement,
+# Continuous integration: unit benches, sources, bench, coverage and mutants at every level, the slice through placement,
 # equivalence, early constraint checks at every level, the floorplan check, the memory read path check and the
 # reset synchronizers' loads.
 # Run from the project root.
@@ -19,8 +19,9 @@ step() {
   fi
 }
 
-# Simulation lane: bench, coverage and mutants at every level
+# Simulation lane: unit benches, then bench, coverage and mutants at every level
 simulation_lane() {
+  step unit env UNIT_JOBS=2 make unit
   for level in bsar_top bsar_slice bsar_ingress; do
     step "bench-$level" signoff run "signoff/${level}.toml" --only lock,design,bench,coverage,mutants -j 6 \
       --out "build/signoff/${level}.bench"
