@@ -487,6 +487,15 @@ client c gives:
    * - any client while the slice sees the initialization window
      - I, and the client state is not touched
 
+The S condition is internal, so its timing is given at the pins. In the RTL a packet whose eop cell is
+at the cell pins in cycle n can start at a grant in cycle n+16 at the earliest in slices 1 and 2 when
+it holds up to 16 bytes. Each further 16 bytes of a one-cell packet add a cycle (n+19 for 64 bytes), a
+two-cell packet starts at n+18, and a seven-cell packet sent back to back at n+23. Slices 0 and 3 take
+one cycle more (three more for the seven-cell packet). A slice with no other traffic starts the packet
+at the first grant of its client from that cycle on, and one lane or two make no difference. With
+other traffic the latest start has no bound. These figures come from a probe of the full testbench on
+release 2.0's RTL (run P5 in the run table).
+
 Within one cycle lane 0 is served before lane 1. When both lanes name the same client, lane 1 continues
 from the state lane 0 left, for example T_3 on lane 0 and the next packet's S on lane 1, or E on
 lane 0 and T_0 on lane 1. Once a packet has started, every grant of its client gives a block of that
