@@ -547,14 +547,15 @@ holds, and the placed utilization is reported beside it. The longest chain holds
 Refill priority. Two lanes on one client take a word a cycle, the whole refill rate, and a pick counts
 in the FIFO two cycles later, so a packet in progress cannot give up a pick to a client that can wait.
 The refill order, the room counted in the pop's own cycle, the start with three words and a known next
-cell, and the lookup order, described for the slice's refill and encoder above, hold every started
-packet supplied under any pattern of up to two grants a cycle. The refill's cycle model
+cell, and the lookup order, described for the slice's refill and encoder above, are there to keep every
+started packet supplied under any pattern of up to two grants a cycle. The refill's cycle model
 (``scripts/refill_model.py``) searches all such patterns on six clients, with any packet lengths, commits and pick ties, and reaches 612,210 states without a
 packet running dry. The model also runs a packet dry with the previous order (named clients first,
 start with two words, on two clients with the round robin in full), with a start of two words, or with
 room counted a cycle after the pop. With the descriptor lookup in the model as well, three clients give
 101,762 states and no packet running dry, while a start that does not wait for the descriptor of the
-next pick runs a packet dry in RMW cycle 4 (``scripts/refill_model.py``). The start with three words leaves the bench's throughput as it was
+next pick runs a packet dry in RMW cycle 4. A search with the lookup at more clients did not end in
+the time it was given, so with the lookup the result rests on three clients. The start with three words leaves the bench's throughput as it was
 (run ``workload`` 400.08 Gb/s, run ``random_queues`` 397.97 Gb/s). The bench's ``burst`` run ends with
 four moves of both lanes onto one client on every slice, right after a calendar grant of the client,
 and checks at the block ports that no idle block falls inside a started packet.
