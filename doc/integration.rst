@@ -9,28 +9,24 @@ four of them, one for each 400G FlexE group. The ports, formats and registers ar
 Bhaktapur-SAR interface specification, the structure is derived in the Bhaktapur-SAR plan, and the
 budgets of each partition's ports are listed in the Bhaktapur-SAR partition budgets.
 
-Release 1.2, a candidate (run R31, commit 4206633), adds spare cells to the base layers of every
-level and changes nothing else that a neighbour sees: the outlines, pins, pin orders and port timing
-of release 1.1 are kept (the partitions' abstracts keep their pins, and the top's sign-off with the
-partitions' new models read +4.7 ps of setup and +12.1 ps of hold, as with release 1.1's), and ``make handoff`` now hands off the spare levels (``HANDOFF_BUILD=build/eco`` hands
-off release 1.1's). The spares and their use in a metal-only fix are described in the plan, under
-Spare cells. The figures below are release 1.1's.
-
-These notes describe release 1.1, which adds the BIST result per macro (section "BIST result by
-macro") as an ECO of release 1.0 (commit 0a7532c, release run R25). Its figures belong to the release
-run R30 (commit c310ffb) unless a row names another run. R30 rebuilt release 1.0's levels from a
-clean checkout, applied the ECO, signed off the ECO'd levels with the release bars, and ran the scan
-shift simulation and the project's checks on them; its figures equal those that the run R27 recorded
-and that the release run R28 (commit 8ca27ac, the same layouts) matched.
-The ECO keeps release 1.0's outlines, pins, pin orders and the placement of every cell that it did not
-remove, so the outline and pin figures are R25's as well.
+These notes describe release 2.0, which lays every level out again from RTL that holds release 1.1's
+BIST result per macro (section "BIST result by macro") and mends five faults: the 66b sync header,
+a started packet that could run dry, a stale block at a re-initialization cut, and two reset edges
+that reached ordinary flops. Of these, a neighbour sees the sync header (data blocks 2'b10, control
+blocks 2'b01), the ring handshake during a ring reset (``ring_in_ready`` and ``ring_out_valid`` fall
+two ring edges after ``ring_rst_n``, see the reset table below) and the credit port, which is now 0 in
+every cycle in which ``credit_init`` is 1. The outlines, pin orders, port budgets and the floorplan
+are those of releases 1.0 and 1.1, so figures of the floorplan and the pins that name R25 or R30 hold
+for release 2.0 as well. Timing figures are release 2.0's, from its recording runs R35 and its
+release run R36 (commit a189b88's layouts), unless a row names another run. Releases 1.1 (an ECO of
+1.0) and 1.2 (spare cells added to 1.1) are built only at commit 8c8d4b2.
 
 Views
 =====
 
-``make handoff`` (after ``make spare-final``, which ``make signoff`` runs) reads the routed levels of
-release 1.2 and writes every view into ``build/handoff/``, one folder for each level
-(``HANDOFF_BUILD=build/eco`` hands off release 1.1's and ``HANDOFF_BUILD=build`` release 1.0's), and then reads every file back with the open OpenROAD,
+``make handoff`` (after ``make final``, which ``make signoff`` runs) reads the routed levels and
+writes every view into ``build/handoff/``, one folder for each level, and then reads every file back
+with the open OpenROAD,
 as a neighbour's tools will: the abstracts and models, each netlist linked with its SPEF at each
 corner and each mode's constraints, and the pin orders placed by a stand-in neighbour. Nothing is
 rebuilt on the way. ``HANDOFF_RUN`` names the layout run, which the manifest records.
@@ -49,14 +45,12 @@ rebuilt on the way. ``HANDOFF_RUN`` names the layout run, which the manifest rec
    * - LEF abstract
      - ``bsar_top.lef``, ``bsar_slice.lef``, ``bsar_ingress.lef``
      - the routed top, its pin shapes completed from its GDS, and each partition's views from
-       ``make eco-final``. The top's database keeps the release 1.0 abstracts of the partitions, which
-       the ECO routed the top around together with the new ones, so the top's abstract covers the
-       obstructions of both
+       ``make final``
    * - Liberty SS, TT and FF
      - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
      - the routed top, one corner a session with the partitions timed by their own models of that
        corner, from the functional constraints without the input driving cells; each partition's
-       from ``make eco-final``
+       from ``make final``
    * - Verilog netlist
      - ``<level>.v``
      - each level's routed netlist
@@ -275,14 +269,13 @@ partition is reused on its own.
      - shift
      - 40% of 10 ns (4,000 ps)
 
-In R30 the top's sign-off, with the partitions timed by their models, met these with +4.7 ps of setup
-at SS (release 1.0, R25: +4.3 ps, on ``grant1_client`` into slice 1) and +12.1 ps of hold at FF (a
-scan path inside the ring controller). Flat timing across the levels, every level's routed netlist
-with its own parasitics, gave +5.7 ps of setup at SS (R25: +4.7 ps on the grant path), and +2.3 ps of
-hold at FF on the credit outputs (``credit_client[5]``; R25: +2.4 ps). That output's budget counts from
-the one register clock of the whole design nearest to the mean arrival, which the ECO moved 0.2 ps
-later. The neighbours' sides of the grant, cell and credit buses therefore have no
-margin beyond their budgets.
+In R35 the top's sign-off, with the partitions timed by their models, met these with +41.5 ps of
+setup at SS and +10.6 ps of hold at FF. Flat timing across the levels, every level's routed netlist
+with its own parasitics, gave +19.8 ps of setup at SS and +9.6 ps of hold at FF (``make checks`` on
+R35's layouts). The credit outputs are gated by ``credit_init``, whose flop the top's layout places
+and sizes with 100 ps of margin beyond the credit budget (constraints, layout only), because flat
+timing counts that budget from another register's clock than the top's own timing does. The
+neighbours' sides of the grant, cell and credit buses have no margin beyond their budgets.
 
 Clocks and resets
 =================
