@@ -701,3 +701,51 @@ The survivors, with the argument read from the RTL and the interface specificati
      - +693, +330, +407 (spares and ties)
      - n/a
      - :doc:`r31_release_1_2`
+   * - P5
+     - probe of the full testbench (not kept): start latency of a packet from its eop cell at the pins, credit_init and bist_done timing at windows
+     - 19b1313
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - interface specification, Grants and blocks (earliest start n+16 to n+26 by slice and length); 321, 79, 4 and 2 cycles as stated there
+   * - R34
+     - make signoff with --release and --record on a clean checkout, release 2.0 from the mended RTL
+     - 19b1313
+     - layouts; sign-off refused the two flags together; BIST netlist and flat timing checks failed
+     - flat -4.5 (credit outputs)
+     - -6.9 (flat)
+     - n/a
+     - 0
+     - n/a
+     - 29,847, 10,867 and 4,487 (synthesis)
+     - n/a
+     - :doc:`r34_r36_release_2_0`
+   * - R35
+     - recording runs (--only design, bench, size, placement, routing, power, slack, exceptions, constrained --record), make scan, make checks, make handoff
+     - a189b88 (partitions as built at 19b1313)
+     - sign-off figures, scan, checks, hand-off
+     - slice +41.4, ingress +91.0, top +41.5; flat +19.8
+     - 0
+     - slice +9.5, ingress +13.7, top +10.6; flat +9.6
+     - 0
+     - n/a
+     - 29,843, 10,867 and 4,487 (sign-off count)
+     - n/a
+     - :doc:`r34_r36_release_2_0`
+   * - R36
+     - release sign-off (--release) of every level on R35's layouts, partitions side by side, then the top
+     - 8c98add (partitions), 9e0ae62 (top)
+     - sign-off
+     - slice +41.4, ingress +91.0, top +41.5
+     - 0
+     - slice +9.5, ingress +13.7, top +10.6
+     - 0
+     - 0 sign-off drc
+     - 29,843, 10,867 and 4,487 (sign-off count)
+     - n/a
+     - :doc:`r34_r36_release_2_0`
