@@ -8,7 +8,7 @@ built in ASAP7 at 1.0625 GHz as a top with two hardened partitions, the ingress 
 slice (four instances, the east two mirrored), with 25 SRAM macros behind BIST collars, and full scan.
 Release 2.0 is laid out again from RTL that mends five faults of release 1.1.
 
-![Top level, routed (run R36): west channel, slice 0, slice 1, ingress, slice 2 and slice 3 (mirrored), drawn as the partitions' abstracts](doc/images/bsar_top_final.png)
+![Top level, routed (run R35): west channel, slice 0, slice 1, ingress, slice 2 and slice 3 (mirrored), drawn as the partitions' abstracts](doc/images/bsar_top_final.png)
 
 The specification is in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), the
 interface (`doc/interface.rst`), the partition budgets (`doc/budgets.rst`), the review table
@@ -68,8 +68,10 @@ Cells. The sign-off command counts the synthesized logic cells without buffers a
 * A BASE or SIZE write that lands four cycles before a re-initialization window closes leaves a
   client's working region and its credits one write apart; software writes them only while no window
   is open. The fix is not made.
-* The release sign-off ran in a clean checkout outside the working tree, where the lock check is N/A;
-  `signoff lock` in the working tree passed.
+* R36 ran the steps of `make signoff` by hand on R35's layouts rather than as one command from an
+  empty build folder: the partitions at 8c98add and the top at 9e0ae62, which differ only in the top's
+  rows of `runs/signoff.csv`. It ran in a checkout outside the working tree, where the lock check is
+  N/A; `signoff lock` in the working tree passed.
 * Surviving mutants are listed in the sign-off reports, and the bars allow for them.
 
 ## Building
