@@ -145,8 +145,8 @@ Not run or not read
 -------------------
 
 * No run read every drc window. Each level's sign-off read the windows that the command drew (slice 48
-  of 238, ingress 36 of 98, top 250 of 1,248); a second draw (``--seed 1``) at each partition was
-  started after the top's sign-off had passed, see the run table.
+  of 238, ingress 36 of 98, top 250 of 1,248); a second draw (``--seed 1``, run D4) at each
+  partition passed, on 48 and 36 more windows; the top had no second draw.
 * R36 was not one ``make signoff`` from an empty build folder: the steps ran by hand on R35's layouts,
   and the partitions' sign-off at a commit one record update before the top's.
 * The release sign-off ran in a clean checkout outside the working tree, where the lock check has

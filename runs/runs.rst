@@ -749,3 +749,15 @@ The survivors, with the argument read from the RTL and the interface specificati
      - 29,843, 10,867 and 4,487 (sign-off count)
      - n/a
      - :doc:`r34_r36_release_2_0`
+   * - D4
+     - drc draw --seed 1 on R35's layouts of the slice and the ingress, after R36
+     - 9e0ae62
+     - drc
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in the slice (48 of 238 windows) and the ingress (36 of 98)
+     - n/a
+     - n/a
+     - :doc:`r34_r36_release_2_0`

@@ -58,7 +58,8 @@ Cells. The sign-off command counts the synthesized logic cells without buffers a
 
 ## Open items
 
-* No run read every drc window; each sign-off read the windows that the command drew.
+* No run read every drc window; each sign-off read the windows that the command drew, and a second draw
+  at each partition (D4) passed; the top had one draw.
 * The refill model proves the descriptor lookup at three clients, not at the slice's six. The unit
   bench's dry-run test fails on the unmended RTL only through its directed sweep; the fault report's
   PHY-rate pattern passed on the unmended RTL in the bench, so that trace was not reproduced (R34 to R36).
