@@ -13,8 +13,8 @@ These notes describe release 2.0, which lays every level out again from RTL that
 BIST result per macro (section "BIST result by macro") and mends five faults: the 66b sync header,
 a started packet that could run dry, a stale block at a re-initialization cut, and two reset edges
 that reached ordinary flops. Of these, a neighbour sees the sync header (data blocks 2'b10, control
-blocks 2'b01), the ring handshake during a ring reset (``ring_in_ready`` and ``ring_out_valid`` fall
-two ring edges after ``ring_rst_n``, see the reset table below) and the credit port, which is now 0 in
+blocks 2'b01), the ring handshake during a ring reset (``ring_in_ready`` and ``ring_out_valid`` are 0
+from the third ring edge after ``ring_rst_n`` falls, see the reset table below) and the credit port, which is now 0 in
 every cycle in which ``credit_init`` is 1. The outlines, pin orders, port budgets and the floorplan
 are those of releases 1.0 and 1.1, so figures of the floorplan and the pins that name R25 or R30 hold
 for release 2.0 as well. Timing figures are release 2.0's, from its recording runs R35 and its
@@ -306,10 +306,12 @@ clocks running. Either reset can be asserted alone, at any time, also in mid-tra
        ``ring_in_ready`` stays 1, and every request from two ring edges after the fall until four after
        the rise is answered at once with an error
    * - ``ring_rst_n``
-     - the ring half of the controller is cleared. ``ring_in_ready`` and ``ring_out_valid`` can still be
-       1 at the first two ring edges after the fall and are 0 from the second edge until four ring edges
-       after the release, and a response that was offered is lost. A request taken at those two edges,
-       and an access already in the core chain, complete there and their responses are dropped. Traffic,
+     - the ring half of the controller is cleared. ``ring_in_ready``, ``ring_out_valid`` and a request
+       taken at the first and second ring edges after the fall behave as the interface specification
+       states (section "Ring reset alone"): they are 0 from the third edge until four ring edges after
+       the release, a request taken at the first edge is carried out and one taken at the second is not,
+       and neither is answered. A response that was offered is lost, and an access already in the core
+       chain completes there and its response is dropped. Traffic,
        credits and every register of the core domain are not affected
 
 ``bist_start`` is synchronized inside and acts on a rising edge, so a pin held high through a core

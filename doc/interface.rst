@@ -23,9 +23,10 @@ a handshake is stated. Data and head fields that travel with a valid are don't-c
 valid is 0. The ring ports use ``ring_clk`` (8 ns, 125 MHz), which is asynchronous to ``core_clk``. The
 ring paths are timed at 125 MHz, and the controller works at any lower ring frequency. Its handshake
 holds the request until the core half has answered, so it needs no ratio of the clocks. A ring reset
-clears the request word at the second ring edge after ``ring_rst_n`` falls, and a request taken at the
-first edge is copied by the core half within five core cycles, so the ring period must be at least
-five core periods (4.7 ns at 1.0625 GHz), which 125 MHz meets.
+clears the request word at the third ring edge after ``ring_rst_n`` falls, and resets the core half
+from the second. A request taken at the first edge is copied by the core half within five core
+cycles, so the ring period must be at least five core periods (4.7 ns at 1.0625 GHz), which 125 MHz
+meets.
 
 Byte i of a cell is ``cell_data[8i+7:8i]``. A packet of L bytes is carried in ceil(L/64) cells,
 all full except the last, which carries ((L-1) mod 64)+1 bytes.
@@ -886,10 +887,10 @@ Ring reset alone
 ----------------
 
 A ring reset clears the ring half of the controller. ``ring_in_ready`` and ``ring_out_valid`` follow the
-synchronized ring reset, so they can still be 1 at the first two ``ring_clk`` edges after ``ring_rst_n``
-falls, and are 0 from the second edge until four ring edges after ``ring_rst_n`` rises. A request taken
-at those two edges is taken whole. It may still be carried out in the core chain, and its response is
-lost like that of any access left there. A response that was offered is withdrawn and lost. The core domain, traffic and credits are not
+synchronized ring reset: they can be 1 at the first and second ``ring_clk`` edges after ``ring_rst_n``
+falls, and are 0 from the third until four ring edges after ``ring_rst_n`` rises. A request taken at
+the first edge is carried out and one taken at the second is not, and neither is answered. A response
+that was offered is withdrawn and lost. The core domain, traffic and credits are not
 affected. An access that is already in the chain completes there (a write takes effect) and its
 response is dropped. A request
 taken after the ring reset enters the chain only after that old access has come back, so a response
@@ -914,7 +915,8 @@ their values, and traffic goes on untouched. A request while a run or its closin
 is ignored and not refused. The NPU must stop traffic and let the bridge drain before it starts a run.
 
 An accepted run sets STATUS busy and clears done, fail and refused. In the RTL ``bist_done`` falls four
-cycles before ``credit_init`` rises at the pin. It opens the initialization window
+cycles before ``credit_init`` rises at the pin (three when CONTROL is written with bits 0 and 1
+together). It opens the initialization window
 and holds it open for the whole run, and raises ``bist_mode`` to every partition, so the collars select
 the BIST engines. Every partition runs March C- on all its macros in parallel, 10N+4 cycles for N
 words (2,564 for a 256-word macro, 644 for a 64-word one). When every partition is done, ``bist_mode``
@@ -1002,11 +1004,11 @@ No port takes a transfer while the logic behind it is in reset:
      - ``credit_init`` is 1, and ``credit_valid``, ``credit_buf``, ``credit_client`` and ``credit_count``
        are 0 in every cycle in which ``credit_init`` is 1
    * - ``ring_in``
-     - ``ring_in_ready`` is 0 during a ring reset from the second ``ring_clk`` edge after ``ring_rst_n``
+     - ``ring_in_ready`` is 0 during a ring reset from the third ``ring_clk`` edge after ``ring_rst_n``
        falls. During a core reset requests are taken by the ring half, which is not in reset, and
        answered with an error
    * - ``ring_out``
-     - ``ring_out_valid`` is 0 during a ring reset from the second ``ring_clk`` edge after ``ring_rst_n``
+     - ``ring_out_valid`` is 0 during a ring reset from the third ``ring_clk`` edge after ``ring_rst_n``
        falls
 
 The partitions see the reset at their ports seven core cycles after ``core_rst_n`` falls and nine cycles
@@ -1091,8 +1093,9 @@ Registers and the ring
      - error response at once. The access may or may not have taken effect
      - ``ring_ctrl_tb``, full bench ``core_reset``
    * - ring access during a ring reset
-     - taken whole at the first two ring edges after ``ring_rst_n`` falls, and its response is dropped.
-       Not taken from the second edge on (``ring_in_ready`` is 0)
+     - taken whole at the first and second ring edges after ``ring_rst_n`` falls, carried out if taken
+       at the first and not if taken at the second, and not answered. Not taken from the third edge on
+       (``ring_in_ready`` is 0)
      - ``ring_ctrl_tb``
    * - ring reset while an access is in the chain
      - the access completes in the chain (a write takes effect) and its response is dropped. The next

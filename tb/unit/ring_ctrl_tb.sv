@@ -171,7 +171,7 @@ module ring_ctrl_tb;
       ring_out_ready <= 1'($urandom_range(0, 3) != 0);
 
   // Ready and valid follow the synchronized ring reset, so they may still be 1 at the first two
-  // ring edges after ring_rst_n falls. A request taken there is forgotten like the others.
+  // ring edges after ring_rst_n falls. A request taken there gets no response.
   int ring_edges_in_reset = 0;
 
   always @(posedge ring_clk)
