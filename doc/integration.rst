@@ -17,8 +17,8 @@ blocks 2'b01), the ring handshake during a ring reset (``ring_in_ready`` and ``r
 from the third ring edge after ``ring_rst_n`` falls, see the reset table below) and the credit port, which is now 0 in
 every cycle in which ``credit_init`` is 1. The outlines, pin orders, port budgets and the floorplan
 are those of releases 1.0 and 1.1, so figures of the floorplan and the pins that name R25 or R30 hold
-for release 2.0 as well. Timing figures are release 2.0's, from its recording runs R35 and its
-release run R36 (commit a189b88's layouts), unless a row names another run. Releases 1.1 (an ECO of
+for release 2.0 as well. Timing figures are release 2.0's, from its release run R37 (commit 556090a),
+whose layouts equal those of the recording runs R35, unless a row names another run. Releases 1.1 (an ECO of
 1.0) and 1.2 (spare cells added to 1.1) are built only at commit 8c8d4b2.
 
 Views
@@ -269,10 +269,10 @@ partition is reused on its own.
      - shift
      - 40% of 10 ns (4,000 ps)
 
-In R35 the top's sign-off, with the partitions timed by their models, met these with +41.5 ps of
+In R37 the top's sign-off, with the partitions timed by their models, met these with +41.5 ps of
 setup at SS and +10.6 ps of hold at FF. Flat timing across the levels, every level's routed netlist
-with its own parasitics, gave +19.8 ps of setup at SS and +9.6 ps of hold at FF (``make checks`` on
-R35's layouts). The credit outputs are gated by ``credit_init``, whose flop the top's layout places
+with its own parasitics, gave +19.8 ps of setup at SS and +9.6 ps of hold at FF (``make checks`` in
+R37). The credit outputs are gated by ``credit_init``, whose flop the top's layout places
 and sizes with 100 ps of margin beyond the credit budget (constraints, layout only), because flat
 timing counts that budget from another register's clock than the top's own timing does. The
 neighbours' sides of the grant, cell and credit buses have no margin beyond their budgets.

@@ -454,133 +454,6 @@ the one whose RTL and scripts the run used.
      - n/a
      - n/a
      - :doc:`r25_release`
-
-Runs of the bench checks alone
-------------------------------
-
-M4 ran the sign-off command's lock, design, bench and mutant checks at commit 751a177 with the ten-run
-bench, on the slice and on the top. The slice caught 29 of 30 mutants and 17 of 20 in control logic.
-The survivors are listed as weaknesses of the bench. Mutant 4 changes only the order in which clients'
-prefetches are served, which the specification leaves free. Mutant 90 lets the refill run during a
-re-initialization, where every request term is already cleared. Mutant 93 hides a BIST mismatch, which
-needs a faulty macro that the bench cannot make. Mutant 108 only matters with more than one message in
-the register chain, which the ring controller never sends. The bench took 20.7 s in that run.
-
-The top caught 29 of 30 and 15 of 20. Mutant 11 lets the ring half take a returning message whatever
-its sequence bit. Since the access-outstanding flag of review row R2-4, no old response can be in the
-chain when a new request goes out, so no run can show it. Mutants 92, 100 and 105 change the reset value
-of a channel pipeline stage whose value is held or replaced before any output reads it. Mutant 101
-changes only the order of prefetch lookups, and 107 writes one elastic-buffer bank during every BIST
-cycle, which the engine's own writes hide. These are weaknesses of the bench, kept in view.
-
-M5 ran the lock, design, bench, coverage and mutant checks on every level with the twelve-run bench of
-commit d965a4c (outputs outside the build folder, SIGNOFF PARTIAL with those checks passing). The
-bench adds ``random_queues``, in which the NPU model takes cells from the 256 queues in a random order,
-and ``bist_fault``, two BIST runs with faults in the memory models. The mutants drawn were those of
-R18. The slice caught 29 of 30 and 18 of 20 (17 before), the ingress 28 of 30 (27) and 18 of 20 (17),
-and the top 29 of 30 and 15 of 20, as before. Line and branch coverage are 99.30 / 97.46% on the
-slice, 100 / 100% on the ingress and 98.95 / 97.63% on the top.
-
-``bist_fault`` catches slice mutant 93 (a BIST mismatch hidden), ingress mutant 16 (an element of the
-bank engine starting at word 16) and ingress mutant 110 (the map engine never comparing). Equivalent at
-the pins: slice 90 and 108, ingress 1, 2, 99 and 108, top 11, 92, 100, 105 and 107; each is argued from
-the RTL in the bench's notes to this record (an order of addresses that is still March C-, values that
-a clear or a reset window overwrites before use, a header that never follows a data beat). Slice 4 and
-top 101 change only the order of prefetch picks and lookups, which moves the cycle of an S block but not
-any client's block sequence; the specification gives no latency from eop to S, so the bench cannot
-judge them, and they stay listed as weaknesses.
-
-In random queue order the egress is 338.33 Gb/s (seeds 21, 31 and 41: 342.26, 330.08 and
-326.64 Gb/s), below the 392 Gb/s target, against 400.08 Gb/s in the slice-interleaved order. The
-elastic buffer stays nearly full (57.9 of 64 entries on average), and its head waits for a write-buffer
-credit in 32% of cycles, because each slice's four credits take 10.8 to 12.8 cycles to return. With
-eight write-buffer cells a slice, in a copy of the RTL only, the same run reaches 398.96 Gb/s. The RTL
-is unchanged; the miss stands in the pending list (review row B-01).
-
-The whole sign-off run R24 (commit f313dee, six write-buffer cells and the new refill order) drew the
-mutants again from the changed RTL. The slice caught 28 of 30 (one proved equivalent) and 18 of 20, the
-ingress 27 of 30 (one set aside) and 18 of 20 (one proved equivalent). Line and branch coverage are
-99.54 / 97.82% on the slice and 100 / 100% on the ingress. The survivors, with the argument read from
-the RTL and no better test written yet:
-
-* Slice 5 (M5's mutant 4) sets a bit of the refill arbiter's mask at reset, and slice 19 changes the write buffer's
-  wrap of the search order. Both change only the order of refill picks or of bank writes inside the
-  write buffer, while every cell is still written before it retires in order, so the blocks at the
-  ports are the same and only their timing moves.
-* Slice 90 keeps the refill's lookups going through the initialization window, and slice 108 holds a
-  register-chain flag of the slice's node. They are the mutants of the same numbers that M5 argued
-  equivalent at the pins.
-* Ingress 1, 2, 99 and 108 are the mutants that M5 argued equivalent at the pins.
-* Ingress 3 holds the write enable of elastic-buffer bank 7 on. The bank then writes the entry at the
-  tail every cycle, which is harmless until the buffer is full and the tail is the head. M5 caught it;
-  with six write-buffer cells no run fills the 64 entries while a cell waits at the head, so the bench
-  needs a run that does.
-
-The top's run in R24 caught 29 of 30 (two proved equivalent) and 14 of 20, with line and branch
-coverage of 99.11 / 97.86%. Mutants 11, 92, 100, 101, 105 and 107 are those that M5 argued
-equivalent at the pins or left as weaknesses. Mutant 109 is new: it keeps row 146 of slice 1's
-descriptor slots from ever closing, so a packet of slice 1 that ends in slot 146 would lose its end.
-No run of the bench ended a packet of slice 1 in that slot, so the bench needs a run that ends a
-packet in every slot of every slice. The
-control draw stands exactly at its bar (14 of 20, at least 70%).
-
-
-R25, the release run of commit 0a7532c, drew the same mutants from the same RTL and gave the same
-counts at every level.
-
-M6 ran the sign-off command's bench, coverage and mutant checks alone at commit 5b74efa (four jobs,
-outputs outside the build folder, SIGNOFF PARTIAL with those checks passing) with three additions to
-the bench. Every FIGURE line and the coverage are as in R24.
-
-.. list-table::
-   :header-rows: 1
-
-   * - survivor of R24
-     - now caught by
-     - what the bench does
-   * - top 109
-     - ``errors``
-     - ``close_every_slot``: the last client of each slice takes the four slots that no default region
-       holds, and every client sends a start cell without an end into each slot of its region, so the
-       next start closes it. All 1,024 slots end an errored packet once, against the reference model.
-       The mutant fails at cycle 12,517 (slice 1, client 9, a data block where a terminate belongs).
-   * - ingress 3
-     - ``registers``
-     - ``flood`` sends whole 64-byte cells, so the cells that waited at the head of the full elastic
-       buffer are compared byte for byte. The mutant fails at cycle 14,199 (slice 0, a data block with
-       the wrong payload).
-   * - slice 19
-     - ``burst``
-     - ``held_bank_writes``: tiny packets on both lanes keep every refill read on bank 0, so the write
-       buffer stalls, while a client with a three-slot region discards a packet and starts the next in
-       the discarded packet's first slot. Two waiting entries then hold one slot and must reach every
-       bank in order. The mutant fails at cycle 22,959 (a data block with the wrong payload).
-
-The top now catches 29 of 30 and 15 of 20 in control logic, the slice 29 of 30 and 18 of 20, and the
-ingress 28 of 30 and 18 of 20. Each new check was also seen to fail on a copy of the RTL with the
-mutant made by hand, and to pass on the real RTL. The reading of slice 19 in R24 was wrong: by delaying
-the writes of entries past the wrap, the mutant lets a newer entry of the same slot reach a bank before
-an older one, and the older payload wins.
-
-The survivors, with the argument read from the RTL and the interface specification:
-
-* Top 11 drops the ring controller's sequence-bit check. A stale message can only come from a reset,
-  and after a core reset every chain link has been in reset for at least 16 cycles while the ring half
-  starts no request until four ring edges (over 30 core cycles) after the release.
-* Top 92 and 100 reset the write-buffer credit pipes of slices 0 and 3 to 1. The stray pulses reach the
-  ingress only in its first cycles out of reset, while ``cfg_clear`` holds its credits at six.
-* Top 105 resets chain link 5 to all ones. Its value returns only while slice 3 is in reset, when no
-  ring request is outstanding.
-* Top 101 and slice 5 change only which client is looked up or refilled first after an idle cycle.
-  Requests that stay are still served in turn, and no idle block inside a packet was seen.
-* Top 107 writes elastic-buffer bank 6 in every BIST cycle. In every read cycle, and before and after
-  the run, March C- drives the value that the word already holds, and a read and a write of one word at
-  one edge return the old word, so a good memory still passes and a faulty one still fails.
-* Slice 90 and 108, ingress 1, 2, 99 and 108 are the mutants that M5 argued equivalent at the pins:
-  a lookup cleared by the 320-cycle window, a second message that the chain never carries, an address
-  bit flipped for every operation alike (still March C-), a forward pulse that the slice drops under
-  ``cfg_clear``, a reset value seen only while the slices' idle flags are still 0, and a register that
-  samples an input held at 0.
    * - E1
      - the ECO of release 1.1 on the routed release 1.0 partitions and top (development runs)
      - 0c6cea0 to 60e19f5
@@ -761,3 +634,142 @@ The survivors, with the argument read from the RTL and the interface specificati
      - n/a
      - n/a
      - :doc:`r34_r36_release_2_0`
+   * - R37
+     - release run of 2.0: make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7 on a clean checkout with an empty build folder; every level laid out, signed off, scan and checks
+     - 556090a
+     - sign-off, scan, checks
+     - slice +41.4, ingress +91.0, top +41.5; flat +19.8
+     - 0
+     - slice +9.5, ingress +13.7, top +10.6; flat +9.6
+     - 0
+     - 0 sign-off drc
+     - 29,843, 10,867 and 4,487 (sign-off count)
+     - n/a
+     - :doc:`r37_release_2_0`
+
+Runs of the bench checks alone
+------------------------------
+
+M4 ran the sign-off command's lock, design, bench and mutant checks at commit 751a177 with the ten-run
+bench, on the slice and on the top. The slice caught 29 of 30 mutants and 17 of 20 in control logic.
+The survivors are listed as weaknesses of the bench. Mutant 4 changes only the order in which clients'
+prefetches are served, which the specification leaves free. Mutant 90 lets the refill run during a
+re-initialization, where every request term is already cleared. Mutant 93 hides a BIST mismatch, which
+needs a faulty macro that the bench cannot make. Mutant 108 only matters with more than one message in
+the register chain, which the ring controller never sends. The bench took 20.7 s in that run.
+
+The top caught 29 of 30 and 15 of 20. Mutant 11 lets the ring half take a returning message whatever
+its sequence bit. Since the access-outstanding flag of review row R2-4, no old response can be in the
+chain when a new request goes out, so no run can show it. Mutants 92, 100 and 105 change the reset value
+of a channel pipeline stage whose value is held or replaced before any output reads it. Mutant 101
+changes only the order of prefetch lookups, and 107 writes one elastic-buffer bank during every BIST
+cycle, which the engine's own writes hide. These are weaknesses of the bench, kept in view.
+
+M5 ran the lock, design, bench, coverage and mutant checks on every level with the twelve-run bench of
+commit d965a4c (outputs outside the build folder, SIGNOFF PARTIAL with those checks passing). The
+bench adds ``random_queues``, in which the NPU model takes cells from the 256 queues in a random order,
+and ``bist_fault``, two BIST runs with faults in the memory models. The mutants drawn were those of
+R18. The slice caught 29 of 30 and 18 of 20 (17 before), the ingress 28 of 30 (27) and 18 of 20 (17),
+and the top 29 of 30 and 15 of 20, as before. Line and branch coverage are 99.30 / 97.46% on the
+slice, 100 / 100% on the ingress and 98.95 / 97.63% on the top.
+
+``bist_fault`` catches slice mutant 93 (a BIST mismatch hidden), ingress mutant 16 (an element of the
+bank engine starting at word 16) and ingress mutant 110 (the map engine never comparing). Equivalent at
+the pins: slice 90 and 108, ingress 1, 2, 99 and 108, top 11, 92, 100, 105 and 107; each is argued from
+the RTL in the bench's notes to this record (an order of addresses that is still March C-, values that
+a clear or a reset window overwrites before use, a header that never follows a data beat). Slice 4 and
+top 101 change only the order of prefetch picks and lookups, which moves the cycle of an S block but not
+any client's block sequence; the specification gives no latency from eop to S, so the bench cannot
+judge them, and they stay listed as weaknesses.
+
+In random queue order the egress is 338.33 Gb/s (seeds 21, 31 and 41: 342.26, 330.08 and
+326.64 Gb/s), below the 392 Gb/s target, against 400.08 Gb/s in the slice-interleaved order. The
+elastic buffer stays nearly full (57.9 of 64 entries on average), and its head waits for a write-buffer
+credit in 32% of cycles, because each slice's four credits take 10.8 to 12.8 cycles to return. With
+eight write-buffer cells a slice, in a copy of the RTL only, the same run reaches 398.96 Gb/s. The RTL
+is unchanged; the miss stands in the pending list (review row B-01).
+
+The whole sign-off run R24 (commit f313dee, six write-buffer cells and the new refill order) drew the
+mutants again from the changed RTL. The slice caught 28 of 30 (one proved equivalent) and 18 of 20, the
+ingress 27 of 30 (one set aside) and 18 of 20 (one proved equivalent). Line and branch coverage are
+99.54 / 97.82% on the slice and 100 / 100% on the ingress. The survivors, with the argument read from
+the RTL and no better test written yet:
+
+* Slice 5 (M5's mutant 4) sets a bit of the refill arbiter's mask at reset, and slice 19 changes the write buffer's
+  wrap of the search order. Both change only the order of refill picks or of bank writes inside the
+  write buffer, while every cell is still written before it retires in order, so the blocks at the
+  ports are the same and only their timing moves.
+* Slice 90 keeps the refill's lookups going through the initialization window, and slice 108 holds a
+  register-chain flag of the slice's node. They are the mutants of the same numbers that M5 argued
+  equivalent at the pins.
+* Ingress 1, 2, 99 and 108 are the mutants that M5 argued equivalent at the pins.
+* Ingress 3 holds the write enable of elastic-buffer bank 7 on. The bank then writes the entry at the
+  tail every cycle, which is harmless until the buffer is full and the tail is the head. M5 caught it;
+  with six write-buffer cells no run fills the 64 entries while a cell waits at the head, so the bench
+  needs a run that does.
+
+The top's run in R24 caught 29 of 30 (two proved equivalent) and 14 of 20, with line and branch
+coverage of 99.11 / 97.86%. Mutants 11, 92, 100, 101, 105 and 107 are those that M5 argued
+equivalent at the pins or left as weaknesses. Mutant 109 is new: it keeps row 146 of slice 1's
+descriptor slots from ever closing, so a packet of slice 1 that ends in slot 146 would lose its end.
+No run of the bench ended a packet of slice 1 in that slot, so the bench needs a run that ends a
+packet in every slot of every slice. The
+control draw stands exactly at its bar (14 of 20, at least 70%).
+
+
+R25, the release run of commit 0a7532c, drew the same mutants from the same RTL and gave the same
+counts at every level.
+
+M6 ran the sign-off command's bench, coverage and mutant checks alone at commit 5b74efa (four jobs,
+outputs outside the build folder, SIGNOFF PARTIAL with those checks passing) with three additions to
+the bench. Every FIGURE line and the coverage are as in R24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor of R24
+     - now caught by
+     - what the bench does
+   * - top 109
+     - ``errors``
+     - ``close_every_slot``: the last client of each slice takes the four slots that no default region
+       holds, and every client sends a start cell without an end into each slot of its region, so the
+       next start closes it. All 1,024 slots end an errored packet once, against the reference model.
+       The mutant fails at cycle 12,517 (slice 1, client 9, a data block where a terminate belongs).
+   * - ingress 3
+     - ``registers``
+     - ``flood`` sends whole 64-byte cells, so the cells that waited at the head of the full elastic
+       buffer are compared byte for byte. The mutant fails at cycle 14,199 (slice 0, a data block with
+       the wrong payload).
+   * - slice 19
+     - ``burst``
+     - ``held_bank_writes``: tiny packets on both lanes keep every refill read on bank 0, so the write
+       buffer stalls, while a client with a three-slot region discards a packet and starts the next in
+       the discarded packet's first slot. Two waiting entries then hold one slot and must reach every
+       bank in order. The mutant fails at cycle 22,959 (a data block with the wrong payload).
+
+The top now catches 29 of 30 and 15 of 20 in control logic, the slice 29 of 30 and 18 of 20, and the
+ingress 28 of 30 and 18 of 20. Each new check was also seen to fail on a copy of the RTL with the
+mutant made by hand, and to pass on the real RTL. The reading of slice 19 in R24 was wrong: by delaying
+the writes of entries past the wrap, the mutant lets a newer entry of the same slot reach a bank before
+an older one, and the older payload wins.
+
+The survivors, with the argument read from the RTL and the interface specification:
+
+* Top 11 drops the ring controller's sequence-bit check. A stale message can only come from a reset,
+  and after a core reset every chain link has been in reset for at least 16 cycles while the ring half
+  starts no request until four ring edges (over 30 core cycles) after the release.
+* Top 92 and 100 reset the write-buffer credit pipes of slices 0 and 3 to 1. The stray pulses reach the
+  ingress only in its first cycles out of reset, while ``cfg_clear`` holds its credits at six.
+* Top 105 resets chain link 5 to all ones. Its value returns only while slice 3 is in reset, when no
+  ring request is outstanding.
+* Top 101 and slice 5 change only which client is looked up or refilled first after an idle cycle.
+  Requests that stay are still served in turn, and no idle block inside a packet was seen.
+* Top 107 writes elastic-buffer bank 6 in every BIST cycle. In every read cycle, and before and after
+  the run, March C- drives the value that the word already holds, and a read and a write of one word at
+  one edge return the old word, so a good memory still passes and a faulty one still fails.
+* Slice 90 and 108, ingress 1, 2, 99 and 108 are the mutants that M5 argued equivalent at the pins:
+  a lookup cleared by the 320-cycle window, a second message that the chain never carries, an address
+  bit flipped for every operation alike (still March C-), a forward pulse that the slice drops under
+  ``cfg_clear``, a reset value seen only while the slices' idle flags are still 0, and a register that
+  samples an input held at 0.

@@ -8,7 +8,7 @@ built in ASAP7 at 1.0625 GHz as a top with two hardened partitions, the ingress 
 slice (four instances, the east two mirrored), with 25 SRAM macros behind BIST collars, and full scan.
 Release 2.0 is laid out again from RTL that mends five faults of release 1.1.
 
-![Top level, routed (run R35): west channel, slice 0, slice 1, ingress, slice 2 and slice 3 (mirrored), drawn as the partitions' abstracts](doc/images/bsar_top_final.png)
+![Top level, routed (run R35, whose layouts R37 repeated line for line): west channel, slice 0, slice 1, ingress, slice 2 and slice 3 (mirrored), drawn as the partitions' abstracts](doc/images/bsar_top_final.png)
 
 The specification is in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), the
 interface (`doc/interface.rst`), the partition budgets (`doc/budgets.rst`), the review table
@@ -23,7 +23,7 @@ table in `runs/runs.rst`. The tools behind each step are listed in `tools/README
 | 1.0 | 0a7532c | R25 | the design, signed off under the release bars |
 | 1.1 | c310ffb | R30 | the BIST result per macro (BIST_MACRO_FAIL), an ECO of 1.0's routed layouts |
 | 1.2 | 8c8d4b2 | R33 (release run; R31 recorded) | spare clusters added to 1.1's routed layouts (slice 567 spares and 126 ties, ingress 270 and 60, top 333 and 74), no cell moved and no existing wire routed again |
-| 2.0 | 9e0ae62 | R36 (release run; R35 recorded) | every level laid out again from `rtl/`, which now holds 1.1's change and the mends of five faults: the 66b sync header (data 2'b10, control 2'b01), a started packet running dry, a stale block at the re-initialization cut, and the two asynchronous reset edges that reached ordinary flops |
+| 2.0 | 556090a | R37 (release run: one `make signoff` from a clean checkout; R35 recorded) | every level laid out again from `rtl/`, which now holds 1.1's change and the mends of five faults: the 66b sync header (data 2'b10, control 2'b01), a started packet running dry, a stale block at the re-initialization cut, and the two asynchronous reset edges that reached ordinary flops |
 
 The ECO of release 1.1 (`flow/eco.mk`, `eco/`) and the spare stage of release 1.2 (`flow/spare.mk`,
 `flow/spare/`) stay in the tree outside the build and CI, and run as written at commit 8c8d4b2
@@ -31,15 +31,17 @@ The ECO of release 1.1 (`flow/eco.mk`, `eco/`) and the spare stage of release 1.
 
 ## Targets and release 2.0
 
-Figures are from the release run R36 and its recording runs R35 (the layouts of commit a189b88's
-sources, which 9e0ae62 keeps), unless the row names another run.
+Figures are from the release run R37 at commit 556090a: `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout with an empty build folder, which laid every level out and ran the sign-off command
+and the project's checks (the run record gives the log's excerpts). Rows that name another run are
+from that run.
 
 | target | required | release 2.0 | state |
 |---|---|---|---|
-| sign-off at every level | SIGNOFF PASS under the release bars | SIGNOFF PASS at the slice, ingress and top under the release bars (R36: 28, 28 and 29 checks passed, the record check among them) | met |
+| sign-off at every level | SIGNOFF PASS under the release bars | SIGNOFF PASS at the slice, ingress and top under the release bars (29, 29 and 30 checks passed, the lock and record checks among them), scan shift and every project check passed | met |
 | core clock at SS (0.941 ns, 5% OCV, 28 ps setup uncertainty) | WNS >= 0 in func, bist and shift | slice +41.4, ingress +91.0, top +41.5 ps; flat across the levels +19.8 ps | met |
 | hold at FF | >= 0 | slice +9.5, ingress +13.7, top +10.6 ps; flat +9.6 ps | met |
-| static IR drop | 0.5% a partition, 2.5% the top | slice 0.266%, ingress 0.349%, top 1.579% | met |
+| static IR drop | 0.5% a partition, 2.5% the top | slice 0.266%, ingress 0.349%, top 1.579% (the worse rail) | met |
 | DRC and LVS | clean | clean on the sign-off command's windows (slice 48 of 238, ingress 36 of 98, top 250 of 1,248); lvs clean | met on the windows read |
 | outline of each partition | frozen at 52% | slice 23,095 um2, ingress 8,836 um2 | met |
 | utilization | reported | slice 55.1%, ingress 53.8%, top 84.2% | n/a |
@@ -69,10 +71,8 @@ Cells. The sign-off command counts the synthesized logic cells without buffers a
 * A BASE or SIZE write that lands four cycles before a re-initialization window closes leaves a
   client's working region and its credits one write apart; software writes them only while no window
   is open. The fix is not made.
-* R36 ran the steps of `make signoff` by hand on R35's layouts rather than as one command from an
-  empty build folder: the partitions at 8c98add and the top at 9e0ae62, which differ only in the top's
-  rows of `runs/signoff.csv`. It ran in a checkout outside the working tree, where the lock check is
-  N/A; `signoff lock` in the working tree passed.
+* `make handoff` is not part of `make signoff`: the hand-off views of release 2.0 are from R35, whose
+  layouts equal R37's.
 * Surviving mutants are listed in the sign-off reports, and the bars allow for them.
 
 ## Building
