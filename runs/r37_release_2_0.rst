@@ -95,6 +95,15 @@ Flat timing across the levels: setup +19.8 ps (SS), hold +9.6 ps (FF). Bench: eg
 Not run or not read
 -------------------
 
-* ``make handoff`` is not part of ``make signoff`` and was not run in R37; the hand-off of release 2.0
-  is R35's, from the same layouts.
 * No run read every drc window (the table above gives what R37 read).
+
+After the release run
+---------------------
+
+In the same checkout and on R37's layouts, after ``make signoff`` had ended:
+
+* ``make handoff HANDOFF_RUN=R37`` wrote the hand-off views and read them back: 74 checks passed,
+  none failed (``handoff_manifest: 43 files, 6 estimates, run R37, commit 556090a32336 (clean)``).
+* D5, two more drc draws at the top (``signoff run ... --only drc --seed 1`` and ``--seed 2``, at
+  12 and 10 jobs), each on 250 of the 1,248 windows: both passed (``PASS drc 3 of 3 items passed``).
+  The draws are random and may share windows with each other and with R37's.

@@ -646,6 +646,18 @@ the one whose RTL and scripts the run used.
      - 29,843, 10,867 and 4,487 (sign-off count)
      - n/a
      - :doc:`r37_release_2_0`
+   * - D5
+     - drc draws --seed 1 and --seed 2 at the top on R37's layouts, after R37; make handoff HANDOFF_RUN=R37
+     - 556090a
+     - drc, hand-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in the top (250 of 1,248 windows a draw)
+     - n/a
+     - n/a
+     - :doc:`r37_release_2_0`
 
 Runs of the bench checks alone
 ------------------------------

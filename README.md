@@ -42,7 +42,7 @@ from that run.
 | core clock at SS (0.941 ns, 5% OCV, 28 ps setup uncertainty) | WNS >= 0 in func, bist and shift | slice +41.4, ingress +91.0, top +41.5 ps; flat across the levels +19.8 ps | met |
 | hold at FF | >= 0 | slice +9.5, ingress +13.7, top +10.6 ps; flat +9.6 ps | met |
 | static IR drop | 0.5% a partition, 2.5% the top | slice 0.266%, ingress 0.349%, top 1.579% (the worse rail) | met |
-| DRC and LVS | clean | clean on the sign-off command's windows (slice 48 of 238, ingress 36 of 98, top 250 of 1,248); lvs clean | met on the windows read |
+| DRC and LVS | clean | clean on the sign-off command's windows (slice 48 of 238, ingress 36 of 98, top 250 of 1,248), and on a second draw at each partition (D4) and two more at the top (D5); lvs clean | met on the windows read |
 | outline of each partition | frozen at 52% | slice 23,095 um2, ingress 8,836 um2 | met |
 | utilization | reported | slice 55.1%, ingress 53.8%, top 84.2% | n/a |
 | SLVT share | at most 35% | slice 2.8%, ingress 1.0%, top 4.6% | met |
@@ -60,8 +60,8 @@ Cells. The sign-off command counts the synthesized logic cells without buffers a
 
 ## Open items
 
-* No run read every drc window; each sign-off read the windows that the command drew, and a second draw
-  at each partition (D4) passed; the top had one draw.
+* No run read every drc window; each sign-off read the windows that the command drew, a second draw
+  at each partition (D4) and two more at the top (D5) passed, and the draws may overlap.
 * The refill model proves the descriptor lookup at three clients, not at the slice's six. The unit
   bench's dry-run test fails on the unmended RTL only through its directed sweep; the fault report's
   PHY-rate pattern passed on the unmended RTL in the bench, so that trace was not reproduced (R34 to R36).
@@ -71,8 +71,7 @@ Cells. The sign-off command counts the synthesized logic cells without buffers a
 * A BASE or SIZE write that lands four cycles before a re-initialization window closes leaves a
   client's working region and its credits one write apart; software writes them only while no window
   is open. The fix is not made.
-* `make handoff` is not part of `make signoff`: the hand-off views of release 2.0 are from R35, whose
-  layouts equal R37's.
+* `make handoff` is not part of `make signoff`; it ran after R37 on R37's layouts and passed (D5).
 * Surviving mutants are listed in the sign-off reports, and the bars allow for them.
 
 ## Building
